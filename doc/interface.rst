@@ -1,0 +1,354 @@
+..
+   ============================================================================
+   interface.rst
+   Ports, registers and behaviour seen at the boundary
+   ============================================================================
+
+=======================================
+FULDA-MRR interface specification
+=======================================
+
+1 Overview
+==========
+
+FULDA-MRR answers one lookup a cycle on each of four port groups. A lookup
+carries a 48-bit pod address, an operation and the requester's tenant, and
+the answer gives the owning endpoint or the reason for a denial. Software
+loads and changes the table through a 32-bit register port in its own clock
+domain. Everything in this document can be observed at the ports of
+``mrr_top``, and the testbench and the reference model are written from it.
+
+A page is address bits 47:16. All page comparisons are unsigned.
+
+2 Ports
+=======
+
+2.1 Clocks, resets and test
+---------------------------
+
+The following table lists the clock, reset and test ports.
+
+=============  ====  ====  ====================================================
+Port           Dir   Bits  Description
+=============  ====  ====  ====================================================
+clk            in    1     Core clock, 1.0625 GHz (941 ps) in mission mode
+rst_n          in    1     Core reset, active low, asynchronous assertion
+reg_clk        in    1     Register-port clock, 200 MHz, asynchronous to clk
+reg_rst_n      in    1     Register-port reset, active low
+scan_en        in    1     Scan shift enable, 0 in mission mode
+test_mode      in    1     Test mode, 0 in mission mode
+scan_in        in    5     Scan chain inputs (chain i in slice i, chain 4 in
+                           the top's own logic)
+scan_out       out   5     Scan chain outputs
+=============  ====  ====  ====================================================
+
+2.2 Request and response interfaces
+-----------------------------------
+
+Each port group ``i`` (0 to 3) has one request and one response interface
+on ``clk``. The following table lists them.
+
+=================  ====  ====  ===============================================
+Port               Dir   Bits  Description
+=================  ====  ====  ===============================================
+req<i>_valid       in    1     Request valid
+req<i>_ready       out   1     Request accepted when valid and ready are 1
+req<i>_addr        in    48    Pod address
+req<i>_op          in    2     0 read, 1 write, 2 atomic, 3 reserved (denied)
+req<i>_tenant      in    10    Requester's tenant
+req<i>_tag         in    10    Returned unchanged with the response
+rsp<i>_valid       out   1     Response valid for one cycle
+rsp<i>_tag         out   10    Tag of the request
+rsp<i>_status      out   2     0 granted, 1 no aperture, 2 denied by
+                               permission, 3 denied by tenant
+rsp<i>_endpoint    out   12    Owner endpoint when granted, else 0
+rsp<i>_credit      in    1     Returns one response credit
+=================  ====  ====  ===============================================
+
+A request is transferred in every cycle in which ``req<i>_valid`` and
+``req<i>_ready`` are both 1 at the rising edge of ``clk``. The requester
+holds the request stable while valid is 1 and ready is 0. ``req<i>_ready``
+is 0 while the slice is in reset and in the first cycle after it.
+
+Responses leave in request order, one a cycle at most, with no back-pressure.
+Each slice holds 16 response credits after reset, takes one when it admits a
+lookup, and gains one for each cycle in which ``rsp<i>_credit`` is 1. The
+receiver returns a credit only for a response that it has taken, so it
+never holds more than 16. A credit is out of use from the lookup's
+admission until the receiver returns it, which is the admission-to-response
+time (at most 10 cycles) plus the receiver's delay. To sustain one lookup a
+cycle, the receiver must therefore return each credit within 6 cycles of the
+response (``rsp<i>_valid`` at 1 to ``rsp<i>_credit`` at 1). A later return
+lowers the rate to at least 16 / (10 + delay) lookups a cycle.
+
+Without contention (credits free, no update pending and the queue empty),
+the response follows the request handshake after at most 12 cycles. The
+latency is fixed by the RTL and reported by the testbench as
+``FIGURE latency_cycles``.
+
+2.3 Register port
+-----------------
+
+The register port runs on ``reg_clk`` with a four-phase handshake. The
+following table lists its ports.
+
+===========  ====  ====  =====================================================
+Port         Dir   Bits  Description
+===========  ====  ====  =====================================================
+reg_req      in    1     Access request
+reg_we       in    1     1 for a write
+reg_addr     in    16    Byte address, 32-bit aligned
+reg_wdata    in    32    Write data
+reg_ack      out   1     Acknowledge
+reg_rdata    out   32    Read data, valid while reg_ack is 1
+===========  ====  ====  =====================================================
+
+An access proceeds in four steps:
+
+1. The master drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises
+   ``reg_req`` on the same edge or later. They stay stable while
+   ``reg_req`` is 1.
+2. The access is performed in the core domain. ``reg_ack`` then rises,
+   with ``reg_rdata`` valid on a read.
+3. The master lowers ``reg_req``.
+4. ``reg_ack`` falls. The master may start the next access on the edge after
+   it sees ``reg_ack`` at 0.
+
+Every access completes in at most 20 ``reg_clk`` cycles from ``reg_req``
+rising, since register accesses take priority over the update engine and
+the log writer. An access to an undefined or unaligned address is acknowledged, reads 0
+and has no effect. ``reg_rdata`` keeps its value after ``reg_ack`` falls.
+
+3 Table and lookup
+==================
+
+3.1 Table
+---------
+
+The table holds ``16 x FANOUT^2`` slots, which is 1,024 at ``FANOUT`` 8 and
+is readable in ``CAPACITY``. Slot ``s`` holds a base page and a 64-bit
+record. Software keeps the bases in ascending order over the slots, every
+slot written, with unused slots at the bottom holding base 0 and an
+invalid record. The following table gives the record's fields.
+
+=======  ==============  =====================================================
+Bits     Field           Description
+=======  ==============  =====================================================
+31:0     limit           Last page of the aperture, inclusive
+43:32    owner           Owner endpoint
+53:44    tenant          Owner tenant
+56:54    permission      Bit 54 read, bit 55 write, bit 56 atomic
+62:57    generation      Written by the update engine, the batch's generation
+63       valid           1 for an aperture
+=======  ==============  =====================================================
+
+3.2 Lookup
+----------
+
+A lookup of page ``p`` with operation ``op`` and tenant ``t`` is answered
+as follows, in this order:
+
+1. If lookups are disabled (``CONTROL.LOOKUP_EN`` at 0 as last sent to the
+   slices), the status is no aperture.
+2. If ``p`` is below slot 0's base, the status is no aperture.
+3. Otherwise the selected slot is the highest slot whose base is at most
+   ``p``. If its record is invalid or ``p`` is above its limit, the status is
+   no aperture.
+4. If ``t`` differs from the record's tenant, the status is denied by tenant.
+5. If ``op`` is 3, or the record's permission bit for ``op`` is 0, the
+   status is denied by permission.
+6. Otherwise the status is granted and the endpoint is the record's owner.
+
+The endpoint is 0 in every status but granted. Every response other than
+granted is also sent to the denied-access log (section 5).
+
+Where several slots hold equal bases, the highest of them is selected.
+
+4 Updates
+=========
+
+4.1 Batches
+-----------
+
+Software stages up to 16 entries, each a slot, a base page and a record,
+sets the batch's page range in ``RANGE_BASE`` and ``RANGE_LIMIT``, and
+writes the entry count to ``COMMIT``. The engine then:
+
+1. Checks the batch. It is rejected, and nothing is written, when the count
+   is 0 or above 16, a slot is at or above ``CAPACITY``, a new base or a new
+   limit lies outside the range, or a valid old record in the master table
+   has its limit outside the range. ``STATUS`` gives the cause and the first
+   failing entry. The generation is unchanged.
+2. Sends the range to all slices. From then on a lookup whose page lies in
+   the range is held at the head of its queue, and the lookups behind it
+   wait. Lookups outside the range go on.
+3. Waits until every lookup admitted before the range arrived has read its
+   record.
+4. Writes each entry in order, first to the master table and then to every
+   slice, with the record's generation field set to the new generation.
+5. Releases the range, increments the generation and sets ``STATUS.DONE``.
+
+Software must see that the old base of every written slot lies within the
+range, since no copy of the bases is kept at the top.
+
+The checks take the entries in order, and within an entry the slot, the new
+base, the new limit and the old limit, so ``STATUS`` reports the first of
+these that fails. The new limit is checked whether or not the new record is
+valid. A ``COMMIT`` is accepted when no batch is being checked or written,
+and an accepted ``COMMIT`` clears ``DONE``, ``REJECTED`` and ``REFUSED`` even
+if the batch is then rejected.
+
+4.2 Outcomes where requests meet
+--------------------------------
+
+The following table gives the outcome where two requests meet on one
+aperture or resource.
+
+=========================================  ===================================
+Case                                       Outcome
+=========================================  ===================================
+Lookup of a page inside the range of a     Held from the cycle the range
+pending batch                              reaches the slice until the
+                                           release. It is then answered from
+                                           the new table
+Lookup outside the range while a batch     Answered without delay, with the
+is written                                 same result before, during and
+                                           after the batch
+Lookup admitted before the range arrived   Answered from the old table
+Staging write, ``RANGE_*`` write or a      Refused and ``STATUS.REFUSED`` set;
+second ``COMMIT`` while a batch is         the batch goes on unchanged
+checked or written
+``COMMIT``, staging or ``RANGE_*`` write  Accepted. The batch starts when the
+while the master table and log are         clear ends
+cleared after reset
+``CONTROL`` write during a batch           Register updated at once; sent to
+                                           the slices after the batch's
+                                           release
+Register read of the master table during   Returns the word before or after
+a batch                                    the entry's write, never a mix of
+                                           the two halves
+Register read of the log while the writer  Returns a whole entry as it was
+wraps                                      when its low half was read
+Denials from all four slices in one cycle  Each queued in its slice's
+                                           four-entry queue, and drained in
+                                           round-robin order from slice 0;
+                                           a denial that finds its queue full
+                                           is dropped and counted
+=========================================  ===================================
+
+5 Denied-access log
+===================
+
+The log holds the last 256 denials in a circular buffer. Each slice's
+denials enter a four-entry queue in the top, and one entry a cycle is
+written from the queues in round-robin order. A register read of the log
+takes the SRAM's port first, and the writer waits. The following table
+gives the entry's fields.
+
+=======  ==========  =========================================================
+Bits     Field       Description
+=======  ==========  =========================================================
+31:0     page        Page of the lookup
+41:32    tenant      Requester's tenant
+51:42    tag         Request tag
+53:52    op          Operation
+55:54    status      Response status, never 0
+57:56    slice       Port group
+63:58    generation  Table generation in the slice at the response
+=======  ==========  =========================================================
+
+6 Registers
+===========
+
+The following table lists the registers. Offsets are byte addresses.
+
+=================  ======  ===  =============================================
+Name               Offset  Acc  Description
+=================  ======  ===  =============================================
+ID                 0x0000  RO   0x4D52_0100
+CAPACITY           0x0004  RO   Number of slots, 16 x FANOUT^2
+CONTROL            0x0008  RW   Bit 0 LOOKUP_EN, bit 1 ATOMIC_QUIESCE
+STATUS             0x000C  RO   See 6.1
+RANGE_BASE         0x0010  RW   First page of the batch's range
+RANGE_LIMIT        0x0014  RW   Last page of the batch's range
+COMMIT             0x0018  WO   Bits 4:0 entry count; starts the batch
+LOG_POINTER        0x0020  RO   Bits 7:0 next entry written, bits 31:16
+                                entries overwritten (saturating)
+LOG_DROPS          0x0024  RO   Denials dropped at a full queue (saturating)
+STAGE_SLOT[e]      0x0100  RW   Entry e (0 to 15) at 0x0100 + 16e, bits 9:0
+STAGE_BASE[e]      0x0104  RW   Base page of entry e
+STAGE_REC_LO[e]    0x0108  RW   Record bits 31:0 of entry e
+STAGE_REC_HI[e]    0x010C  RW   Record bits 63:32 of entry e
+MASTER_LO[s]       0x4000  RO   Record of slot s at 0x4000 + 8s, bits 31:0;
+                                latches the whole word
+MASTER_HI[s]       0x4004  RO   Bits 63:32 of the latched word
+LOG_LO[n]          0x8000  RO   Log entry n at 0x8000 + 8n, bits 31:0;
+                                latches the whole entry
+LOG_HI[n]          0x8004  RO   Bits 63:32 of the latched entry
+=================  ======  ===  =============================================
+
+A ``*_HI`` read returns the word latched by the last ``*_LO`` read of either
+region, whatever its own address. ``ATOMIC_QUIESCE`` is stored and sent to
+the slices in both revisions, and acted on only in the revision with the
+atomic quiesce change, where every atomic is held at the queue head while a
+batch is pending.
+
+6.1 STATUS
+----------
+
+The following table gives the fields of ``STATUS``.
+
+=======  ============  =======================================================
+Bits     Field         Description
+=======  ============  =======================================================
+0        BUSY          A batch is being checked or written, or the master
+                       table and log are being cleared after reset
+1        DONE          The last batch was written; cleared by COMMIT
+2        REJECTED      The last batch was rejected; cleared by COMMIT
+5:3      CAUSE         1 count, 2 slot, 3 base, 4 limit, 5 old limit
+6        REFUSED       A write was refused during a batch; cleared by an
+                       accepted COMMIT
+7        CTRL_PENDING  A CONTROL change waits for the batch to end
+13:8     GENERATION    Generation of the last batch written
+19:16    ENTRY         First failing entry of a rejected batch
+=======  ============  =======================================================
+
+7 Resets
+========
+
+``rst_n`` resets the core domain: the four slices and the top's update
+engine, log and core side of the register port. ``reg_rst_n`` resets the
+register-port domain. Either may be applied alone. The following table
+gives what each does and its minimum length.
+
+==========  ===================  =============================================
+Reset       Minimum length       Effect
+==========  ===================  =============================================
+rst_n       16 cycles of clk     Slices drop all queued and in-flight lookups,
+            and 2 of reg_clk     restore 16 credits, clear LOOKUP_EN and the
+                                 generation; the engine ends any batch,
+                                 clears STATUS, CONTROL, the range, the
+                                 generation and the log pointers, then clears
+                                 the master table and the log (BUSY for
+                                 256 cycles). Slice keys and records are kept
+reg_rst_n   4 cycles of reg_clk  ``reg_ack`` and ``reg_rdata`` go to 0. An
+                                 access in progress is either performed whole
+                                 or not at all, and is never acknowledged
+==========  ===================  =============================================
+
+Each reset takes effect two edges of its clock after it is asserted, and
+ends two edges after it is released, because it is synchronised in every
+block that it resets. No port accepts a transfer while the logic behind it is
+in reset: ``req<i>_ready`` is 0 and no credit is counted from the second
+``clk`` edge after ``rst_n`` falls until the first cycle after the
+synchronised reset ends, and no register access is started while either
+reset is in effect in the core. A request transferred in the two cycles
+before the reset takes effect is dropped with the other queued lookups and
+gets no response. An access whose ``reg_req`` is
+still 1 when ``rst_n`` ends is performed then and acknowledged, even if it
+had been performed and acknowledged before the reset. The first
+access after either reset may start on the first ``reg_clk`` edge after it
+ends.
+
+After ``rst_n`` every slot of the table must be written before
+``LOOKUP_EN`` is set, since keys and records are not reset.
