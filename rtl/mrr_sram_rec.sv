@@ -1,0 +1,32 @@
+// ============================================================================
+// mrr_sram_rec.sv
+// Record SRAM bank, 256 x 64, single port
+// ============================================================================
+
+module mrr_sram_rec (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  input  logic        wr_en,
+  input  logic [7:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  output logic [63:0] rd_data
+);
+
+  logic [7:0] addr;
+
+  assign addr = wr_en ? wr_addr : rd_addr;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (rd_en | wr_en),
+    .we_in   (wr_en),
+    .addr_in (addr),
+    .wd_in   (wr_data),
+    .rd_out  (rd_data)
+  );
+
+  // An update write must always land in a reserved bubble
+  a_no_collision : assert property (@(posedge clk) !(rd_en === 1'b1 && wr_en === 1'b1));
+
+endmodule

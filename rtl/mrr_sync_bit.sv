@@ -1,0 +1,25 @@
+// ============================================================================
+// mrr_sync_bit.sv
+// Two-flop synchroniser for one level signal
+// ============================================================================
+
+module mrr_sync_bit (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic meta_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_q <= 1'b0;
+      q      <= 1'b0;
+    end else begin
+      meta_q <= d;
+      q      <= meta_q;
+    end
+  end
+
+endmodule
