@@ -1,0 +1,202 @@
+..
+   ============================================================================
+   design_review.rst
+   Findings of the plan review and their tests
+   ============================================================================
+
+=======================================
+FULDA-MRR design review
+=======================================
+
+The plan of FULDA-MRR was reviewed before design work by working concrete
+cases through it, in ordinary operation, at its limits, on errors and mode
+changes, and against its budgets. Each finding below was shown by a failing
+case and changed the plan. The findings R2-1 to R2-3 come from a second
+reading of the plan.
+
+1 Findings
+==========
+
+The following table gives each finding, its severity, the fix and the test or
+run that covers it. A test named by its plusargs is a run of the top-level
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 32 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Slot 0 had no stored base. With slot 0 holding pages 0x10 to 0x1F, a
+       read of page 0x3 selected slot 0, passed its checks and was granted.
+     - High
+     - Slot 0's base is a flop key compared in K1, and a page below it
+       selects no slot.
+     - ``+test=updates``, a full table whose slot 0 starts above page 0, with
+       lookups below, at and above its base.
+   * - DR-2
+     - At ``FANOUT`` 7 (784 slots) a batch writing slot 800 was accepted and
+       the slot was never found.
+     - Medium
+     - The engine rejects a slot at or above 16 x ``FANOUT^2``, and the
+       capacity is readable in ``CAPACITY``.
+     - ``+test=rejects``, a slot at the capacity rejected with its cause and
+       the tables unchanged.
+   * - DR-3
+     - The kit's model of ``fakeram_256x64`` ORs a write into the old word, so
+       a limit rewritten from 0x1FF to 0x100 read back 0x1FF and a valid bit
+       never cleared. ``fakeram7_64x256`` has no model, and an unknown address
+       with the enable high turned a whole array unknown.
+     - High
+     - Own models of both macros, in which a write replaces the word, used at
+       both levels. A chip enable is raised only by a valid stage.
+     - ``+test=updates``, records rewritten and deleted and read back by
+       lookups. The four-state run after reset, with lookups before the table
+       is loaded.
+   * - DR-4
+     - With one range flag for each queue entry, an entry written in the
+       cycle a range arrived took its flag from the old range. It was
+       admitted after the range, missed the drain and could read a new key
+       with an old record. A flag behind the queue's write-only clock gate
+       missed the range load in the same way.
+     - High
+     - Every flag is loaded when a range arrives, an entry written in that
+       cycle takes its flag from the arriving range, and the flags are not
+       behind the queue's clock gate. The sustained workload carries updates.
+     - ``+test=workload`` on the plain and the restructured RTL, responses
+       compared cycle for cycle, with ranges arriving with 0 to 4 entries
+       waiting, in a queue-write cycle and in an admission cycle. Not yet run,
+       since the restructuring follows placed timing.
+   * - DR-5
+     - The pipeline offsets were fixed in the top. A stage added between N3
+       and R4 moved the bubble a cycle later while the record write kept its
+       offset, so a write met a lookup read on one bank and the drain ended a
+       cycle early.
+     - Medium
+     - Every offset comes from one package shared by the slice and the top,
+       and each SRAM wrapper asserts that a write never meets a lookup read.
+     - The wrapper assertion, live in every run, with ``+test=workload``
+       carrying updates under full traffic.
+   * - DR-6
+     - A 64-bit word read through the 32-bit port came back torn. A log entry
+       was overwritten between its two halves, and a master record was
+       rewritten by a commit between them.
+     - Medium
+     - A low-half read latches the whole word and the high half is read from
+       the latch. The log's write pointer and overwrite count are readable.
+     - ``+test=regport``, master-table reads during a commit. ``+test=log``,
+       log reads while the writer wraps.
+   * - DR-7
+     - Staging stayed writable during a batch. A write for the next batch
+       replaced an entry of the running batch that was never range-checked,
+       and the entry was written while lookups to its pages went on, granting
+       a page to another tenant.
+     - High
+     - From the commit until done, staging writes, range writes and a second
+       commit are refused and flagged in ``STATUS``.
+     - ``+test=regport``, a staging write, a range write and a second commit
+       in each step of a batch.
+   * - DR-8
+     - The atomic quiesce bit could change during a batch. An atomic admitted
+       earlier passed while the writes went on, and clearing the bit released
+       held atomics during the update.
+     - Medium
+     - The engine sends the control command only between batches, so a
+       change takes effect from the next batch.
+     - ``+test=regport``, the bit set and cleared in each step of a batch, in
+       both revisions.
+   * - DR-9
+     - A register-port reset during a log read that waited without bound for
+       the SRAM let the old read acknowledge the next access, a write, which
+       was never performed.
+     - Medium
+     - Register reads take priority on the shared SRAMs, so every access has
+       a fixed longest time. An access whose synchronised request falls first
+       is dropped without an acknowledge, and each reset's minimum length is
+       derived from these times.
+     - ``+test=resets``, ``reg_rst_n`` in each cycle of a transfer, then an
+       access in the first cycle after it.
+   * - DR-10
+     - One tree balanced the slice clock pins with the top's own flops at
+       about 200 ps and left about 390 ps inside each slice. The die's skew
+       was about 390 ps, and a response leaving a slice at 590 ps missed the
+       top's output budget.
+     - High
+     - The top's own flops and SRAMs are delayed to the slices' internal
+       latency, so that every flop and SRAM lies within 490 to 590 ps at the
+       slow corner, and the slice's port budgets include that offset.
+     - Own flat insertion and skew script at every corner, and flat timing,
+       in the clock-tree and routed runs. Not yet run.
+   * - DR-11
+     - The clock's climb from the south pin to the north strip and back to a
+       slice's south-edge registers took about 490 um of wire and about
+       630 ps, over the 590 ps cap.
+     - Medium
+     - A south strip of about 8 um carries the trunk to each slice's clock pin
+       at the middle of its south edge, and a delayed branch goes north to the
+       top's own sinks.
+     - Own flat insertion script, in the first clock-tree run of both levels.
+       Not yet run.
+   * - DR-12
+     - A slice sized at 52% from the synthesised area would end near 59% once
+       hold cells on its 824 SRAM inputs (about 4 points), taps (about 1) and
+       the tree and repair (about 2) are added.
+     - Medium
+     - The 52% binds the routed slice, and the outline is set from the
+       synthesised area times the growth measured at the first placement and
+       tree. The sign-off figure, which counts macros, is reported beside it.
+     - Own utilisation script on the routed slice, in the routed run. Not yet
+       run.
+   * - DR-13
+     - The SRAM address pins took the K2 and N3 results directly. About five
+       hold buffers on each of those nets cost about 150 ps at the slow
+       corner, and K2 and N3 then missed the period by 55 to 115 ps.
+     - High
+     - Every SRAM input is driven from a flop with only the update multiplexer
+       between, and all second-level keys are compared in K1, so K2 only
+       selects.
+     - Placed timing at the slow corner after hold repair, with the worst
+       paths into and out of each SRAM in the run record.
+   * - DR-14
+     - The cell limits were stated on the placed count, while sign-off holds
+       the synthesised netlist to 1.5 times the limit. ``FANOUT`` 6 or 7 holds
+       576 or 784 apertures, short of 1,024.
+     - Medium
+     - Both measures are stated. The limit stays at twice the estimate (50,000
+       a slice, 28,000 in the top), and the placed count is tracked against
+       the estimate by an own script. ``FANOUT`` is unchanged, since 6 to 8 is
+       accepted with the capacity that follows, and DR-2 enforces it.
+     - Cell count of each level at the first synthesis and at every placed
+       run, in the run table.
+   * - R2-1
+     - A register read of the master table, which takes priority over the
+       engine, could delay an update's master-table write after the slot
+       reserve had been sent, and push the slice's record write out of its
+       reserved SRAM slot.
+     - High
+     - Each entry's master-table write completes before that entry's first
+       slot reserve, and nothing stalls the slice sequence after it.
+     - ``+test=regport``, master-table reads swept across every cycle of a
+       batch under full traffic. The wrapper assertion that a write never
+       meets a read is live in every run.
+   * - R2-2
+     - The IR drop along the slice's M6 straps was missed at both levels. The
+       slice run held every M6 strap at the supply, and the top solved only
+       down to the slice's M6 pins.
+     - Medium
+     - The slice's IR run is fed only at the planned crossings of the top's M7
+       straps with its M6 straps, and the top's M7 straps are placed over
+       those points.
+     - The slice's IR run in sign-off, in the routed run. Not yet run.
+   * - R2-3
+     - Sixteen credits might not sustain one lookup a cycle with a real
+       ingress's delay in returning credits.
+     - Medium
+     - The specification states the longest response-to-credit delay at full
+       rate (6 cycles with the present pipeline) and the rate otherwise. The
+       sustained workload returns each credit 6 cycles after its response.
+     - ``+test=workload``.

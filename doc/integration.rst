@@ -1,0 +1,157 @@
+..
+   ============================================================================
+   integration.rst
+   Notes for integrating the registry into the chip
+   ============================================================================
+
+=======================================
+FULDA-MRR integration notes
+=======================================
+
+1 Design
+========
+
+FULDA-MRR is delivered as one hard macro, ``mrr_top``, of about 410 x 215 um
+in ASAP7. It contains four hardened lookup slices and the top's own logic, and
+runs its core at 1.0625 GHz at the slow corner. Its ports, registers and
+behaviour are given in "FULDA-MRR interface specification", and its design,
+floorplan and clocking in "FULDA-MRR specification". Measured figures are kept
+in the run records and in the README.
+
+The SRAM timing and power figures, and every figure that depends on them, are
+estimates. The kit gives its SRAM macros in a typical view only, and the
+delivered timing views carry a 10% derate on them.
+
+2 Hand-off views
+================
+
+The Makefile builds every view from a clean checkout (``make handoff``). The
+following table lists them.
+
+==============  ===========================================================
+View            Contents
+==============  ===========================================================
+GDS             Layout of ``mrr_top``, slices and SRAMs merged
+LEF             Abstract with pins, obstructions and the M7 supply straps
+Liberty         Timing model at each corner: SS 0.63 V 100 C, TT 0.7 V
+                25 C, FF 0.77 V 0 C
+Netlist         Verilog of the routed design, slices included
+SPEF            Parasitics of the routed design at each corner
+SDC             Constraints of both modes (``func`` and ``shift``)
+==============  ===========================================================
+
+Both revisions of section 8 are delivered with the same set of views.
+
+3 Clocks and resets
+===================
+
+The chip must provide the clocks in the following table.
+
+=========  ====================  ================  ===================
+Clock      func                  shift             Relation
+=========  ====================  ================  ===================
+clk        941 ps (1.0625 GHz)   10 ns (100 MHz)   Core clock
+reg_clk    5 ns (200 MHz)        10 ns (100 MHz)   Asynchronous to clk
+=========  ====================  ================  ===================
+
+Both resets are active low and are synchronised inside the macro. Either may
+be applied alone. Their minimum lengths are given in "FULDA-MRR interface
+specification", section 7, and must be met for every clock named there.
+
+After ``rst_n`` the engine clears the master table and the log, with
+``STATUS.BUSY`` at 1 for 256 cycles. Slice keys and records are not reset.
+Software must therefore write every slot of the table, ``CAPACITY`` slots in
+batches of up to 16, before it sets ``CONTROL.LOOKUP_EN``. Until then every
+lookup is answered with no aperture and logged as a denial. While ``LOOKUP_EN`` is 0 no lookup reads
+the table, so the loading batches may each use the whole page range.
+Software should wait for ``STATUS.BUSY`` to read 0 before its first staging
+write after ``rst_n``.
+
+4 Request and response interfaces
+=================================
+
+Each port group answers one lookup a cycle when credits come back in time.
+The receiver must return each response credit within 6 cycles of the response
+(``rsp<i>_valid`` at 1 to ``rsp<i>_credit`` at 1). A longer delay D lowers the
+rate of that port group to at least 16 / (10 + D) lookups a cycle. Without
+contention the response follows the request handshake after at most 12
+cycles. No request is accepted while the slice behind the port is in reset.
+
+5 Port timing
+=============
+
+The port budgets count from the mean clock arrival at the macro's registers,
+which lies within the insertion window of 490 to 590 ps after an edge at the
+``clk`` pin at the slow corner. The chip's clock to its own flops on these
+paths should be balanced to the same arrival. The following table gives the
+budgets, as the external delay that the chip may use.
+
+==================================================  =========  ========  ==============
+Ports                                               Direction  Clock     External delay
+==================================================  =========  ========  ==============
+req<i>_valid, req<i>_addr, req<i>_op,               In         clk       425 ps
+req<i>_tenant, req<i>_tag, rsp<i>_credit
+req<i>_ready, rsp<i>_valid, rsp<i>_tag,             Out        clk       375 ps
+rsp<i>_status, rsp<i>_endpoint
+reg_req, reg_we, reg_addr, reg_wdata                In         reg_clk   2.5 ns
+reg_ack, reg_rdata                                  Out        reg_clk   2.5 ns
+==================================================  =========  ========  ==============
+
+The minimum external delay is 0 on every port, so the macro meets hold with
+no delay outside it. The register port's signals cross into the core domain
+inside the macro, so the chip needs no synchroniser on them.
+
+6 Pins and power
+================
+
+The following table gives the pin sides of ``mrr_top``.
+
+=========================================  =====================================
+Pins                                       Place
+=========================================  =====================================
+req<i>_*, rsp<i>_*                         South edge in front of u_slice<i>
+                                           (west to east), on M5
+clk, rst_n                                 Middle of the south edge
+reg_*, reg_clk, reg_rst_n                  West edge
+scan_en, test_mode, scan_in, scan_out      North edge
+VDD, VSS                                   M7 straps over the whole die
+=========================================  =====================================
+
+The macro uses M1 to M7. The chip must run its M8 supply straps east to west
+over the macro at a 40 um pitch and connect them to every M7 strap of the same
+net that they cross. These crossings are the macro's only feed points, and
+its IR drop is signed off with them.
+
+The macro's static IR drop is at most 3% of the supply on each rail, measured
+from the M8 crossings down, and is shared 1% in a slice and 2% in the top.
+The chip's own drop down to its M8 straps is not included and must be budgeted
+by the chip. Each SRAM is taken at 4 mW (estimate).
+
+7 Scan
+======
+
+The macro has five scan chains. The following table lists them.
+
+=======  ============================  ==========================================
+Chain    Ports                         Flops
+=======  ============================  ==========================================
+0 to 3   scan_in[i], scan_out[i]       Flops of u_slice<i>
+4        scan_in[4], scan_out[4]       The top's own flops
+=======  ============================  ==========================================
+
+Every flop but the first stage of each synchroniser is on a chain. Shift runs
+at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
+``test_mode`` enables every clock gate and bypasses the reset synchronisers,
+so the resets act directly during test. In mission mode both must be 0. The
+chain lengths are given in the run records.
+
+8 Revisions
+===========
+
+Two revisions are delivered, the base revision and the atomic quiesce
+revision. They have the same pins, outline, port budgets, register map and
+``ID``, so the chip and its software can take either without change, and the
+memory-model review can choose either. Software tells them apart only by
+behaviour. With ``CONTROL.ATOMIC_QUIESCE`` at 1, the atomic quiesce revision
+holds every atomic while a batch is pending, and the base revision stores the
+bit and ignores it. Both revisions are signed off at both levels.

@@ -1,0 +1,593 @@
+..
+   ============================================================================
+   spec.rst
+   Specification, floorplan and clocking of the registry
+   ============================================================================
+
+=======================================
+FULDA-MRR specification
+=======================================
+
+1 Design
+========
+
+FULDA-MRR is the MMIO range registry of the pod switch. It maps a 48-bit pod
+address to the endpoint and tenant that own it, and checks every read, write
+or atomic against the aperture's permissions and the requester's tenant.
+Four lookup slices, one for each port group, each hold a full replica of the
+table and answer one lookup a cycle. The top level holds the update engine,
+the master table, the denied-access log and the register port. The design is
+built in ASAP7 for a core clock of 1.0625 GHz at the slow corner.
+
+The behaviour at the ports and registers is given in "FULDA-MRR interface
+specification". This document describes how it is built. Figures marked as
+estimates rest on the kit's typical-only SRAM views. Measured figures are kept
+in the run records under ``runs/`` and in the README.
+
+The following table gives the fixed names of the design.
+
+==========================  ==================================================================
+Item                        Name
+==========================  ==================================================================
+Top level                   ``mrr_top``
+Lookup slice                ``mrr_slice``, placed four times as ``u_slice0`` to ``u_slice3``
+                            from west to east
+Core clock and reset        ``clk``, ``rst_n``
+Register clock and reset    ``reg_clk``, ``reg_rst_n``
+Modes                       ``func`` (mission), ``shift`` (scan shift)
+Sizing parameter            ``FANOUT``, 6 to 8, planned 8
+==========================  ==================================================================
+
+2 Table and search tree
+=======================
+
+2.1 Table
+---------
+
+The table holds ``16 x FANOUT^2`` slots sorted by base page, where a page is
+address bits 47:16. A lookup selects the highest slot whose base is at most
+the page and then checks that slot's record. Unused slots sit below the first
+aperture with base 0, so a gap between apertures needs no slot of its own.
+Slot 0's base is kept in a flop key, and a page below it selects no slot, so a
+full table may start at any page.
+
+``FANOUT`` is set from the cell count of the first synthesis, to the value
+that comes nearest to 25,000 placed cells a slice. The capacity that follows
+is given below, is readable in ``CAPACITY`` and is enforced by the engine,
+which rejects a slot at or above it.
+
+=======  ========  =========  ===================  ===================
+FANOUT   Slots     Root keys  Second-level keys    Third-level nodes
+=======  ========  =========  ===================  ===================
+6        576       5          30                   36
+7        784       6          42                   49
+8        1,024     7          56                   64
+=======  ========  =========  ===================  ===================
+
+2.2 Search tree
+---------------
+
+The search is a static tree of three levels. The root holds ``FANOUT``-1 keys
+and the second level ``FANOUT`` nodes of ``FANOUT``-1 keys, all in flops. The
+third level holds ``FANOUT^2`` nodes of 15 keys in the node SRAMs, and each
+node leads to 16 slots. Every slot's base is stored once, as one of the keys
+listed below. A slot ``s`` belongs to third-level node ``n = s / 16`` as key
+``k = s mod 16``. Key 0 of a node is the base of the first slot of its
+subtree and is stored at an upper level.
+
+====================================  ==========================================  ===========
+Slot                                  Key                                         Storage
+====================================  ==========================================  ===========
+s = 0                                 Slot-0 base                                 Flops
+k = 0, n mod FANOUT = 0, n > 0        Root key n / FANOUT                         Flops
+k = 0, n mod FANOUT > 0               Key n mod FANOUT of second-level node       Flops
+                                      n / FANOUT
+k > 0                                 Key k of third-level node n                 Node SRAMs
+====================================  ==========================================  ===========
+
+At ``FANOUT`` 8 the flops hold 64 keys (2,048 flops) and the node SRAMs the
+other 960. Each level counts the keys that are at most the page. Because keys
+are sorted, that count is the index of the subtree, and equal bases resolve to
+the highest slot.
+
+2.3 Node word
+-------------
+
+A third-level node is one 512-bit word at the node index, split over the two
+``fakeram7_64x256`` macros as the following table shows.
+
+==========  ==========  ==============================  ==========================================
+SRAM        Keys        Bits of key k                   Remark
+==========  ==========  ==============================  ==========================================
+Node A      1 to 8      32(k-1)+31 : 32(k-1)            All 256 bits used
+Node B      9 to 15     32(k-9)+31 : 32(k-9)            Bits 255:224 unused, kept by every
+                                                        read-modify-write
+==========  ==========  ==============================  ==========================================
+
+2.4 Record
+----------
+
+A record is 64 bits, with the fields given in "FULDA-MRR interface
+specification", section 3.1. The records of a slice lie in four banks, with
+the bank selected by slot bits 1:0 and the row by slot bits 9:2. The master
+table in the top uses the same layout.
+
+3 Memories
+==========
+
+The design contains 29 single-port SRAM macros of the kit, each behind a
+wrapper module. The following table lists them.
+
+=================  ===================  =============  =====  ===  ==============================
+Memory             Macro                Size (um)      Slice  Top  Organisation
+=================  ===================  =============  =====  ===  ==============================
+Node keys          ``fakeram7_64x256``  33.25 x 46.80  2      0    One word a third-level node
+Records            ``fakeram_256x64``   16.72 x 42.00  4      0    Bank slot[1:0], row slot[9:2]
+Master table       ``fakeram_256x64``   16.72 x 42.00  0      4    As the records
+Denied-access log  ``fakeram_256x64``   16.72 x 42.00  0      1    256 entries, circular
+=================  ===================  =============  =====  ===  ==============================
+
+The kit gives both macros in a typical view only, so every SRAM timing and
+power figure is an estimate and carries a 10% derate. Read data appears 218 ps
+after the clock (estimate), and setup and hold at the inputs are 50 ps each
+(estimate). Each macro is taken at 4 mW (estimate). All signal and supply pins
+lie on M4, the signal pins along the west edge.
+
+Every SRAM input is driven from a flop, with the wrapper's update multiplexer
+as the only logic between, so that the hold delay cells sit on short paths. A
+chip enable is raised only by a valid pipeline stage or an update. The
+wrapper asserts that a write never meets a lookup read.
+
+The kit's simulation view of ``fakeram_256x64`` ORs a write into the old word,
+which would keep a deleted record valid, and ``fakeram7_64x256`` has no view at
+all. The project therefore uses its own model of each macro (``sim/``), in
+which a write replaces the word, at both levels.
+
+4 Slice pipeline
+================
+
+4.1 Stages
+----------
+
+A slice takes one lookup a cycle and answers in order. The following table
+lists the stages.
+
+=====  ===========================================================================================
+Stage  Work
+=====  ===========================================================================================
+IN     Request register at the port, then a four-entry in-order admit queue
+AD     Admit decision on the queue head
+K1     Page compared with the root keys, every second-level key and the slot-0 base
+K2     Second-level result selected by the root result, node index registered
+N3     Node SRAMs read at the registered index, 15 compares on the 512-bit word, slot registered
+R4     Record SRAM read in the bank of the registered slot
+CK     Limit, tenant, permission, valid and slot-0 checks
+OUT    Response register at the port, and the log record of a denial
+=====  ===========================================================================================
+
+The response is valid about nine cycles after the request handshake, which
+leaves three cycles of the 12-cycle limit for stages added during timing
+closure. The depth of every stage, as the update engine counts it, is a
+parameter of one package shared by the slice and the top. A credit is taken
+at admission, so the pipeline after AD never stalls. While ``LOOKUP_EN`` is 0
+a lookup passes the pipeline without a chip enable and answers no aperture.
+
+4.2 Admit decision
+------------------
+
+The queue head is admitted in a cycle when all of the following hold:
+
+* the head is valid,
+* a response credit is free,
+* no update holds the head, that is no range is pending or the head's page lies
+  outside it,
+* the update port has not reserved this cycle's SRAM slot.
+
+Admission advances the pointer that selects the next head, so the decision is
+a one-cycle loop through a 32-bit range compare. The first RTL writes the
+compare plainly in the AD cycle, and placed timing measures the loop.
+
+The loop is then closed by a cycle-exact restructuring. Each queue entry gets
+a range flag, and the AD cycle reads the head's flag instead of comparing its
+page. The flags follow three rules:
+
+1. When a range arrives, every entry's flag is loaded from a compare of its
+   page with the arriving range.
+2. An entry written in that same cycle takes its flag from the arriving range,
+   and an entry written while a range is pending takes it from the pending
+   range.
+3. The release clears every flag.
+
+The flag flops are not behind the queue's write-only clock gate, because
+rule 1 loads them in cycles without a queue write. The slack of the loop
+before and after the change is kept in a run record. The restructured RTL must
+give the same responses as the plain RTL, cycle for cycle, on the sustained
+workload with ranges arriving at every offset from queue writes and
+admissions.
+
+4.3 Compares
+------------
+
+Every magnitude compare (key compares, range checks and the limit check) is
+built from the MSB-first two-bit compare cell of "Parallel search for maximum
+weight" (OpenCores). Each cell takes one bit of each operand and tells whether
+they differ and which is larger. The cell results are merged in a select tree
+instead of a ripple chain, which gives five levels for a 32-bit page. A slice
+contains ``FANOUT^2`` compares in K1 (64 at ``FANOUT`` 8), 15 in N3, the
+admit range compare and the limit compare in CK.
+
+5 Updates
+=========
+
+5.1 Batch
+---------
+
+Software stages a batch of up to 16 entries with its page range and commits
+it through the register port. The checks, the hold of lookups inside the
+range, the drain and the order of writes are given in "FULDA-MRR interface
+specification", section 4.1. The engine waits ``DRAIN_CYCLES`` after it sends
+the range, until every lookup admitted before the range arrived has passed R4.
+It then writes each entry to the master table and to all slices, and sends the
+release with the new generation.
+
+Lookups outside the range go on throughout. Every written slot holds an
+aperture within the range before and after the batch, so a lookup outside the
+range compares the same way against every changed key and gets the same answer
+in every intermediate state. The old base of each written slot is left to
+software, since the top keeps no copy of the bases.
+
+5.2 Slice writes
+----------------
+
+A record write takes one SRAM slot in the record bank. A third-level base
+takes two slots in the node SRAMs, since the slice reads the node word in the
+first, replaces the key and writes the word back in the second, ``RMW_GAP``
+cycles later. An upper-level base is written to flops and takes no slot. The
+engine opens no read-modify-write while another is open, so two keys of one
+node in one batch are written in turn.
+
+The engine asserts ``upd_reserve`` a fixed number of cycles ahead of each SRAM
+write. The slice then leaves an admission bubble, which reaches the SRAM in the
+cycle of the write. All offsets come from the shared package, so a stage added
+during closure moves the reserve, the write and the drain together.
+
+Register reads take priority on the master table, so the engine's master-table
+write can wait. Each entry's master-table write therefore completes before the
+entry's first slot reserve is sent, and nothing stalls the slice sequence
+after it. A reserved slot and its write then stay a fixed distance apart.
+
+5.3 Control command
+-------------------
+
+The update bus also carries a control command, whose data every slice keeps.
+Bit 0 is the lookup enable, and bit 1 is the atomic quiesce bit of section 11.
+Keys and SRAMs are not reset, so a slice answers no aperture until software
+sets the lookup enable. The engine sends a control command only between
+batches, so a change of ``CONTROL`` takes effect from the next batch.
+
+6 Top level
+===========
+
+The top contains the register port, the update engine, the master table, the
+denied-access log and the 64-bit read latch. The register port crosses into
+the core domain by a four-phase handshake (section 7.1). The engine holds the
+staging buffer in clock-gated flops, the range, the batch state machine, the
+generation counter and the master-table port. The master table holds the
+records in four banks for register reads and for the batch checks. The log
+takes denials from four four-entry queues, one for each slice, in round robin
+into its SRAM, adds the slice number and counts the records that it drops. A
+read of a low half latches the whole 64-bit word, and a read of a high half
+returns the latch, so no word is read torn.
+
+Register reads of the master table and the log take priority over the engine
+and the log writer on the SRAM ports, so every register access has a fixed
+longest time. An access whose synchronised request falls before it completes
+is dropped without an acknowledge, so a reset of the register port alone
+leaves the core ready for the next access. The log writes one entry a cycle,
+so denials from more than one slice at full rate fill the queues, and the
+excess is dropped and counted.
+
+7 Clocks, resets and test
+=========================
+
+7.1 Clocks
+----------
+
+The following table gives the clocks in each mode.
+
+=========  ====================  ================  ===================
+Clock      func                  shift             Relation
+=========  ====================  ================  ===================
+clk        941 ps (1.0625 GHz)   10 ns (100 MHz)   Core clock
+reg_clk    5 ns (200 MHz)        10 ns (100 MHz)   Asynchronous to clk
+=========  ====================  ================  ===================
+
+The crossings between the two domains are the register port's handshake and
+the resets, listed below. Each is bounded by a maximum delay of one core
+period (941 ps).
+
+================================  ================  =============================================
+Signal                            Direction         Method
+================================  ================  =============================================
+reg_req                           reg_clk to clk    Two-flop synchroniser
+reg_addr, reg_we, reg_wdata       reg_clk to clk    Held stable while reg_req is high, sampled
+                                                    after the synchronised request
+Core acknowledge                  clk to reg_clk    Two-flop synchroniser
+Read data                         clk to reg_clk    Held stable, captured on the synchronised
+                                                    acknowledge
+rst_n, reg_rst_n                  To each domain    Reset synchroniser
+================================  ================  =============================================
+
+7.2 Resets
+----------
+
+``rst_n`` is synchronised in each slice and in the top's core domain.
+``reg_rst_n`` is synchronised in the register-port domain and also into
+``clk``, so that the core starts no access while the register port is in
+reset. Logic uses the synchronised reset synchronously, because the kit's scan
+flops have no asynchronous reset. Keys, queue payload, staging and SRAM
+contents are not reset.
+
+Each reset can be applied alone. What each does, its minimum length in cycles
+of every clock that it must clear, and the rule that no port accepts a
+transfer while the logic behind it is in reset are given in "FULDA-MRR
+interface specification", section 7.
+
+7.3 Test
+--------
+
+Every flop but the first stage of each synchroniser is on a scan chain,
+stitched by placement. Chain ``i`` (0 to 3) runs through ``u_slice<i>`` from
+``scan_in[i]`` to ``scan_out[i]``, and chain 4 through the top's own flops. In
+``shift`` both ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+100 MHz. ``test_mode`` enables every clock gate and makes every reset
+synchroniser pass the raw reset. The clock gates are the kit's integrated
+clock gate behind a wrapper, with the test enable tied to ``test_mode``. They
+gate the key registers, the admit queue's payload and the staging buffer.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The die is about 2:1. The slices stand in a row along the south edge, from
+``u_slice0`` in the west to ``u_slice3`` in the east, and the top's logic and
+SRAMs fill a strip along the north edge. A narrow south strip of the top holds
+the port buffers and the clock trunk. The following table gives the first-cut
+sizes, which are derived in section 10.2.
+
+====================  ====================  ==========================================
+Region                Size (um)             Contents
+====================  ====================  ==========================================
+Die                   about 410 x 215       Whole design
+Slice                 about 92 x 144        Lookup slice, hardened
+Channel               at most 10 wide       Between neighbouring slices
+South strip           about 8 tall          Port buffers and clock trunk
+North strip           about 63 tall         Top logic and five SRAMs
+====================  ====================  ==========================================
+
+8.2 Slice
+---------
+
+Inside a slice the data flow from south to north and back. Requests enter
+along the south edge and pass north through the admit logic to the key flops
+and their compares in the middle. The node SRAMs stand together against the
+east edge with their pins facing west, so the 512-bit read meets the 15
+comparators beside them. The record SRAMs stand against the west edge, and the
+check and response logic returns to the south edge. The update bus and the
+log cross the north edge.
+
+Only three record banks fit against the west edge (3 x 42 um of 144 um), so
+the fourth is placed below the node SRAMs. The following table gives the
+macro placement.
+
+====================  =====  ====================================  ===========  =========
+Macro                 Count  Place                                 Orientation  Pins face
+====================  =====  ====================================  ===========  =========
+``fakeram7_64x256``   2      East edge, stacked                    R0           West
+``fakeram_256x64``    3      West edge, stacked                    MY           East
+``fakeram_256x64``    1      East edge, below the node SRAMs       R0           West
+====================  =====  ====================================  ===========  =========
+
+A band about 6 um wide in front of each pin edge is held to a low placement
+density, so that the hold cells of section 10.2 can be placed beside the pins.
+The base revision also leaves placement room beside the admit logic for the
+ECO of section 11.
+
+8.3 Top
+-------
+
+The south strip holds the buffers between the top's request and response pins
+and the slices' pins, at most one a signal, and the clock trunk. In the north
+strip the log SRAM and the register-port logic stand at the west end, and the
+four master-table banks stand near the engine at the centre. The log queues
+lie in the north strip above the slices' north edges. The delayed clock branch
+runs north through the channel between ``u_slice1`` and ``u_slice2``.
+
+8.4 Pins
+--------
+
+The following table gives the pin placement of the top.
+
+=========================================  =====================================================
+Pins                                       Place
+=========================================  =====================================================
+req<i>_*, rsp<i>_*                         South edge, directly in front of u_slice<i>, on M5
+clk, rst_n                                 Middle of the south edge, below the channel between
+                                           u_slice1 and u_slice2
+reg_*, reg_clk, reg_rst_n                  West edge
+scan_en, test_mode, scan_in, scan_out      North edge
+VDD, VSS                                   M7 straps over the whole die
+=========================================  =====================================================
+
+A slice has its ``req_`` and ``rsp_`` pins on the south edge on M5, its clock
+pin at the middle of the south edge, its ``upd_``, ``log_`` and test pins on
+the north edge, and its supply pins on M6.
+
+8.5 Layers and power grid
+-------------------------
+
+The following table gives the routing layers and the power grid of each
+level.
+
+=====  ==========  ==================================================================================
+Level  Signals     Power grid
+=====  ==========  ==================================================================================
+Slice  M1 to M6    M1 and M2 rails, M5 and M6 straps, straps over the macros to reach their M4 pins,
+                   supply pins on M6
+Top    M1 to M7    As the slice, and M7 straps over the whole die joined to the slices' M6 straps
+=====  ==========  ==================================================================================
+
+The chip's M8 straps run east to west at a 40 um pitch. The top's grid is fed
+only at the crossings of its M7 straps with those M8 straps, never over whole
+straps. The top's M7 straps over each slice stand at the same offsets from
+the slice's origin in every copy, and their crossings with the slice's M6
+straps are the slice's planned feed points.
+
+9 Clock distribution
+====================
+
+The core clock runs from its pin along the south strip to each slice's clock
+pin at the middle of the slice's south edge. This avoids a climb to the north
+strip and back, which would cost about 490 um of wire and about 630 ps. A
+branch runs north through the central channel to the top's own flops and
+SRAMs, and is delayed to the slices' measured internal insertion delay.
+
+Every flop and SRAM of the die is clocked within one window of 490 to 590 ps
+from the ``clk`` pin at the slow corner. The estimated split is about 200 ps
+of trunk to a slice's clock pin and 290 to 390 ps inside the slice, and the
+top's branch is delayed into the same window.
+
+The port budgets count from the mean clock arrival at the registers. The
+slice's port budgets are derived from the top's, with the top's wire and
+buffer and the clock offset between the slice's pin and the die's mean arrival
+included, and flat timing across the hierarchy checks them. The skew counts
+every flop and SRAM of the die, so it is measured flat.
+
+10 Budgets
+==========
+
+10.1 Targets
+------------
+
+The following table gives the targets and how each is checked. Those that
+the sign-off command does not measure are checked by the project's own
+scripts.
+
+===============  =================================================================  ==========================
+Item             Target                                                             Checked by
+===============  =================================================================  ==========================
+Setup            941 ps less 28 ps uncertainty, 5% OCV, SS 0.63 V 100 C             Sign-off, both levels
+Hold             10 ps uncertainty, 5% OCV, FF                                      Sign-off, both levels
+Requests and     Input 425 ps, output 375 ps, from the mean clock arrival           Sign-off at the top,
+responses                                                                           flat timing script
+Register port    2.5 ns each way on reg_clk                                         Sign-off at the top
+Insertion delay  Every flop and SRAM within 490 to 590 ps at SS                     Own script, flat
+Skew             At most 100 ps over every flop and SRAM, at every corner           Own script, flat
+IR drop          3% a rail, shared 1% in a slice and 2% in the top                  Sign-off, both levels
+Cells            25,000 a slice and 14,000 in the top                               Own script, placed count
+Cell limit       Twice the above, with the synthesised netlist held to 1.5 times    Sign-off
+                 the limit
+SLVT             At most 35% of the cells at each level                             Own script
+Utilisation      52% in the routed slice                                            Own script
+Latency          At most 12 cycles without contention                               Testbench figure
+Throughput       One lookup a cycle a slice, 4.25 G lookups/s in all                Testbench figure
+===============  =================================================================  ==========================
+
+The slice's IR run is fed only at the planned crossings of the top's M7
+straps with its M6 straps, so that the drop along M6 between crossings is
+counted at the slice level. The top's run is fed at the M8 crossings of
+section 8.5.
+
+10.2 Derived sizes and margins
+------------------------------
+
+**Slice outline.** Utilisation is the standard-cell area (logic, buffers,
+hold cells, clock tree and taps, without fill) over the slice core area less
+the macros, and the 52% binds the routed slice. The outline is therefore set
+from the synthesised area times the growth measured at the first placement
+and clock tree. The first cut, derived in the following table, takes 25,000
+cells at an average of about 0.15 um2, of which about a seventh are scan flops
+of 0.36 um2.
+
+===================================  ==========================================  ==============
+Quantity                             Derivation                                  Value
+===================================  ==========================================  ==============
+Standard-cell area, routed           25,000 x 0.15 um2                           3,800 um2
+Core less macros at 52%              3,800 / 0.52                                7,330 um2
+Macro area                           2 x 1,556 + 4 x 702                         5,920 um2
+Slice core area                      7,330 + 5,920                               13,250 um2
+Slice outline                        Taller than wide                            92 x 144 um
+Utilisation counting macros          (3,800 + 5,920) / 13,250                    73%
+===================================  ==========================================  ==============
+
+The slice is taller than wide because a wider slice would widen the die and
+leave more of the north strip empty. The 144 um height holds the two node
+SRAMs and a record bank in the east column (135.6 um). The 92 um width holds
+the west record column (16.7 um), the east column (33.3 um) and a logic column
+of about 42 um between them.
+
+**Die and aspect.** The width is the row of slices with its channels and a
+margin of about 6 um at each side, 4 x 92 + 3 x 10 + 2 x 6 = 410 um. Half of
+that is 205 um. The height must also hold the 8 um south strip, the 144 um
+slices and a north strip with the 42 um SRAMs, the engine, the log queues and
+the east-to-west run of the update bus and four log buses (about 330
+signals). This gives about 215 um, or 1.9:1.
+
+**Channel.** The slices' buses leave through their south and north edges, so
+a channel carries only the top's power and, in the central channel, the
+delayed clock branch and the reset. The 10 um limit is the width budget of the
+row of slices above.
+
+**Insertion window.** The insertion delay is at most 590 ps and the skew at
+most 100 ps, so every flop and SRAM must lie within 490 to 590 ps. A tree that
+balanced the slice clock pins with the top's own flops at about 200 ps would
+leave those flops about 390 ps ahead of the slices' flops, so the top's branch
+is delayed instead (section 9).
+
+**Credit loop.** Let L be the cycles from a lookup's admission until a credit
+returned for its response can be used again, without the receiver's delay D
+from ``rsp<i>_valid`` at 1 to ``rsp<i>_credit`` at 1. The 16 credits
+circulate in a loop of L + D cycles, so a slice runs at full rate while
+L + D is at most 16, and at 16 / (L + D) lookups a cycle otherwise. The
+planned stages give about L = 8 (AD to OUT, the credit's input register and
+the counter update). The rule is stated for L = 10, so that it holds with up
+to two stages added between AD and OUT during closure. The receiver must
+therefore return each credit within 6 cycles for full rate, and a later return
+gives at least 16 / (10 + D), for example 0.89 lookups a cycle at D = 8.
+
+**Hold cells at the SRAM inputs.** At the fast corner an SRAM input needs
+55 ps of hold (estimate, derated) plus 10 ps of uncertainty and a few tens of
+picoseconds of local skew, against about 33 ps of flop clock-to-output. A hold
+buffer gives about 12 ps at FF, so about five are needed on each input pin.
+A slice has 824 SRAM input pins (2 x 264 and 4 x 74), which gives about
+4,100 hold cells and about 4 points of utilisation. A node SRAM needs about
+96 um2 of hold cells along its 46.8 um pin edge, which a 6 um band holds at
+about a third of its area.
+
+**IR drop.** The 3% a rail is 18.9 mV at 0.63 V, and is shared 1% (6.3 mV) in
+a slice and 2% (12.6 mV) in the top, since the drops of the two levels add.
+One SRAM at 4 mW draws 6.3 mA at 0.63 V, so 1 ohm of M6 between a feed point
+and an SRAM costs the whole slice share. The slice's M6 straps must therefore
+carry each SRAM's current to the nearest M7 crossings through far less than
+1 ohm, and the top's M7 straps are placed over the SRAM columns and the logic
+column of each slice.
+
+11 ECO
+======
+
+The atomic quiesce change holds every atomic at the queue head while a batch
+is pending, whenever ``CONTROL.ATOMIC_QUIESCE`` is 1. It adds one flop a
+slice, loaded by the existing control command, and changes the admit term so
+that an atomic head is also held. The top already stores the bit and sends it
+in both revisions. Because the control command is sent only between batches,
+a change of the bit takes effect from the next batch.
+
+The ECO is a script on the signed-off databases, with the RTL change as a
+patch in ``eco/`` that the build applies to a copy. At most 200 cells a slice
+and 50 in the top may be added or moved. The floorplan, pins, macros and clock
+tree stay frozen, and the new flops join existing clock leaves and scan
+chains. Both revisions are shipped, so that the memory-model review can choose
+either, and both are signed off at both levels, the ECO with its own
+configurations and the same limits.
