@@ -1,0 +1,145 @@
+# ============================================================================
+# Makefile
+# Synthesis and layout of the registry, slice and top
+# ============================================================================
+
+BUILD     := build
+RTL_FILES ?= rtl/mrr_pkg.sv $(filter-out rtl/mrr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+include tools/tools.mk
+
+.PHONY: all FORCE
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-views slice-equiv
+.PHONY: top-synth top-floorplan top-gpl top-place top-equiv
+.PHONY: ci-gpl clean
+
+all: top-place
+
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns on new content, not on new dates
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON := flow/lib/kit.tcl flow/lib/common.tcl tools/layout_hooks.tcl
+
+# $(1) level
+define level_rules
+
+$(BUILD)/$(1)/synth.sum: $(VIEWS_$(1)) FORCE
+	$$(call stamp,$(RTL_FILES) constraints/$(1).sdc tools/synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl $(VIEWS_$(1)))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
+	$$(call run_synth,$(1))
+
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v FORCE
+	$$(call stamp,$$< constraints/$(1).sdc $(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl)
+
+$(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.sum
+	$$(call run_layout,$(1),floorplan)
+
+$(BUILD)/$(1)/gpl.sum: $(BUILD)/$(1)/1_floorplan.odb FORCE
+	$$(call stamp,$$< constraints/$(1).sdc $(FLOW_COMMON) flow/lib/gpl.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/$(1)/setup.tcl)
+
+$(BUILD)/$(1)/2_gpl.odb: $(BUILD)/$(1)/gpl.sum
+	$$(call run_layout,$(1),gpl)
+
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/2_gpl.odb FORCE
+	$$(call stamp,$$< constraints/$(1).sdc $(FLOW_COMMON) flow/lib/place.tcl flow/lib/reports.tcl flow/$(1)/setup.tcl)
+
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sum
+	$$(call run_layout,$(1),place)
+
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/3_place.odb flow/lib/picture.tcl
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(CURDIR)/$(BUILD)/$(1) FLOW_ROOT=$(CURDIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit -log $(BUILD)/$(1)/logs/picture.log flow/lib/picture.tcl > /dev/null 2>&1
+
+endef
+
+VIEWS_mrr_slice :=
+VIEWS_mrr_top   := $(BUILD)/mrr_slice/views/mrr_slice.lef
+BLOCKS_mrr_top  := mrr_slice
+CLOCKS_mrr_slice := clk
+CLOCKS_mrr_top   := clk reg_clk
+
+$(eval $(call level_rules,mrr_slice))
+$(eval $(call level_rules,mrr_top))
+
+# ----------------------------------------------------------------------------
+# Slice views for the top
+# ----------------------------------------------------------------------------
+
+# One session a corner
+$(BUILD)/mrr_slice/views/mrr_slice.lef: $(BUILD)/mrr_slice/3_place.odb flow/lib/views.tcl
+	FLOW_CORNER=slow $(call run_layout_step,mrr_slice,views,views_slow)
+	FLOW_CORNER=fast $(call run_layout_step,mrr_slice,views,views_fast)
+
+# ----------------------------------------------------------------------------
+# Targets by level
+# ----------------------------------------------------------------------------
+
+slice-synth:     $(BUILD)/mrr_slice/synth.v
+slice-floorplan: $(BUILD)/mrr_slice/1_floorplan.odb
+slice-gpl:       $(BUILD)/mrr_slice/2_gpl.odb
+slice-place:     $(BUILD)/mrr_slice/3_place.odb $(BUILD)/mrr_slice/placed.png
+slice-views:     $(BUILD)/mrr_slice/views/mrr_slice.lef
+
+top-synth:       $(BUILD)/mrr_top/synth.v
+top-floorplan:   $(BUILD)/mrr_top/1_floorplan.odb
+top-gpl:         $(BUILD)/mrr_top/2_gpl.odb
+top-place:       $(BUILD)/mrr_top/3_place.odb $(BUILD)/mrr_top/placed.png
+
+# The last netlist of the slice flow against the RTL
+slice-equiv: $(BUILD)/mrr_slice/2_gpl.odb
+	$(call run_equiv,mrr_slice,$(BUILD)/mrr_slice/2_gpl_equiv.v)
+
+top-equiv: $(BUILD)/mrr_top/2_gpl.odb
+	$(call run_equiv,mrr_top,$(BUILD)/mrr_top/2_gpl_equiv.v)
+
+# Continuous integration: the slice through global placement, then the
+# equivalence of its netlist
+ci-gpl: slice-gpl slice-equiv
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+SIGNOFF := signoff
+OUT     := $(BUILD)/signoff
+
+.PHONY: ci ci-function ci-early ci-floorplan check-floorplan
+
+ci: ci-function ci-gpl ci-early ci-floorplan
+
+# Sources alone: lock, design rules, the testbench and its mutants
+ci-function:
+	$(SIGNOFF) run signoff/mrr_top.toml --only lock,design,bench,mutants --out $(OUT)/ci_top_function
+	$(SIGNOFF) run signoff/mrr_slice.toml --only lock,design,bench --out $(OUT)/ci_slice_function
+
+# Constraints and taps of each level before routing
+ci-early: $(BUILD)/mrr_slice/2_gpl.odb slice-views top-synth
+	$(SIGNOFF) run signoff/mrr_slice.toml --early $(BUILD)/mrr_slice/2_gpl.def --out $(OUT)/ci_slice_early
+	$(SIGNOFF) run signoff/mrr_top.toml --early $(BUILD)/mrr_top/synth.v --out $(OUT)/ci_top_early
+
+# Floorplan and scan targets on the placed slice, and once on a bad input
+check-floorplan: $(BUILD)/mrr_slice/2_gpl.odb
+	FLOOR_LEVEL=mrr_slice FLOOR_DEF=$(BUILD)/mrr_slice/2_gpl.def FLOOR_SETUP=flow/mrr_slice/setup.tcl \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/mrr_slice/logs/check_floorplan.log 2>&1 \
+	  || (grep -v '^\[' $(BUILD)/mrr_slice/logs/check_floorplan.log; exit 1)
+	grep -E '^(pass|FAIL)' $(BUILD)/mrr_slice/logs/check_floorplan.log | sort | uniq -c | sort -rn | head -20
+
+ci-floorplan: check-floorplan
+	! FLOOR_LEVEL=mrr_slice FLOOR_DEF=$(BUILD)/mrr_slice/2_gpl.def FLOOR_SETUP=tests/cases/slice_setup_wrong_layer.tcl \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/mrr_slice/logs/check_floorplan_bad.log 2>&1
+	grep -q '^FAIL *routing_layers' $(BUILD)/mrr_slice/logs/check_floorplan_bad.log
+
+clean:
+	rm -rf $(BUILD)/mrr_slice $(BUILD)/mrr_top
+
+FORCE:

@@ -1,0 +1,114 @@
+# ============================================================================
+# common.tcl
+# Settings, libraries and design loading for every stage
+# ============================================================================
+
+set flow_level  $::env(FLOW_LEVEL)
+set flow_build  $::env(FLOW_BUILD)
+set flow_root   $::env(FLOW_ROOT)
+set flow_report $flow_build/reports
+
+file mkdir $flow_report
+
+source $flow_root/flow/lib/kit.tcl
+source $flow_root/flow/$flow_level/setup.tcl
+
+# Tool-specific steps live outside the flow and are sourced when named
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+proc flow_hook {step} {
+  if {[info commands flow_hook_$step] ne ""} {
+    flow_hook_$step
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Libraries and views
+# ----------------------------------------------------------------------------
+
+proc flow_read_libraries {} {
+  read_lef $::kit_tech_lef
+  foreach lef $::kit_cell_lefs {
+    read_lef $lef
+  }
+  foreach lef $::kit_macro_lefs {
+    read_lef $lef
+  }
+  foreach block $::flow_blocks {
+    read_lef $::flow_build/../$block/views/$block.lef
+  }
+
+  # Both corners, or the one named for writing timing views
+  set corners {slow fast}
+  if {[info exists ::env(FLOW_CORNER)]} {
+    set corners $::env(FLOW_CORNER)
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    set cell_libs [expr {$corner eq "slow" ? $::kit_libs_slow : $::kit_libs_fast}]
+    foreach lib [concat $cell_libs $::kit_macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+    foreach block $::flow_blocks {
+      read_liberty -corner $corner $::flow_build/../$block/views/${block}_$corner.lib
+    }
+  }
+}
+
+# Queries of the SDC that find nothing are recorded for the checks
+set flow_unmatched {}
+set flow_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+
+proc flow_watch_queries {} {
+  foreach command $::flow_queries {
+    rename ::$command ::flow_plain_$command
+    proc ::$command {args} [string map [list @ $command] {
+      set found [::flow_plain_@ {*}$args]
+      if {[llength $found] == 0} {
+        lappend ::flow_unmatched "@ $args"
+      }
+      return $found
+    }]
+  }
+}
+
+proc flow_unwatch_queries {} {
+  foreach command $::flow_queries {
+    rename ::$command {}
+    rename ::flow_plain_$command ::$command
+  }
+}
+
+proc flow_read_constraints {} {
+  flow_watch_queries
+  read_sdc $::flow_root/constraints/$::flow_level.sdc
+  flow_unwatch_queries
+  source $::kit_rc_tcl
+  set_dont_use $::kit_dont_use
+  flow_hook after_constraints
+}
+
+proc flow_load_netlist {netlist} {
+  flow_read_libraries
+  read_verilog $netlist
+  link_design $::flow_level
+  flow_read_constraints
+}
+
+proc flow_load_db {db} {
+  flow_read_libraries
+  read_db $db
+  flow_read_constraints
+}
+
+# ----------------------------------------------------------------------------
+# Saving a stage
+# ----------------------------------------------------------------------------
+
+proc flow_save {stage} {
+  write_db $::flow_build/$stage.odb
+  write_def $::flow_build/$stage.def
+  write_verilog $::flow_build/$stage.v
+}

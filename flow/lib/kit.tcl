@@ -1,0 +1,69 @@
+# ============================================================================
+# kit.tcl
+# ASAP7 library, LEF and layer settings
+# ============================================================================
+
+set kit_dir      $::env(FLOW_HOME)/platforms/asap7
+set kit_lib_dir  $kit_dir/lib/NLDM
+set kit_lef_dir  $kit_dir/lef
+
+# ----------------------------------------------------------------------------
+# Threshold voltages
+# ----------------------------------------------------------------------------
+
+# The first flavour gives the flops and the clock buffers. SLVT stays out
+# unless timing needs it, since at most 35% of the cells may be SLVT.
+if {[info exists ::env(FLOW_VT)]} {
+  set kit_vt_list $::env(FLOW_VT)
+} else {
+  set kit_vt_list {R L}
+}
+
+proc kit_cell_libs {corner} {
+  set files {}
+  foreach vt $::kit_vt_list {
+    foreach group {AO INVBUF OA SIMPLE} {
+      set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+      lappend files $::kit_lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib.gz
+    }
+    lappend files $::kit_lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# Slow corner SS 0.63 V 100 C, fast corner FF 0.77 V 25 C
+set kit_libs_slow [kit_cell_libs SS]
+set kit_libs_fast [kit_cell_libs FF]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Typical-only views, used at every corner behind a 10% derate
+set kit_macros     {fakeram_256x64 fakeram7_64x256}
+set kit_macro_libs [lmap name $kit_macros { string cat $kit_lib_dir/$name.lib }]
+set kit_macro_lefs [lmap name $kit_macros { string cat $kit_lef_dir/$name.lef }]
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+
+set kit_tech_lef  $kit_lef_dir/asap7_tech_1x_201209.lef
+set kit_cell_lefs [lmap vt $kit_vt_list { string cat $kit_lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set kit_site      asap7sc7p5t
+set kit_rc_tcl    $kit_dir/setRC.tcl
+set kit_rcx_rules $kit_dir/rcx_patterns.rules
+set kit_tracks    $kit_dir/openRoad/make_tracks.tcl
+
+set kit_primary   [lindex $kit_vt_list 0]
+set kit_tap_cell  TAPCELL_ASAP7_75t_$kit_primary
+set kit_tie_high  [list TIEHIx1_ASAP7_75t_$kit_primary H]
+set kit_tie_low   [list TIELOx1_ASAP7_75t_$kit_primary L]
+
+# ----------------------------------------------------------------------------
+# Cells kept out of synthesis and repair
+# ----------------------------------------------------------------------------
+
+# DFFHQx4 has no scan twin, so plain flops map to DFFHQN and are later
+# swapped for SDFH. Scan flops enter only by that swap.
+set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
