@@ -79,6 +79,7 @@ $(eval $(call level_rules,mrr_top))
 $(BUILD)/mrr_slice/views/mrr_slice.lef: $(BUILD)/mrr_slice/3_place.odb flow/lib/views.tcl
 	FLOW_CORNER=slow $(call run_layout_step,mrr_slice,views,views_slow)
 	FLOW_CORNER=fast $(call run_layout_step,mrr_slice,views,views_fast)
+	FLOW_CORNER=typical $(call run_layout_step,mrr_slice,views,views_typical)
 
 # ----------------------------------------------------------------------------
 # Targets by level
@@ -122,21 +123,27 @@ ci-function:
 	$(SIGNOFF) run signoff/mrr_top.toml --only lock,design,bench,mutants --out $(OUT)/ci_top_function
 	$(SIGNOFF) run signoff/mrr_slice.toml --only lock,design,bench --out $(OUT)/ci_slice_function
 
-# Constraints and taps of each level before routing
-ci-early: $(BUILD)/mrr_slice/2_gpl.odb slice-views top-synth
-	$(SIGNOFF) run signoff/mrr_slice.toml --early $(BUILD)/mrr_slice/2_gpl.def --out $(OUT)/ci_slice_early
-	$(SIGNOFF) run signoff/mrr_top.toml --early $(BUILD)/mrr_top/synth.v --out $(OUT)/ci_top_early
+# Constraints and taps of each level before routing, on its placed layout
+ci-early: slice-place top-place
+	$(SIGNOFF) run signoff/mrr_slice.toml --early $(BUILD)/mrr_slice/3_place.def --out $(OUT)/ci_slice_early
+	$(SIGNOFF) run signoff/mrr_top.toml --early $(BUILD)/mrr_top/3_place.def --out $(OUT)/ci_top_early
 
-# Floorplan and scan targets on the placed slice, and once on a bad input
-check-floorplan: $(BUILD)/mrr_slice/2_gpl.odb
-	FLOOR_LEVEL=mrr_slice FLOOR_DEF=$(BUILD)/mrr_slice/2_gpl.def FLOOR_SETUP=flow/mrr_slice/setup.tcl \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/mrr_slice/logs/check_floorplan.log 2>&1 \
-	  || (grep -v '^\[' $(BUILD)/mrr_slice/logs/check_floorplan.log; exit 1)
-	grep -E '^(pass|FAIL)' $(BUILD)/mrr_slice/logs/check_floorplan.log | sort | uniq -c | sort -rn | head -20
+# Floorplan and scan targets on each placed level, and once on a bad input
+FLOOR_CHECK = FLOOR_SLICE_LEF=$(BUILD)/mrr_slice/views/mrr_slice.lef \
+  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: slice-place top-place
+	FLOOR_LEVEL=mrr_slice FLOOR_DEF=$(BUILD)/mrr_slice/3_place.def FLOOR_SETUP=flow/mrr_slice/setup.tcl \
+	  $(FLOOR_CHECK) > $(BUILD)/mrr_slice/logs/check_floorplan.log 2>&1 \
+	  || (grep -E '^(FAIL|FLOOR)' $(BUILD)/mrr_slice/logs/check_floorplan.log; exit 1)
+	FLOOR_LEVEL=mrr_top FLOOR_DEF=$(BUILD)/mrr_top/3_place.def FLOOR_SETUP=flow/mrr_top/setup.tcl \
+	  $(FLOOR_CHECK) > $(BUILD)/mrr_top/logs/check_floorplan.log 2>&1 \
+	  || (grep -E '^(FAIL|FLOOR)' $(BUILD)/mrr_top/logs/check_floorplan.log; exit 1)
+	grep -h '^FLOORPLAN' $(BUILD)/mrr_slice/logs/check_floorplan.log $(BUILD)/mrr_top/logs/check_floorplan.log
 
 ci-floorplan: check-floorplan
-	! FLOOR_LEVEL=mrr_slice FLOOR_DEF=$(BUILD)/mrr_slice/2_gpl.def FLOOR_SETUP=tests/cases/slice_setup_wrong_layer.tcl \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/mrr_slice/logs/check_floorplan_bad.log 2>&1
+	! FLOOR_LEVEL=mrr_slice FLOOR_DEF=$(BUILD)/mrr_slice/3_place.def FLOOR_SETUP=tests/cases/slice_setup_wrong_layer.tcl \
+	  $(FLOOR_CHECK) > $(BUILD)/mrr_slice/logs/check_floorplan_bad.log 2>&1
 	grep -q '^FAIL *routing_layers' $(BUILD)/mrr_slice/logs/check_floorplan_bad.log
 
 clean:

@@ -53,8 +53,21 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+# The rows stop short of the SRAMs, so the core is the box of the rows and
+# the macros together
 set die  [$block getDieArea]
 set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lassign $core_box llx lly urx ury
+    set core_box [list [expr {min($llx, [$box xMin])}] [expr {min($lly, [$box yMin])}] \
+      [expr {max($urx, [$box xMax])}] [expr {max($ury, [$box yMax])}]]
+  }
+}
+set core [odb::Rect]
+$core init {*}$core_box
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -319,6 +332,9 @@ proc next_on_chain {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDFH* $master] && $pin eq "SI"} {
         lappend found $inst
+      } elseif {[[$inst getMaster] isBlock] && $pin eq "scan_in"} {
+        lappend nets [[$inst findITerm scan_out] getNet]
+        lappend ::through_blocks [$inst getName]
       } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -345,6 +361,7 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set length 0
   set ended ""
+  set ::through_blocks {}
   while {$net ne "NULL" && $length <= [dict size $scan_flops] + 1} {
     set next [next_on_chain $net]
     set flop ""
@@ -367,7 +384,7 @@ foreach bterm [$block getBTerms] {
     incr chains
   }
   result scan_chain [expr {$ended ne "" && [string match scan_out* $ended]}] \
-    "[$bterm getName] -> $ended, $length flops"
+    "[$bterm getName] -> $ended, $length flops [join $::through_blocks]"
 }
 set off [expr {[dict size $scan_flops] - [dict size $on_chain]}]
 result scan_coverage [expr {$off == 0 && [dict size $scan_flops] > 0}] "$off scan flops on no chain"

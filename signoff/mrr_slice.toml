@@ -46,3 +46,59 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The top's budgets of 425 ps in and 375 ps out, plus 40 ps of top wire and
+# buffer between the top's pin and the slice's pin
+[[timing.port]]
+name      = "req_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.465]
+output_ns = [0.0, 0.415]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "rsp_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.465]
+output_ns = [0.0, 0.415]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# The update bus and the log run between the slice and flops of the top,
+# half the period each side
+[[timing.port]]
+name      = "upd_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4705]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "log_*"
+modes     = ["func"]
+output_ns = [0.0, 0.4705]
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.3764]
+output_ns = [0.0, 0.3764]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Shift: 40% of the 10 ns period at each end
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name   = "*"
+driver = "BUFx2_ASAP7_75t_R"

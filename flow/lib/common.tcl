@@ -47,7 +47,7 @@ proc flow_read_libraries {} {
   }
   define_corners {*}$corners
   foreach corner $corners {
-    set cell_libs [expr {$corner eq "slow" ? $::kit_libs_slow : $::kit_libs_fast}]
+    set cell_libs [set ::kit_libs_$corner]
     foreach lib [concat $cell_libs $::kit_macro_libs] {
       read_liberty -corner $corner $lib
     }

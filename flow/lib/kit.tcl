@@ -31,9 +31,10 @@ proc kit_cell_libs {corner} {
   return $files
 }
 
-# Slow corner SS 0.63 V 100 C, fast corner FF 0.77 V 25 C
-set kit_libs_slow [kit_cell_libs SS]
-set kit_libs_fast [kit_cell_libs FF]
+# Slow corner SS 0.63 V 100 C, fast FF 0.77 V 0 C, typical TT 0.7 V 25 C
+set kit_libs_slow    [kit_cell_libs SS]
+set kit_libs_fast    [kit_cell_libs FF]
+set kit_libs_typical [kit_cell_libs TT]
 
 # ----------------------------------------------------------------------------
 # Macros

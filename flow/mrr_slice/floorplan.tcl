@@ -36,9 +36,14 @@ set record_srams [flow_macros fakeram_256x64]
 lassign [flow_master_size fakeram7_64x256] node_width node_height
 lassign [flow_master_size fakeram_256x64]  record_width record_height
 
+# Macro placement snaps each SRAM up onto the 48 nm pitch of its M4 pins,
+# so the stacks start from the highest pitch line inside the core
+set pin_pitch 0.048
+set stack_top [expr {floor($core_ury / $pin_pitch + 1e-6) * $pin_pitch}]
+
 # Node SRAMs stacked in the north-east corner, pins facing west to the
 # comparators
-set y $core_ury
+set y $stack_top
 foreach inst $node_srams {
   set y [expr {$y - $node_height}]
   place_macro -macro_name [$inst getName] -location [list [expr {$core_urx - $node_width}] $y] -orientation R0
@@ -49,7 +54,7 @@ foreach inst $node_srams {
 set west_fit [expr {int(($core_ury - $core_lly - $fp_pin_halo) / $record_height)}]
 set west_fit [expr {min($west_fit, [llength $record_srams] - 1)}]
 
-set west_y $core_ury
+set west_y $stack_top
 set east_y $y
 set index 0
 foreach inst $record_srams {

@@ -21,11 +21,11 @@ set fp_growth          1.15
 # Core height over width
 set fp_aspect          1.55
 set fp_core_margin     1.08
-# Smallest core that holds the SRAM columns: 3 record banks (126 um) or
-# 2 node SRAMs and a bank (135.6 um) high, a node SRAM and a bank
-# (50 um) wide, with the pin strips, a channel of logic between and 14 um
-# of rows below the east column so that they still get taps
-set fp_min_core_height 150.0
+# Smallest core that holds the SRAM columns: 3 record banks (126 um) on
+# the west and 2 node SRAMs and a bank (135.6 um) on the east, a node SRAM
+# and a bank (50 um) wide, with the pin strips and a channel of logic
+# between. Any more height widens the die away from 2:1.
+set fp_min_core_height 137.2
 set fp_min_core_width  80.0
 
 # Keep-out beside the SRAM pin edges, room for about five hold buffers a pin

@@ -16,7 +16,7 @@ lassign [flow_master_size fakeram_256x64] sram_width  sram_height
 # north strip for the top's SRAMs and logic above
 set row_width   [expr {[llength $slices] * $slice_width + ([llength $slices] - 1) * $fp_channel}]
 set north_strip [expr {$sram_height + $fp_north_margin}]
-set core_height [expr {$fp_south_strip + $slice_height + $fp_channel + $north_strip}]
+set core_height [expr {$fp_south_strip + $slice_height + $fp_north_gap + $north_strip}]
 
 # One um of slack lets the slices snap to the tracks inside the core
 flow_outline [expr {$row_width + 1.0}] $core_height [list \

@@ -19,8 +19,12 @@ set fp_core_margin     1.08
 set fp_channel         8.0
 # South strip for the port buffers and the clock trunk
 set fp_south_strip     8.0
-# Rows of the north strip below the top's SRAMs (42 um)
-set fp_north_margin    6.0
+# Rows of the north strip below the top's SRAMs (42 um), and the gap
+# between the slices' north edge and that strip. The strip's rows beside
+# the SRAMs hold the top's logic at about a fifth of their area, so both
+# stay small to keep the die near 2:1.
+set fp_north_margin    2.0
+set fp_north_gap       4.0
 set fp_row_halo        1.0
 set fp_pin_halo        6.0
 set fp_block_halo      1.0
