@@ -218,7 +218,7 @@ Lookup admitted before the range arrived   Answered from the old table
 Staging write, ``RANGE_*`` write or a      Refused and ``STATUS.REFUSED`` set;
 second ``COMMIT`` while a batch is         the batch goes on unchanged
 checked or written
-``COMMIT``, staging or ``RANGE_*`` write  Accepted. The batch starts when the
+``COMMIT``, staging write or range write   Accepted. The batch starts when the
 while the master table and log are         clear ends
 cleared after reset
 ``CONTROL`` write during a batch           Register updated at once; sent to
