@@ -60,6 +60,9 @@ module mrr_slice
   logic                        range_pending;
   logic [PAGE_W-1:0]           range_base;
   logic [PAGE_W-1:0]           range_limit;
+  logic                        range_load;
+  logic [PAGE_W-1:0]           range_next_base;
+  logic [PAGE_W-1:0]           range_next_limit;
   logic                        lookup_enable;
   logic [GEN_W-1:0]            generation;
   logic [PAGE_W-1:0]           key_data;
@@ -91,6 +94,9 @@ module mrr_slice
     .range_pending     (range_pending),
     .range_base        (range_base),
     .range_limit       (range_limit),
+    .range_load        (range_load),
+    .range_next_base   (range_next_base),
+    .range_next_limit  (range_next_limit),
     .lookup_enable     (lookup_enable),
     .generation        (generation),
     .key_data          (key_data),
@@ -129,25 +135,28 @@ module mrr_slice
   end
 
   mrr_admit_queue u_admit (
-    .clk           (clk),
-    .rst_n         (rst_n_sync),
-    .test_mode     (test_mode),
-    .req_valid     (req_valid),
-    .req_ready     (req_ready),
-    .req_page      (req_addr[ADDR_W-1 -: PAGE_W]),
-    .req_op        (req_op),
-    .req_tenant    (req_tenant),
-    .req_tag       (req_tag),
-    .credit_return (credit_return),
-    .range_pending (range_pending),
-    .range_base    (range_base),
-    .range_limit   (range_limit),
-    .reserve       (reserve),
-    .adm_valid     (k1_valid),
-    .adm_page      (k1_page),
-    .adm_op        (k1_op),
-    .adm_tenant    (k1_tenant),
-    .adm_tag       (k1_tag)
+    .clk              (clk),
+    .rst_n            (rst_n_sync),
+    .test_mode        (test_mode),
+    .req_valid        (req_valid),
+    .req_ready        (req_ready),
+    .req_page         (req_addr[ADDR_W-1 -: PAGE_W]),
+    .req_op           (req_op),
+    .req_tenant       (req_tenant),
+    .req_tag          (req_tag),
+    .credit_return    (credit_return),
+    .range_pending    (range_pending),
+    .range_base       (range_base),
+    .range_limit      (range_limit),
+    .range_load       (range_load),
+    .range_next_base  (range_next_base),
+    .range_next_limit (range_next_limit),
+    .reserve          (reserve),
+    .adm_valid        (k1_valid),
+    .adm_page         (k1_page),
+    .adm_op           (k1_op),
+    .adm_tenant       (k1_tenant),
+    .adm_tag          (k1_tag)
   );
 
   // --------------------------------------------------------------------------

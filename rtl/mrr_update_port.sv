@@ -20,6 +20,9 @@ module mrr_update_port
   output logic                          range_pending,
   output logic [PAGE_W-1:0]             range_base,
   output logic [PAGE_W-1:0]             range_limit,
+  output logic                          range_load,
+  output logic [PAGE_W-1:0]             range_next_base,
+  output logic [PAGE_W-1:0]             range_next_limit,
   output logic                          lookup_enable,
   output logic [GEN_W-1:0]              generation,
 
@@ -117,12 +120,18 @@ module mrr_update_port
     end
   end
 
+  // The admit queue loads its range flags from the range a cycle before
+  // the range registers take it
+  assign range_load       = is_range;
+  assign range_next_base  = data[PAGE_W-1:0];
+  assign range_next_limit = data[2*PAGE_W-1:PAGE_W];
+
   // The range itself holds no state worth resetting, because the pending
   // flag qualifies it
   always_ff @(posedge clk) begin
-    if (is_range) begin
-      range_base  <= data[PAGE_W-1:0];
-      range_limit <= data[2*PAGE_W-1:PAGE_W];
+    if (range_load) begin
+      range_base  <= range_next_base;
+      range_limit <= range_next_limit;
     end
   end
 
