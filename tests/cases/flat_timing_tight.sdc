@@ -1,0 +1,9 @@
+# ============================================================================
+# flat_timing_tight.sdc
+# Top constraints with a setup margin no layout meets
+# ============================================================================
+
+source [file dirname [info script]]/../../constraints/mrr_top.sdc
+
+# Uncertainty of most of the core period
+set_clock_uncertainty -setup 800 [get_clocks clk]
