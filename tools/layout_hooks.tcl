@@ -7,3 +7,32 @@
 proc flow_hook_after_constraints {} {
   set_signoff_aim
 }
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+
+# Setup, hold and limits on extracted wires, routed again after each round
+# and undone where a round loses
+proc flow_hook_routed_repair {} {
+  repair_routed_timing \
+    -rounds       $::eco_rounds \
+    -setup_margin $::route_setup_margin \
+    -hold_margin  $::route_hold_margin \
+    -extract_args [list -ext_model_file $::kit_rcx_rules] \
+    -route_args   [list -droute_time_limit $::route_time_limit]
+}
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The platform's layer map, cells kept as instances of the kit's layouts;
+# the SRAMs have none
+proc flow_hook_write_gds {} {
+  write_gds \
+    -tech        $::kit_lyt \
+    -cells       $::flow_gds_cells \
+    -allow_empty {fakeram.*} \
+    $::flow_build/final.gds
+}
