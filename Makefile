@@ -7,6 +7,7 @@ BUILD     := build
 RTL_FILES ?= rtl/mrr_pkg.sv $(filter-out rtl/mrr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 include tools/tools.mk
+include scripts/checks.mk
 
 .PHONY: all FORCE
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-views slice-equiv
@@ -56,6 +57,30 @@ $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/2_gpl.odb FORCE
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sum
 	$$(call run_layout,$(1),place)
 
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/3_place.odb FORCE
+	$$(call stamp,$$< constraints/$(1).sdc $(FLOW_COMMON) flow/lib/cts.tcl flow/lib/clocks.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sum
+	$$(call run_layout,$(1),cts)
+
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/4_cts.odb FORCE
+	$$(call stamp,$$< constraints/$(1).sdc $(FLOW_COMMON) flow/lib/route.tcl flow/lib/clocks.tcl flow/lib/reports.tcl flow/$(1)/setup.tcl)
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.sum
+	$$(call run_layout,$(1),route)
+
+$(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/5_route.odb FORCE
+	$$(call stamp,$$< constraints/$(1).sdc $(FLOW_COMMON) flow/lib/eco.tcl flow/lib/clocks.tcl flow/lib/reports.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl)
+
+$(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/eco.sum
+	$$(call run_layout,$(1),eco)
+
+$(BUILD)/$(1)/finish.sum: $(BUILD)/$(1)/6_eco.odb FORCE
+	$$(call stamp,$$< constraints/$(1).sdc $(FLOW_COMMON) flow/lib/finish.tcl flow/lib/clocks.tcl flow/lib/reports.tcl flow/$(1)/setup.tcl $(GDS_INPUTS_$(1)))
+
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/finish.sum
+	$$(call run_layout,$(1),finish)
+
 $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/3_place.odb flow/lib/picture.tcl
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(CURDIR)/$(BUILD)/$(1) FLOW_ROOT=$(CURDIR) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit -log $(BUILD)/$(1)/logs/picture.log flow/lib/picture.tcl > /dev/null 2>&1
@@ -72,29 +97,52 @@ $(eval $(call level_rules,mrr_slice))
 $(eval $(call level_rules,mrr_top))
 
 # ----------------------------------------------------------------------------
-# Slice views for the top
+# Views of a routed level
 # ----------------------------------------------------------------------------
 
-# One session a corner
-$(BUILD)/mrr_slice/views/mrr_slice.lef: $(BUILD)/mrr_slice/3_place.odb flow/lib/views.tcl
-	FLOW_CORNER=slow $(call run_layout_step,mrr_slice,views,views_slow)
-	FLOW_CORNER=fast $(call run_layout_step,mrr_slice,views,views_fast)
-	FLOW_CORNER=typical $(call run_layout_step,mrr_slice,views,views_typical)
+# One session a corner, or the fast view takes the slow clock-to-output
+# $(1) level
+define view_rules
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.def flow/lib/views.tcl
+	mkdir -p $(BUILD)/$(1)/views
+	FLOW_CORNER=slow $(call run_layout_step,$(1),views,views_slow)
+	FLOW_CORNER=fast $(call run_layout_step,$(1),views,views_fast)
+	FLOW_CORNER=typical $(call run_layout_step,$(1),views,views_typical)
+
+endef
+
+$(eval $(call view_rules,mrr_slice))
+$(eval $(call view_rules,mrr_top))
+
+# The top streams the slice's layout into its own
+GDS_INPUTS_mrr_top := $(BUILD)/mrr_slice/final.def
 
 # ----------------------------------------------------------------------------
 # Targets by level
 # ----------------------------------------------------------------------------
 
+.PHONY: slice-cts slice-route slice-eco slice-final top-cts top-route top-eco top-final top-views
+
 slice-synth:     $(BUILD)/mrr_slice/synth.v
 slice-floorplan: $(BUILD)/mrr_slice/1_floorplan.odb
 slice-gpl:       $(BUILD)/mrr_slice/2_gpl.odb
 slice-place:     $(BUILD)/mrr_slice/3_place.odb $(BUILD)/mrr_slice/placed.png
+slice-cts:       $(BUILD)/mrr_slice/4_cts.odb
+slice-route:     $(BUILD)/mrr_slice/5_route.odb
+slice-eco:       $(BUILD)/mrr_slice/6_eco.odb
+slice-final:     $(BUILD)/mrr_slice/final.def
 slice-views:     $(BUILD)/mrr_slice/views/mrr_slice.lef
 
 top-synth:       $(BUILD)/mrr_top/synth.v
 top-floorplan:   $(BUILD)/mrr_top/1_floorplan.odb
 top-gpl:         $(BUILD)/mrr_top/2_gpl.odb
 top-place:       $(BUILD)/mrr_top/3_place.odb $(BUILD)/mrr_top/placed.png
+top-cts:         $(BUILD)/mrr_top/4_cts.odb
+top-route:       $(BUILD)/mrr_top/5_route.odb
+top-eco:         $(BUILD)/mrr_top/6_eco.odb
+top-final:       $(BUILD)/mrr_top/final.def
+top-views:       $(BUILD)/mrr_top/views/mrr_top.lef
 
 # The last netlist of the slice flow against the RTL
 slice-equiv: $(BUILD)/mrr_slice/2_gpl.odb
@@ -146,7 +194,59 @@ ci-floorplan: check-floorplan
 	  $(FLOOR_CHECK) > $(BUILD)/mrr_slice/logs/check_floorplan_bad.log 2>&1
 	grep -q '^FAIL *routing_layers' $(BUILD)/mrr_slice/logs/check_floorplan_bad.log
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+
+# $(1) level
+define handoff_rules
+
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/views/$(1).lef
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/final.gds          $(HANDOFF)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/views/$(1).lef     $(HANDOFF)/$(1)/$(1).lef
+	for corner in slow fast typical; do \
+	  cp $(BUILD)/$(1)/views/$(1)_$$$$corner.lib $(HANDOFF)/$(1)/$(1)_$$$$corner.lib; \
+	done
+	cp $(BUILD)/$(1)/final.spef         $(HANDOFF)/$(1)/$(1).spef
+	cp $(BUILD)/$(1)/final.v            $(HANDOFF)/$(1)/$(1).v
+	cp constraints/$(1).sdc             $(HANDOFF)/$(1)/$(1).sdc
+
+endef
+
+$(eval $(call handoff_rules,mrr_slice))
+$(eval $(call handoff_rules,mrr_top))
+
+handoff: $(HANDOFF)/mrr_slice/mrr_slice.gds $(HANDOFF)/mrr_top/mrr_top.gds
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from a clean checkout to GDS, then the sign-off of each, the
+# slice first since the top needs its verdict, then the project's own
+# checks. OWN_CHECKS names make targets or commands run after the sign-off.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS   ?=
+
+.PHONY: signoff signoff-slice signoff-top own-checks
+
+signoff: signoff-slice signoff-top own-checks
+
+signoff-slice: slice-final slice-views
+	$(SIGNOFF) run signoff/mrr_slice.toml -j $(SIGNOFF_JOBS) --out $(OUT)/mrr_slice
+
+signoff-top: signoff-slice top-final top-views
+	$(SIGNOFF) run signoff/mrr_top.toml -j $(SIGNOFF_JOBS) --out $(OUT)/mrr_top
+
+own-checks: signoff-top
+	$(foreach check,$(OWN_CHECKS),$(MAKE) $(check) &&) true
+
 clean:
-	rm -rf $(BUILD)/mrr_slice $(BUILD)/mrr_top
+	rm -rf $(BUILD)/mrr_slice $(BUILD)/mrr_top $(HANDOFF)
 
 FORCE:

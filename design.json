@@ -58,7 +58,14 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=updates",
+      "+test=rejects",
+      "+test=credits",
+      "+test=regport",
+      "+test=log",
+      "+test=resets",
+      "+test=workload +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -48,7 +48,14 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=updates",
+      "+test=rejects",
+      "+test=credits",
+      "+test=regport",
+      "+test=log",
+      "+test=resets",
+      "+test=workload +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

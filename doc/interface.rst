@@ -223,7 +223,7 @@ while the master table and log are         clear ends
 cleared after reset
 ``CONTROL`` write during a batch           Register updated at once; sent to
                                            the slices after the batch's
-                                           release
+                                           release (see 6.1)
 Register read of the master table during   Returns the word before or after
 a batch                                    the entry's write, never a mix of
                                            the two halves
@@ -268,7 +268,7 @@ Name               Offset  Acc  Description
 ID                 0x0000  RO   0x4D52_0100
 CAPACITY           0x0004  RO   Number of slots, 16 x FANOUT^2
 CONTROL            0x0008  RW   Bit 0 LOOKUP_EN, bit 1 ATOMIC_QUIESCE
-STATUS             0x000C  RO   See 6.1
+STATUS             0x000C  RO   See 6.2
 RANGE_BASE         0x0010  RW   First page of the batch's range
 RANGE_LIMIT        0x0014  RW   Last page of the batch's range
 COMMIT             0x0018  WO   Bits 4:0 entry count; starts the batch
@@ -293,7 +293,19 @@ the slices in both revisions, and acted on only in the revision with the
 atomic quiesce change, where every atomic is held at the queue head while a
 batch is pending.
 
-6.1 STATUS
+6.1 CONTROL
+-----------
+
+A ``CONTROL`` write updates the register at once. The engine sends the new
+value to the slices when no batch is being checked or written, at once or
+after the running batch's release, and ``STATUS.CTRL_PENDING`` is 1 until
+then. The new value is in force for every lookup whose request is
+transferred at least 16 ``clk`` cycles after it is sent, so every request
+made after a ``STATUS`` read that follows the write and shows ``BUSY`` and
+``CTRL_PENDING`` both 0 uses it. A request between the write and that point
+may be answered with either value.
+
+6.2 STATUS
 ----------
 
 The following table gives the fields of ``STATUS``.

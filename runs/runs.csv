@@ -7,3 +7,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 002,1a6c3f4,mrr_top,place,60.6,0.0,-17.5,,,70938.6,13760,ideal clock; die 1.84:1
 003,df3c935,mrr_slice,place,98.0,0.0,-32.8,,,11295.1,15532,admit loop +99.1 ps (plain RTL of df3c935)
 003,8089108,mrr_slice,place,90.3,0.0,-33.3,,,11295.1,15937,admit loop +124.2 ps
+004,ff07453,mrr_slice,cts,32.0,0.0,6.3,,,11295.1,19115,first tree: gated branches 40 to 70 ps late; clock spread 95 ps; utilisation 54.6%
+004,ff07453,mrr_slice,route,40.1,0.0,7.3,0,5,11295.1,19256,5 router markers at the shared edges of abutted SRAMs
+004,ff07453,mrr_slice,signoff,118.6,0.0,-40.0,0,0,11295.1,19256,sign-off FAIL: rst_n hold in shift; node_b clock on a gated leaf; scan_out dead driver
+005,ff07453,mrr_slice,signoff,133.5,0.0,10.2,0,0,11762.6,20505,sign-off FAIL on mutants and gatesim only (testbench); ir 0.40%; skew 38 ps; latency 276 ps SS; util 51.7%
+005,ff07453,mrr_top,final,-74.7,-1880.2,15.6,8097,0,,23042,flow reports only; rst_n bound and late top registers (667 ps) open; top sign-off not run

@@ -9,7 +9,21 @@ proc flow_checks {report legal} {
   set failures 0
 
   # Constraints: every endpoint timed, every clock pin clocked
+  # Once the clocks are propagated, inputs that drive nothing (address bits
+  # below the page) are listed as unconstrained endpoints; they are dropped
   with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+  set kept {}
+  foreach line [split $text "\n"] {
+    set bterm [[ord::get_db_block] findBTerm [string trim $line]]
+    if {$bterm ne "NULL" && ([$bterm getNet] eq "NULL" || [[$bterm getNet] getITermCount] == 0)} {
+      continue
+    }
+    if {[regexp {unconstrained endpoints} $line]} {
+      continue
+    }
+    lappend kept $line
+  }
+  set text [join $kept "\n"]
   puts $out "check_setup"
   puts $out $text
   if {[string trim $text] ne ""} {

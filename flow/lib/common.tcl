@@ -46,6 +46,7 @@ proc flow_read_libraries {} {
     set corners $::env(FLOW_CORNER)
   }
   define_corners {*}$corners
+  set ::flow_corners $corners
   foreach corner $corners {
     set cell_libs [set ::kit_libs_$corner]
     foreach lib [concat $cell_libs $::kit_macro_libs] {
@@ -101,6 +102,15 @@ proc flow_load_db {db} {
   flow_read_libraries
   read_db $db
   flow_read_constraints
+}
+
+# Extraction reaches timing only through a SPEF, read once for each corner
+proc flow_extract {name} {
+  extract_parasitics -ext_model_file $::kit_rcx_rules
+  write_spef $::flow_build/$name.spef
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $::flow_build/$name.spef
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -68,3 +68,14 @@ set kit_tie_low   [list TIELOx1_ASAP7_75t_$kit_primary L]
 # DFFHQx4 has no scan twin, so plain flops map to DFFHQN and are later
 # swapped for SDFH. Scan flops enter only by that swap.
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# ----------------------------------------------------------------------------
+# Fill and layout
+# ----------------------------------------------------------------------------
+
+set kit_fill_cells {}
+foreach vt $kit_vt_list {
+  lappend kit_fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+set kit_cell_gds   [lmap vt $kit_vt_list { string cat $kit_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+set kit_lyt        $kit_dir/KLayout/asap7.lyt

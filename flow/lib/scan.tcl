@@ -137,6 +137,28 @@ proc scan_clock_root {net} {
   }
 }
 
+# Removes a tie cell left driving nothing, and the buffers between it and
+# the dropped port, so that no dead driver stays beside the chain's end
+proc scan_drop_tie {net} {
+  while {$net ne "NULL" && [$net getBTermCount] == 0} {
+    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength $cells] != 1} {
+      return
+    }
+    set cell [lindex $cells 0]
+    set master [[$cell getMaster] getName]
+    set upper "NULL"
+    if {[string match BUF* $master]} {
+      set upper [[$cell findITerm A] getNet]
+    } elseif {![string match TIE* $master]} {
+      return
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
 proc scan_stitch {chain_file band} {
   set block [ord::get_db_block]
   set out [open $chain_file w]
@@ -179,13 +201,7 @@ proc scan_stitch {chain_file band} {
     set tied [$port getNet]
     if {$tied ne "NULL"} {
       $port disconnect
-      set cells [lmap iterm [$tied getITerms] { $iterm getInst }]
-      if {[llength $cells] == 1 && [string match TIE* [[[lindex $cells 0] getMaster] getName]]} {
-        odb::dbInst_destroy [lindex $cells 0]
-      }
-      if {[$tied getITermCount] == 0 && [$tied getBTermCount] == 0} {
-        odb::dbNet_destroy $tied
-      }
+      scan_drop_tie $tied
     }
     $port connect $previous
   }

@@ -1,6 +1,6 @@
 # ============================================================================
 # views.tcl
-# Abstract and timing view of a placed partition
+# Abstract and timing view of a routed partition
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/lib/common.tcl
@@ -10,9 +10,14 @@ set corner $::env(FLOW_CORNER)
 set views  $flow_build/views
 file mkdir $views
 
+# The SDC leaves out its driving cells for a view, since the model would
+# count the clock port's driver into every arc
 set ::flow_timing_view 1
-flow_load_db $flow_build/3_place.odb
-estimate_parasitics -placement
+set ::clock_tree_built 1
+flow_load_db $flow_build/final.odb
+foreach corner $flow_corners {
+  read_spef -corner $corner $flow_build/final.spef
+}
 
 write_timing_model -corner $corner -library_name ${flow_level}_$corner $views/${flow_level}_$corner.lib
 if {$corner eq "slow"} {

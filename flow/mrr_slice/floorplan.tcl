@@ -43,9 +43,12 @@ set stack_top [expr {floor($core_ury / $pin_pitch + 1e-6) * $pin_pitch}]
 
 # Node SRAMs stacked in the north-east corner, pins facing west to the
 # comparators
-set y $stack_top
+# Stacked SRAMs stand a small gap apart: abutted, the router could not
+# reach the M4 pins next to the shared edge without touching the other
+# macro.
+set y [expr {$stack_top + $fp_macro_gap}]
 foreach inst $node_srams {
-  set y [expr {$y - $node_height}]
+  set y [expr {$y - $fp_macro_gap - $node_height}]
   place_macro -macro_name [$inst getName] -location [list [expr {$core_urx - $node_width}] $y] -orientation R0
 }
 
@@ -54,15 +57,15 @@ foreach inst $node_srams {
 set west_fit [expr {int(($core_ury - $core_lly - $fp_pin_halo) / $record_height)}]
 set west_fit [expr {min($west_fit, [llength $record_srams] - 1)}]
 
-set west_y $stack_top
+set west_y [expr {$stack_top + $fp_macro_gap}]
 set east_y $y
 set index 0
 foreach inst $record_srams {
   if {$index < $west_fit} {
-    set west_y [expr {$west_y - $record_height}]
+    set west_y [expr {$west_y - $fp_macro_gap - $record_height}]
     place_macro -macro_name [$inst getName] -location [list $core_llx $west_y] -orientation MY
   } else {
-    set east_y [expr {$east_y - $record_height}]
+    set east_y [expr {$east_y - $fp_macro_gap - $record_height}]
     place_macro -macro_name [$inst getName] -location [list [expr {$core_urx - $record_width}] $east_y] -orientation R0
   }
   incr index

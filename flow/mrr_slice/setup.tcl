@@ -16,8 +16,9 @@ set synth_effort       medium
 
 # Routed standard-cell area over core area less macros
 set fp_target_util     0.52
-# Routed over synthesised cell area (scan swap counted apart), first estimate
-set fp_growth          1.15
+# Routed over synthesised cell area (scan swap counted apart). The clock
+# tree and about 3,200 hold buffers at the SRAM inputs took 1.20.
+set fp_growth          1.25
 # Core height over width
 set fp_aspect          1.55
 set fp_core_margin     1.08
@@ -30,6 +31,8 @@ set fp_min_core_width  80.0
 
 # Keep-out beside the SRAM pin edges, room for about five hold buffers a pin
 set fp_pin_halo        6.0
+# Gap between stacked SRAMs, two rows
+set fp_macro_gap       0.54
 set fp_row_halo        1.0
 
 # ----------------------------------------------------------------------------
@@ -67,3 +70,41 @@ set scan_chains {
 
 # Height of the serpentine bands that order each chain, in um
 set scan_band          8.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_wire_layer          M5
+set cts_buffers             {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer         BUFx16f_ASAP7_75t_R
+set cts_cluster_size        24
+set cts_cluster_diameter    20
+set cts_max_skew            15
+# 0 hangs the SRAM clock pins on the leaf nets, 1 one stage earlier
+set cts_sram_level          1
+
+set cts_setup_margin        10
+set cts_hold_margin         5
+set cts_hold_buffer_percent 40
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks held back from global routing
+set route_adjustments  {M2-M3 0.30 M4-M6 0.20}
+set route_setup_margin 5
+set route_hold_margin  3
+set route_time_limit   2400
+
+# ----------------------------------------------------------------------------
+# Routed repair and edits
+# ----------------------------------------------------------------------------
+
+set eco_rounds         3
+set eco_hold_buffer    BUFx2_ASAP7_75t_R
+# Pins left missing hold after the repair rounds, from the last sign-off
+set eco_hold_pins      {}
+# Buffers after the rst_n port
+set eco_reset_buffers  3

@@ -12,6 +12,12 @@ set srams  [flow_macros fakeram_256x64]
 lassign [flow_master_size mrr_slice]      slice_width slice_height
 lassign [flow_master_size fakeram_256x64] sram_width  sram_height
 
+# The M7 pitch divides the slice pitch, so that the M7 straps cross every
+# slice at the same offsets and the slice's feed points hold for each copy.
+# The channel is what the pitch leaves beside the slice.
+set pdn_m7_pitch [expr {ceil(($slice_width + $fp_channel) / $pdn_m7_per_slice / $pdn_m7_track) * $pdn_m7_track}]
+set fp_channel   [expr {$pdn_m7_per_slice * $pdn_m7_pitch - $slice_width}]
+
 # Four slices in a row with their channels, a south strip below them and a
 # north strip for the top's SRAMs and logic above
 set row_width   [expr {[llength $slices] * $slice_width + ([llength $slices] - 1) * $fp_channel}]
@@ -21,7 +27,8 @@ set core_height [expr {$fp_south_strip + $slice_height + $fp_north_gap + $north_
 # One um of slack lets the slices snap to the tracks inside the core
 flow_outline [expr {$row_width + 1.0}] $core_height [list \
   [list "slice"                  [format "%.3f x %.3f um" $slice_width $slice_height]] \
-  [list "channel between slices" [format "%.1f um" $fp_channel]] \
+  [list "channel between slices" [format "%.3f um" $fp_channel]] \
+  [list "M7 strap pitch"         [format "%.3f um" $pdn_m7_pitch]] \
   [list "south strip"            [format "%.1f um" $fp_south_strip]] \
   [list "north strip"            [format "%.1f um" $north_strip]] \
   [list "top cells, synthesised" [format "%.1f um2" $cell_area]] \

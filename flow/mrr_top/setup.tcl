@@ -15,8 +15,9 @@ set synth_effort       medium
 # ----------------------------------------------------------------------------
 
 set fp_core_margin     1.08
-# Gap between neighbouring slices, at most 10 um
-set fp_channel         8.0
+# Least gap between neighbouring slices; the M7 pitch widens it (at most
+# 10 um)
+set fp_channel         6.0
 # South strip for the port buffers and the clock trunk
 set fp_south_strip     8.0
 # Rows of the north strip below the top's SRAMs (42 um), and the gap
@@ -34,7 +35,9 @@ set fp_block_halo      1.0
 # ----------------------------------------------------------------------------
 
 set pdn_pin_layer      M7
-set pdn_m7_pitch       10.8
+# M7 straps of each net per slice pitch, on the M7 track
+set pdn_m7_per_slice   9
+set pdn_m7_track       0.064
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -62,3 +65,51 @@ set scan_chains {
   {top scan_in[4] scan_out[4] *}
 }
 set scan_band          8.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_wire_layer          M5
+set cts_buffers             {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer         BUFx16f_ASAP7_75t_R
+set cts_trunk_buffer        BUFx16f_ASAP7_75t_R
+set cts_delay_buffer        BUFx2_ASAP7_75t_R
+set cts_cluster_size        24
+set cts_cluster_diameter    20
+set cts_max_skew            15
+set cts_sram_level          1
+
+# Every flop and SRAM of the die lies within 490 to 590 ps of the clk pin
+# at the slow corner. The slice's own mean latency, from its clock pin and
+# measured on the routed slice, sets the trunk delay to its pin.
+set cts_window_centre       540
+set cts_slice_latency       302
+
+set cts_setup_margin        10
+set cts_hold_margin         5
+set cts_hold_buffer_percent 40
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustments  {M2-M3 0.30 M4-M7 0.20}
+set route_setup_margin 5
+set route_hold_margin  3
+set route_time_limit   2400
+
+# ----------------------------------------------------------------------------
+# Routed repair and edits
+# ----------------------------------------------------------------------------
+
+set eco_rounds         3
+set eco_hold_buffer    BUFx2_ASAP7_75t_R
+set eco_hold_pins      {}
+
+# ----------------------------------------------------------------------------
+# Supply feeds
+# ----------------------------------------------------------------------------
+
+# Pitch of each net's M8 straps on the chip
+set feed_m8_pitch      40.0

@@ -1,0 +1,38 @@
+# ============================================================================
+# clock.tcl
+# Lookup slice clock tree
+# ============================================================================
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on
+# M5 and above, so its estimate takes M5.
+set_wire_rc -clock -layer $cts_wire_layer
+
+# Placement leaves a clock gate beside its enable logic, up to tens of um
+# from the registers it drives, and the gated branches then came 40 to
+# 70 ps late. Each gate moves to the middle of its registers first.
+clock_gates_to_sinks
+detailed_placement
+
+# The tree builder would put the SRAMs on a macro tree of their own, with
+# arrivals far from the flops. Their clock pins leave the net and are hung
+# on the register tree once it stands.
+set sram_clocks [clock_detach [clock_macro_pins $kit_macros clk]]
+
+clock_tree_synthesis \
+  -buf_list             $cts_buffers \
+  -root_buf             $cts_root_buffer \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -max_skew             $cts_max_skew \
+  -apply_ndr            none
+
+# SRAMs one stage ahead of the flops beside them, which helps hold at
+# their inputs and the read paths out of them
+set attached [clock_attach $sram_clocks $cts_sram_level clk]
+set out [open $flow_report/cts_sram_clocks.rpt w]
+foreach line $attached {
+  puts $out [format "%-24s %-40s %s" {*}$line]
+}
+close $out
+
+detailed_placement
