@@ -166,6 +166,7 @@ module mrr_denial_log
 
   mrr_sram_rec u_log_sram (
     .clk     (clk),
+    .rst_n   (rst_n),
     .rd_en   (read_en),
     .rd_addr (row),
     .wr_en   (write_en),

@@ -105,6 +105,7 @@ module mrr_master_table (
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     mrr_sram_rec u_sram (
       .clk     (clk),
+      .rst_n   (rst_n),
       .rd_en   (read_en[bank]),
       .rd_addr (row),
       .wr_en   (write_en[bank]),

@@ -5,6 +5,7 @@
 
 module mrr_sram_rec (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
   input  logic        wr_en,
@@ -26,7 +27,8 @@ module mrr_sram_rec (
     .rd_out  (rd_data)
   );
 
-  // An update write must always land in a reserved bubble
-  a_no_collision : assert property (@(posedge clk) !(rd_en === 1'b1 && wr_en === 1'b1));
+  // An update write must always land in a reserved bubble. The enables
+  // come from flops that hold any value until the reset has acted.
+  a_no_collision : assert property (@(posedge clk) disable iff (!rst_n) !(rd_en === 1'b1 && wr_en === 1'b1));
 
 endmodule
