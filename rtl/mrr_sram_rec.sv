@@ -28,7 +28,9 @@ module mrr_sram_rec (
   );
 
   // An update write must always land in a reserved bubble. The enables
-  // come from flops that hold any value until the reset has acted.
-  a_no_collision : assert property (@(posedge clk) disable iff (!rst_n) !(rd_en === 1'b1 && wr_en === 1'b1));
+  // come from flops that hold any value until the reset has acted, and a
+  // simulation that starts them at random sees a first edge at time 0.
+  a_no_collision : assert property (@(posedge clk) disable iff (!rst_n || $time == 0)
+    !(rd_en === 1'b1 && wr_en === 1'b1));
 
 endmodule
