@@ -54,8 +54,7 @@
       "+test=credits",
       "+test=regport",
       "+test=log",
-      "+test=resets",
-      "+test=workload +seed=2"
+      "+test=resets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -219,8 +219,9 @@ Staging write, ``RANGE_*`` write or a      Refused and ``STATUS.REFUSED`` set;
 second ``COMMIT`` while a batch is         the batch goes on unchanged
 checked or written
 ``COMMIT``, staging write or range write   Accepted. The batch starts when the
-while the master table and log are         clear ends
-cleared after reset
+while the master table and log are         clear ends, and a staging or range
+cleared after reset                        write after that ``COMMIT`` is
+                                           refused
 ``CONTROL`` write during a batch           Register updated at once; sent to
                                            the slices after the batch's
                                            release (see 6.1)
@@ -301,9 +302,10 @@ value to the slices when no batch is being checked or written, at once or
 after the running batch's release, and ``STATUS.CTRL_PENDING`` is 1 until
 then. The new value is in force for every lookup whose request is
 transferred at least 16 ``clk`` cycles after it is sent, so every request
-made after a ``STATUS`` read that follows the write and shows ``BUSY`` and
-``CTRL_PENDING`` both 0 uses it. A request between the write and that point
-may be answered with either value.
+made 16 ``clk`` cycles or more after the acknowledge of a ``STATUS`` read
+that follows the write and shows ``BUSY`` and ``CTRL_PENDING`` both 0 uses
+it. A request between the write and that point may be answered with either
+value.
 
 6.2 STATUS
 ----------
