@@ -162,14 +162,24 @@ ci-gpl: slice-gpl slice-equiv
 SIGNOFF := signoff
 OUT     := $(BUILD)/signoff
 
-.PHONY: ci ci-function ci-early ci-floorplan check-floorplan
+.PHONY: ci ci-function ci-early ci-floorplan check-floorplan admit-equiv admit-compare
 
-ci: ci-function ci-gpl ci-early ci-floorplan
+ci: ci-function admit-equiv admit-compare ci-gpl ci-early ci-floorplan
 
-# Sources alone: lock, design rules, the testbench and its mutants
+# Sources alone: lock, design rules, the testbench, its mutants and its
+# coverage. The slice is tested where it stands in the top, so its own
+# configuration adds only the lock and the design rules here.
 ci-function:
-	$(SIGNOFF) run signoff/mrr_top.toml --only lock,design,bench,mutants --out $(OUT)/ci_top_function
-	$(SIGNOFF) run signoff/mrr_slice.toml --only lock,design,bench --out $(OUT)/ci_slice_function
+	$(SIGNOFF) run signoff/mrr_top.toml --only lock,design,bench,mutants,coverage --out $(OUT)/ci_top_function
+	$(SIGNOFF) run signoff/mrr_slice.toml --only lock,design --out $(OUT)/ci_slice_function
+
+# The restructured admit queue against the plain one: a proof from reset,
+# and the testbench's response traces compared cycle for cycle
+admit-equiv:
+	tests/admit_equiv/run.sh $(BUILD)/admit_equiv
+
+admit-compare:
+	SIM_TOOL=$(SIM_TOOL) tests/admit_compare/run.sh
 
 # Constraints and taps of each level before routing, on its placed layout
 ci-early: slice-place top-place
@@ -231,7 +241,7 @@ handoff: $(HANDOFF)/mrr_slice/mrr_slice.gds $(HANDOFF)/mrr_top/mrr_top.gds
 # slice first since the top needs its verdict, then the project's own
 # checks. OWN_CHECKS names make targets or commands run after the sign-off.
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS   ?=
+OWN_CHECKS   ?= check-floorplan check-own check-own-bad admit-equiv admit-compare
 
 .PHONY: signoff signoff-slice signoff-top own-checks
 
