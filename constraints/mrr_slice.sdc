@@ -139,7 +139,9 @@ set_output_delay {*}$outside -min 0            $scan_out_ports
 # synchroniser. In shift the tester drives it with the clocks, and test_mode
 # passes it straight to the flops, so it is timed as an input there.
 if {$mode eq "func"} {
-  set_input_delay {*}$outside 0 [get_ports rst_n]
+  # Plain zero on the clock: a reference pin would add the mean clock
+  # arrival, which the latency-free bound below must not count
+  set_input_delay -clock clk 0 [get_ports rst_n]
   # Asynchronous reset, bounded to one period instead of timed
   set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
   # No hold check on the asynchronous reset input

@@ -98,34 +98,43 @@ set_output_delay {*}$core_outside -min 0                $response_out
 # ----------------------------------------------------------------------------
 
 # The inputs reach only the core, through the crossings below, so their
-# bound there replaces a budget against reg_clk
+# bound there replaces a budget against reg_clk. Like the resets they take a
+# plain zero, since a reference pin would add the mean clock arrival to a
+# bound that counts no clock latency.
 set register_in  [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set register_out [get_ports {reg_ack reg_rdata*}]
 
-set_input_delay  {*}$port_outside 0         $register_in
+set_input_delay  -clock reg_clk 0           $register_in
 set_output_delay {*}$port_outside -max 2500 $register_out
 set_output_delay {*}$port_outside -min 0    $register_out
 
 # ----------------------------------------------------------------------------
-# Scan (clk)
+# Scan
 # ----------------------------------------------------------------------------
 
-# Scan ports take 40% of the core period at each end, 4 ns in shift
-set scan_budget [expr {0.4 * $core_period}]
+# Scan ports take 40% of the core period at each end, 4 ns in shift. The
+# top's chain 4 starts on clk flops and leaves from reg_clk flops.
+set scan_budget   [expr {0.4 * $core_period}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set port_scan_out [get_ports {scan_out[4]}]
 
 set_input_delay  {*}$core_outside -max $scan_budget [get_ports scan_in*]
 set_input_delay  {*}$core_outside -min 0            [get_ports scan_in*]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0            [get_ports scan_out*]
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0            $core_scan_out
+set_output_delay {*}$port_outside -max $scan_budget $port_scan_out
+set_output_delay {*}$port_outside -min 0            $port_scan_out
 
-# The top's chain runs through both domains and crosses once between them,
-# and scan_in[4] enters it on reg_clk flops. Scan data pins carry nothing
-# while scan_en is held at 0, so in func they are not timed.
-# The synthesised netlist has no scan flops yet.
-set scan_data [get_pins -quiet */SI]
-if {$mode eq "func" && [llength $scan_data]} {
-  # Scan data pins are dead with scan_en at 0
-  set_false_path -to $scan_data
+# Chain 4 crosses once, from clk to reg_clk, so that in shift the later
+# tree launches and the earlier one captures. Its other links are timed in
+# func like any path, so that hold repair covers them for shift too. The
+# synthesised netlist has no scan flops yet.
+set port_scan_data [get_pins -quiet {u_reg_port.reg_*/SI u_reg_port.u_ack_sync.*/SI u_port_reset.*/SI}]
+if {$mode eq "func" && [llength $port_scan_data]} {
+  # The chain's crossing into the register-port flops, bounded to one period
+  set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to $port_scan_data
+  # No hold check on the chain's crossing
+  set_false_path -hold -from [get_clocks clk] -to $port_scan_data
 }
 
 # ----------------------------------------------------------------------------
@@ -143,16 +152,21 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports {reg_we reg_addr* reg_w
 # No hold check on the held register-port fields
 set_false_path -hold -from [get_ports {reg_we reg_addr* reg_wdata*}]
 
-# The core acknowledge returns through a two-flop synchroniser
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_reg_port.u_ack_sync.meta_q*/D}]
+# The core acknowledge returns through a two-flop synchroniser. Like the
+# read data below, the bound starts at the core's register.
+set_max_delay 941 -ignore_clock_latency -from [get_cells {u_reg_decode.ack_core*}] \
+  -to [get_pins {u_reg_port.u_ack_sync.meta_q*/D}]
 # No hold check into the acknowledge synchroniser
-set_false_path -hold -from [get_clocks clk] -to [get_pins {u_reg_port.u_ack_sync.meta_q*/D}]
+set_false_path -hold -from [get_cells {u_reg_decode.ack_core*}] -to [get_pins {u_reg_port.u_ack_sync.meta_q*/D}]
 
 # Read data is held by the core while the acknowledge is high and captured
-# on the rising synchronised acknowledge
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_reg_port.reg_rdata*/D}]
+# on the rising synchronised acknowledge. The bound starts at the core's
+# read-data registers, since in shift the resets on clk reach the same
+# pins.
+set_max_delay 941 -ignore_clock_latency -from [get_cells {u_reg_decode.rdata_core*}] \
+  -to [get_pins {u_reg_port.reg_rdata*/D}]
 # No hold check on the qualified read-data capture
-set_false_path -hold -from [get_clocks clk] -to [get_pins {u_reg_port.reg_rdata*/D}]
+set_false_path -hold -from [get_cells {u_reg_decode.rdata_core*}] -to [get_pins {u_reg_port.reg_rdata*/D}]
 
 # ----------------------------------------------------------------------------
 # Resets
@@ -160,18 +174,19 @@ set_false_path -hold -from [get_clocks clk] -to [get_pins {u_reg_port.reg_rdata*
 
 # In func the raw resets are asynchronous and enter two-flop synchronisers
 # in each domain and in each slice. In shift the tester drives them with
-# the clocks, and test_mode passes them straight to the flops, so they are
-# timed as inputs there.
+# the clocks, which run in phase, and test_mode passes them straight to the
+# flops, so they are timed as inputs there. Both are timed against clk,
+# whose tree is the later, so that the register-port flops hold as well.
 if {$mode eq "func"} {
-  set_input_delay {*}$core_outside 0 [get_ports rst_n]
-  set_input_delay {*}$port_outside 0 [get_ports reg_rst_n]
+  # Plain zero on each clock: a reference pin would add the mean clock
+  # arrival, which the latency-free bound below must not count
+  set_input_delay -clock clk     0 [get_ports rst_n]
+  set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
   # Asynchronous resets, bounded to one core period instead of timed
   set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
   # No hold check on the asynchronous reset inputs
   set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 } else {
-  set_input_delay {*}$core_outside -max $scan_budget [get_ports rst_n]
-  set_input_delay {*}$core_outside -min 0            [get_ports rst_n]
-  set_input_delay {*}$port_outside -max $scan_budget [get_ports reg_rst_n]
-  set_input_delay {*}$port_outside -min 0            [get_ports reg_rst_n]
+  set_input_delay {*}$core_outside -max $scan_budget [get_ports {rst_n reg_rst_n}]
+  set_input_delay {*}$core_outside -min 0            [get_ports {rst_n reg_rst_n}]
 }

@@ -120,8 +120,29 @@ module mrr_stage_buffer (
   // Engine read
   // --------------------------------------------------------------------------
 
-  assign engine_slot   = slot[engine_entry];
-  assign engine_base   = base[engine_entry];
-  assign engine_record = {record_high[engine_entry], record_low[engine_entry]};
+  // The entry is decoded into one-hot selects a cycle ahead of the read, one
+  // copy for each field, so that no select net spans the whole buffer. The
+  // outputs follow engine_entry one cycle late.
+  localparam int FIELDS = 4;
+
+  logic [FIELDS-1:0][ENTRIES-1:0] select_q;
+
+  always_ff @(posedge clk) begin
+    for (int field = 0; field < FIELDS; field++) begin
+      select_q[field] <= ENTRIES'(1) << engine_entry;
+    end
+  end
+
+  always_comb begin
+    engine_slot   = '0;
+    engine_base   = '0;
+    engine_record = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      engine_slot          |= {10{select_q[FIELD_SLOT][entry]}}     & slot[entry];
+      engine_base          |= {32{select_q[FIELD_BASE][entry]}}     & base[entry];
+      engine_record[31:0]  |= {32{select_q[FIELD_REC_LOW][entry]}}  & record_low[entry];
+      engine_record[63:32] |= {32{select_q[FIELD_REC_HIGH][entry]}} & record_high[entry];
+    end
+  end
 
 endmodule

@@ -63,6 +63,7 @@ module mrr_update_engine
   typedef enum logic [3:0] {
     IDLE,
     START,
+    CHECK_SELECT,
     CHECK_LOAD,
     CHECK_READ,
     CHECK_BASE,
@@ -71,6 +72,7 @@ module mrr_update_engine
     CHECK_DECIDE,
     SEND_RANGE,
     DRAIN,
+    WRITE_SELECT,
     WRITE_LOAD,
     WRITE_MASTER,
     WRITE_SLICES,
@@ -220,12 +222,16 @@ module mrr_update_engine
               fail_entry <= '0;
               state      <= IDLE;
             end else begin
-              state      <= CHECK_LOAD;
+              state      <= CHECK_SELECT;
             end
           end
         end
 
-        // entry checks
+        // entry checks, each entry selected a cycle ahead of its load
+        CHECK_SELECT: begin
+          state <= CHECK_LOAD;
+        end
+
         CHECK_LOAD: begin
           state <= CHECK_READ;
         end
@@ -268,7 +274,7 @@ module mrr_update_engine
             state <= SEND_RANGE;
           end else begin
             entry <= entry + 4'd1;
-            state <= CHECK_LOAD;
+            state <= CHECK_SELECT;
           end
         end
 
@@ -286,11 +292,15 @@ module mrr_update_engine
         DRAIN: begin
           drain_left <= drain_left - 8'd1;
           if (drain_left == 8'd0) begin
-            state <= WRITE_LOAD;
+            state <= WRITE_SELECT;
           end
         end
 
         // entry writes
+        WRITE_SELECT: begin
+          state <= WRITE_LOAD;
+        end
+
         WRITE_LOAD: begin
           state <= WRITE_MASTER;
         end
@@ -326,7 +336,7 @@ module mrr_update_engine
               state <= SEND_RELEASE;
             end else begin
               entry <= entry + 4'd1;
-              state <= WRITE_LOAD;
+              state <= WRITE_SELECT;
             end
           end
         end

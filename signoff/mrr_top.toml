@@ -53,6 +53,56 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# The register port's four-phase handshake between reg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_req"]
+to     = ["u_reg_port.u_request_sync.meta_q"]
+reason = "the request enters the core through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_decode.ack_core"]
+reason = "the core acknowledge returns to reg_clk through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_addr", "reg_we", "reg_wdata"]
+reason = "held while reg_req is high and sampled only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_decode.rdata_core"]
+to     = ["u_reg_port.reg_rdata"]
+reason = "held while the acknowledge is high and captured on the synchronised acknowledge"
+
+# In func the raw resets are asynchronous; in shift test_mode passes them
+# straight to the flops and they are timed as inputs
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.meta_q"]
+modes  = ["func"]
+reason = "the raw core reset enters the top's two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_slice*.rst_n"]
+modes  = ["func"]
+reason = "each slice takes the raw reset into its own two-flop synchroniser, judged by the slice's sign-off"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_port_reset.meta_q", "u_port_reset_core.meta_q"]
+modes  = ["func"]
+reason = "the raw register-port reset enters a two-flop reset synchroniser in each domain"
+
+# ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
 
@@ -86,101 +136,131 @@ load_ff = 10
 [power]
 sources.VDD = [
   ["M7", 3.752, 10.000], ["M7", 3.752, 50.000], ["M7", 3.752, 90.000], ["M7", 3.752, 130.000],
-  ["M7", 3.752, 170.000], ["M7", 14.184, 10.000], ["M7", 14.184, 50.000], ["M7", 14.184, 90.000],
-  ["M7", 14.184, 130.000], ["M7", 14.184, 170.000], ["M7", 24.616, 10.000], ["M7", 24.616, 50.000],
-  ["M7", 24.616, 90.000], ["M7", 24.616, 130.000], ["M7", 24.616, 170.000], ["M7", 35.048, 10.000],
-  ["M7", 35.048, 50.000], ["M7", 35.048, 90.000], ["M7", 35.048, 130.000], ["M7", 35.048, 170.000],
-  ["M7", 45.480, 10.000], ["M7", 45.480, 50.000], ["M7", 45.480, 90.000], ["M7", 45.480, 130.000],
-  ["M7", 45.480, 170.000], ["M7", 55.912, 10.000], ["M7", 55.912, 50.000], ["M7", 55.912, 90.000],
-  ["M7", 55.912, 130.000], ["M7", 55.912, 170.000], ["M7", 66.344, 10.000], ["M7", 66.344, 50.000],
-  ["M7", 66.344, 90.000], ["M7", 66.344, 130.000], ["M7", 66.344, 170.000], ["M7", 76.776, 10.000],
-  ["M7", 76.776, 50.000], ["M7", 76.776, 90.000], ["M7", 76.776, 130.000], ["M7", 76.776, 170.000],
-  ["M7", 87.208, 10.000], ["M7", 87.208, 50.000], ["M7", 87.208, 90.000], ["M7", 87.208, 130.000],
-  ["M7", 87.208, 170.000], ["M7", 91.600, 10.000], ["M7", 91.600, 50.000], ["M7", 91.600, 90.000],
-  ["M7", 91.600, 130.000], ["M7", 97.640, 10.000], ["M7", 97.640, 50.000], ["M7", 97.640, 90.000],
-  ["M7", 97.640, 130.000], ["M7", 97.640, 170.000], ["M7", 108.072, 10.000], ["M7", 108.072, 50.000],
-  ["M7", 108.072, 90.000], ["M7", 108.072, 130.000], ["M7", 108.072, 170.000], ["M7", 118.504, 10.000],
-  ["M7", 118.504, 50.000], ["M7", 118.504, 90.000], ["M7", 118.504, 130.000], ["M7", 118.504, 170.000],
-  ["M7", 128.936, 10.000], ["M7", 128.936, 50.000], ["M7", 128.936, 90.000], ["M7", 128.936, 130.000],
-  ["M7", 128.936, 170.000], ["M7", 139.368, 10.000], ["M7", 139.368, 50.000], ["M7", 139.368, 90.000],
-  ["M7", 139.368, 130.000], ["M7", 139.368, 170.000], ["M7", 149.800, 10.000], ["M7", 149.800, 50.000],
-  ["M7", 149.800, 90.000], ["M7", 149.800, 130.000], ["M7", 149.800, 170.000], ["M7", 160.232, 10.000],
-  ["M7", 160.232, 50.000], ["M7", 160.232, 90.000], ["M7", 160.232, 130.000], ["M7", 160.232, 170.000],
-  ["M7", 170.664, 10.000], ["M7", 170.664, 50.000], ["M7", 170.664, 90.000], ["M7", 170.664, 130.000],
-  ["M7", 170.664, 170.000], ["M7", 181.096, 10.000], ["M7", 181.096, 50.000], ["M7", 181.096, 90.000],
-  ["M7", 181.096, 130.000], ["M7", 181.096, 170.000], ["M7", 185.488, 10.000], ["M7", 185.488, 50.000],
-  ["M7", 185.488, 90.000], ["M7", 185.488, 130.000], ["M7", 191.528, 10.000], ["M7", 191.528, 50.000],
-  ["M7", 191.528, 90.000], ["M7", 191.528, 130.000], ["M7", 191.528, 170.000], ["M7", 201.960, 10.000],
-  ["M7", 201.960, 50.000], ["M7", 201.960, 90.000], ["M7", 201.960, 130.000], ["M7", 201.960, 170.000],
-  ["M7", 212.392, 10.000], ["M7", 212.392, 50.000], ["M7", 212.392, 90.000], ["M7", 212.392, 130.000],
-  ["M7", 212.392, 170.000], ["M7", 222.824, 10.000], ["M7", 222.824, 50.000], ["M7", 222.824, 90.000],
-  ["M7", 222.824, 130.000], ["M7", 222.824, 170.000], ["M7", 233.256, 10.000], ["M7", 233.256, 50.000],
-  ["M7", 233.256, 90.000], ["M7", 233.256, 130.000], ["M7", 233.256, 170.000], ["M7", 243.688, 10.000],
-  ["M7", 243.688, 50.000], ["M7", 243.688, 90.000], ["M7", 243.688, 130.000], ["M7", 243.688, 170.000],
-  ["M7", 254.120, 10.000], ["M7", 254.120, 50.000], ["M7", 254.120, 90.000], ["M7", 254.120, 130.000],
-  ["M7", 254.120, 170.000], ["M7", 264.552, 10.000], ["M7", 264.552, 50.000], ["M7", 264.552, 90.000],
-  ["M7", 264.552, 130.000], ["M7", 264.552, 170.000], ["M7", 274.984, 10.000], ["M7", 274.984, 50.000],
-  ["M7", 274.984, 90.000], ["M7", 274.984, 130.000], ["M7", 274.984, 170.000], ["M7", 279.376, 10.000],
-  ["M7", 279.376, 50.000], ["M7", 279.376, 90.000], ["M7", 279.376, 130.000], ["M7", 285.416, 10.000],
-  ["M7", 285.416, 50.000], ["M7", 285.416, 90.000], ["M7", 285.416, 130.000], ["M7", 285.416, 170.000],
-  ["M7", 295.848, 10.000], ["M7", 295.848, 50.000], ["M7", 295.848, 90.000], ["M7", 295.848, 130.000],
-  ["M7", 295.848, 170.000], ["M7", 306.280, 10.000], ["M7", 306.280, 50.000], ["M7", 306.280, 90.000],
-  ["M7", 306.280, 130.000], ["M7", 306.280, 170.000], ["M7", 316.712, 10.000], ["M7", 316.712, 50.000],
-  ["M7", 316.712, 90.000], ["M7", 316.712, 130.000], ["M7", 316.712, 170.000], ["M7", 327.144, 10.000],
-  ["M7", 327.144, 50.000], ["M7", 327.144, 90.000], ["M7", 327.144, 130.000], ["M7", 327.144, 170.000],
-  ["M7", 337.576, 10.000], ["M7", 337.576, 50.000], ["M7", 337.576, 90.000], ["M7", 337.576, 130.000],
-  ["M7", 337.576, 170.000], ["M7", 348.008, 10.000], ["M7", 348.008, 50.000], ["M7", 348.008, 90.000],
-  ["M7", 348.008, 130.000], ["M7", 348.008, 170.000], ["M7", 358.440, 10.000], ["M7", 358.440, 50.000],
-  ["M7", 358.440, 90.000], ["M7", 358.440, 130.000], ["M7", 358.440, 170.000], ["M7", 368.872, 10.000],
-  ["M7", 368.872, 50.000], ["M7", 368.872, 90.000], ["M7", 368.872, 130.000], ["M7", 368.872, 170.000]
+  ["M7", 3.752, 170.000], ["M7", 14.312, 10.000], ["M7", 14.312, 50.000], ["M7", 14.312, 90.000],
+  ["M7", 14.312, 130.000], ["M7", 14.312, 170.000], ["M7", 24.872, 10.000], ["M7", 24.872, 50.000],
+  ["M7", 24.872, 90.000], ["M7", 24.872, 130.000], ["M7", 24.872, 170.000], ["M7", 35.432, 10.000],
+  ["M7", 35.432, 50.000], ["M7", 35.432, 90.000], ["M7", 35.432, 130.000], ["M7", 35.432, 170.000],
+  ["M7", 45.992, 10.000], ["M7", 45.992, 50.000], ["M7", 45.992, 90.000], ["M7", 45.992, 130.000],
+  ["M7", 45.992, 170.000], ["M7", 56.552, 10.000], ["M7", 56.552, 50.000], ["M7", 56.552, 90.000],
+  ["M7", 56.552, 130.000], ["M7", 56.552, 170.000], ["M7", 67.112, 10.000], ["M7", 67.112, 50.000],
+  ["M7", 67.112, 90.000], ["M7", 67.112, 130.000], ["M7", 67.112, 170.000], ["M7", 77.672, 10.000],
+  ["M7", 77.672, 50.000], ["M7", 77.672, 90.000], ["M7", 77.672, 130.000], ["M7", 77.672, 170.000],
+  ["M7", 88.232, 10.000], ["M7", 88.232, 50.000], ["M7", 88.232, 90.000], ["M7", 88.232, 130.000],
+  ["M7", 88.232, 170.000], ["M7", 92.688, 10.000], ["M7", 92.688, 50.000], ["M7", 92.688, 90.000],
+  ["M7", 92.688, 130.000], ["M7", 98.792, 10.000], ["M7", 98.792, 50.000], ["M7", 98.792, 90.000],
+  ["M7", 98.792, 130.000], ["M7", 98.792, 170.000], ["M7", 109.352, 10.000], ["M7", 109.352, 50.000],
+  ["M7", 109.352, 90.000], ["M7", 109.352, 130.000], ["M7", 109.352, 170.000], ["M7", 119.912, 10.000],
+  ["M7", 119.912, 50.000], ["M7", 119.912, 90.000], ["M7", 119.912, 130.000], ["M7", 119.912, 170.000],
+  ["M7", 130.472, 10.000], ["M7", 130.472, 50.000], ["M7", 130.472, 90.000], ["M7", 130.472, 130.000],
+  ["M7", 130.472, 170.000], ["M7", 141.032, 10.000], ["M7", 141.032, 50.000], ["M7", 141.032, 90.000],
+  ["M7", 141.032, 130.000], ["M7", 141.032, 170.000], ["M7", 151.592, 10.000], ["M7", 151.592, 50.000],
+  ["M7", 151.592, 90.000], ["M7", 151.592, 130.000], ["M7", 151.592, 170.000], ["M7", 162.152, 10.000],
+  ["M7", 162.152, 50.000], ["M7", 162.152, 90.000], ["M7", 162.152, 130.000], ["M7", 162.152, 170.000],
+  ["M7", 172.712, 10.000], ["M7", 172.712, 50.000], ["M7", 172.712, 90.000], ["M7", 172.712, 130.000],
+  ["M7", 172.712, 170.000], ["M7", 183.272, 10.000], ["M7", 183.272, 50.000], ["M7", 183.272, 90.000],
+  ["M7", 183.272, 130.000], ["M7", 183.272, 170.000], ["M7", 187.728, 10.000], ["M7", 187.728, 50.000],
+  ["M7", 187.728, 90.000], ["M7", 187.728, 130.000], ["M7", 193.832, 10.000], ["M7", 193.832, 50.000],
+  ["M7", 193.832, 90.000], ["M7", 193.832, 130.000], ["M7", 193.832, 170.000], ["M7", 204.392, 10.000],
+  ["M7", 204.392, 50.000], ["M7", 204.392, 90.000], ["M7", 204.392, 130.000], ["M7", 204.392, 170.000],
+  ["M7", 214.952, 10.000], ["M7", 214.952, 50.000], ["M7", 214.952, 90.000], ["M7", 214.952, 130.000],
+  ["M7", 214.952, 170.000], ["M7", 225.512, 10.000], ["M7", 225.512, 50.000], ["M7", 225.512, 90.000],
+  ["M7", 225.512, 130.000], ["M7", 225.512, 170.000], ["M7", 236.072, 10.000], ["M7", 236.072, 50.000],
+  ["M7", 236.072, 90.000], ["M7", 236.072, 130.000], ["M7", 236.072, 170.000], ["M7", 246.632, 10.000],
+  ["M7", 246.632, 50.000], ["M7", 246.632, 90.000], ["M7", 246.632, 130.000], ["M7", 246.632, 170.000],
+  ["M7", 257.192, 10.000], ["M7", 257.192, 50.000], ["M7", 257.192, 90.000], ["M7", 257.192, 130.000],
+  ["M7", 257.192, 170.000], ["M7", 267.752, 10.000], ["M7", 267.752, 50.000], ["M7", 267.752, 90.000],
+  ["M7", 267.752, 130.000], ["M7", 267.752, 170.000], ["M7", 278.312, 10.000], ["M7", 278.312, 50.000],
+  ["M7", 278.312, 90.000], ["M7", 278.312, 130.000], ["M7", 278.312, 170.000], ["M7", 282.768, 10.000],
+  ["M7", 282.768, 50.000], ["M7", 282.768, 90.000], ["M7", 282.768, 130.000], ["M7", 288.872, 10.000],
+  ["M7", 288.872, 50.000], ["M7", 288.872, 90.000], ["M7", 288.872, 130.000], ["M7", 288.872, 170.000],
+  ["M7", 299.432, 10.000], ["M7", 299.432, 50.000], ["M7", 299.432, 90.000], ["M7", 299.432, 130.000],
+  ["M7", 299.432, 170.000], ["M7", 309.992, 10.000], ["M7", 309.992, 50.000], ["M7", 309.992, 90.000],
+  ["M7", 309.992, 130.000], ["M7", 309.992, 170.000], ["M7", 320.552, 10.000], ["M7", 320.552, 50.000],
+  ["M7", 320.552, 90.000], ["M7", 320.552, 130.000], ["M7", 320.552, 170.000], ["M7", 331.112, 10.000],
+  ["M7", 331.112, 50.000], ["M7", 331.112, 90.000], ["M7", 331.112, 130.000], ["M7", 331.112, 170.000],
+  ["M7", 341.672, 10.000], ["M7", 341.672, 50.000], ["M7", 341.672, 90.000], ["M7", 341.672, 130.000],
+  ["M7", 341.672, 170.000], ["M7", 352.232, 10.000], ["M7", 352.232, 50.000], ["M7", 352.232, 90.000],
+  ["M7", 352.232, 130.000], ["M7", 352.232, 170.000], ["M7", 362.792, 10.000], ["M7", 362.792, 50.000],
+  ["M7", 362.792, 90.000], ["M7", 362.792, 130.000], ["M7", 362.792, 170.000], ["M7", 373.352, 10.000],
+  ["M7", 373.352, 50.000], ["M7", 373.352, 90.000], ["M7", 373.352, 130.000], ["M7", 373.352, 170.000]
 ]
 sources.VSS = [
   ["M7", 3.080, 30.000], ["M7", 3.080, 70.000], ["M7", 3.080, 110.000], ["M7", 3.080, 150.000],
-  ["M7", 3.080, 190.000], ["M7", 13.512, 30.000], ["M7", 13.512, 70.000], ["M7", 13.512, 110.000],
-  ["M7", 13.512, 150.000], ["M7", 13.512, 190.000], ["M7", 23.944, 30.000], ["M7", 23.944, 70.000],
-  ["M7", 23.944, 110.000], ["M7", 23.944, 150.000], ["M7", 23.944, 190.000], ["M7", 34.376, 30.000],
-  ["M7", 34.376, 70.000], ["M7", 34.376, 110.000], ["M7", 34.376, 150.000], ["M7", 34.376, 190.000],
-  ["M7", 44.808, 30.000], ["M7", 44.808, 70.000], ["M7", 44.808, 110.000], ["M7", 44.808, 150.000],
-  ["M7", 44.808, 190.000], ["M7", 55.240, 30.000], ["M7", 55.240, 70.000], ["M7", 55.240, 110.000],
-  ["M7", 55.240, 150.000], ["M7", 55.240, 190.000], ["M7", 65.672, 30.000], ["M7", 65.672, 70.000],
-  ["M7", 65.672, 110.000], ["M7", 65.672, 150.000], ["M7", 65.672, 190.000], ["M7", 76.104, 30.000],
-  ["M7", 76.104, 70.000], ["M7", 76.104, 110.000], ["M7", 76.104, 150.000], ["M7", 76.104, 190.000],
-  ["M7", 86.536, 30.000], ["M7", 86.536, 70.000], ["M7", 86.536, 110.000], ["M7", 86.536, 150.000],
-  ["M7", 86.536, 190.000], ["M7", 92.304, 30.000], ["M7", 92.304, 70.000], ["M7", 92.304, 110.000],
-  ["M7", 92.304, 150.000], ["M7", 96.968, 30.000], ["M7", 96.968, 70.000], ["M7", 96.968, 110.000],
-  ["M7", 96.968, 150.000], ["M7", 96.968, 190.000], ["M7", 107.400, 30.000], ["M7", 107.400, 70.000],
-  ["M7", 107.400, 110.000], ["M7", 107.400, 150.000], ["M7", 107.400, 190.000], ["M7", 117.832, 30.000],
-  ["M7", 117.832, 70.000], ["M7", 117.832, 110.000], ["M7", 117.832, 150.000], ["M7", 117.832, 190.000],
-  ["M7", 128.264, 30.000], ["M7", 128.264, 70.000], ["M7", 128.264, 110.000], ["M7", 128.264, 150.000],
-  ["M7", 128.264, 190.000], ["M7", 138.696, 30.000], ["M7", 138.696, 70.000], ["M7", 138.696, 110.000],
-  ["M7", 138.696, 150.000], ["M7", 138.696, 190.000], ["M7", 149.128, 30.000], ["M7", 149.128, 70.000],
-  ["M7", 149.128, 110.000], ["M7", 149.128, 150.000], ["M7", 149.128, 190.000], ["M7", 159.560, 30.000],
-  ["M7", 159.560, 70.000], ["M7", 159.560, 110.000], ["M7", 159.560, 150.000], ["M7", 159.560, 190.000],
-  ["M7", 169.992, 30.000], ["M7", 169.992, 70.000], ["M7", 169.992, 110.000], ["M7", 169.992, 150.000],
-  ["M7", 169.992, 190.000], ["M7", 180.424, 30.000], ["M7", 180.424, 70.000], ["M7", 180.424, 110.000],
-  ["M7", 180.424, 150.000], ["M7", 180.424, 190.000], ["M7", 186.192, 30.000], ["M7", 186.192, 70.000],
-  ["M7", 186.192, 110.000], ["M7", 186.192, 150.000], ["M7", 190.856, 30.000], ["M7", 190.856, 70.000],
-  ["M7", 190.856, 110.000], ["M7", 190.856, 150.000], ["M7", 190.856, 190.000], ["M7", 201.288, 30.000],
-  ["M7", 201.288, 70.000], ["M7", 201.288, 110.000], ["M7", 201.288, 150.000], ["M7", 201.288, 190.000],
-  ["M7", 211.720, 30.000], ["M7", 211.720, 70.000], ["M7", 211.720, 110.000], ["M7", 211.720, 150.000],
-  ["M7", 211.720, 190.000], ["M7", 222.152, 30.000], ["M7", 222.152, 70.000], ["M7", 222.152, 110.000],
-  ["M7", 222.152, 150.000], ["M7", 222.152, 190.000], ["M7", 232.584, 30.000], ["M7", 232.584, 70.000],
-  ["M7", 232.584, 110.000], ["M7", 232.584, 150.000], ["M7", 232.584, 190.000], ["M7", 243.016, 30.000],
-  ["M7", 243.016, 70.000], ["M7", 243.016, 110.000], ["M7", 243.016, 150.000], ["M7", 243.016, 190.000],
-  ["M7", 253.448, 30.000], ["M7", 253.448, 70.000], ["M7", 253.448, 110.000], ["M7", 253.448, 150.000],
-  ["M7", 253.448, 190.000], ["M7", 263.880, 30.000], ["M7", 263.880, 70.000], ["M7", 263.880, 110.000],
-  ["M7", 263.880, 150.000], ["M7", 263.880, 190.000], ["M7", 274.312, 30.000], ["M7", 274.312, 70.000],
-  ["M7", 274.312, 110.000], ["M7", 274.312, 150.000], ["M7", 274.312, 190.000], ["M7", 280.080, 30.000],
-  ["M7", 280.080, 70.000], ["M7", 280.080, 110.000], ["M7", 280.080, 150.000], ["M7", 284.744, 30.000],
-  ["M7", 284.744, 70.000], ["M7", 284.744, 110.000], ["M7", 284.744, 150.000], ["M7", 284.744, 190.000],
-  ["M7", 295.176, 30.000], ["M7", 295.176, 70.000], ["M7", 295.176, 110.000], ["M7", 295.176, 150.000],
-  ["M7", 295.176, 190.000], ["M7", 305.608, 30.000], ["M7", 305.608, 70.000], ["M7", 305.608, 110.000],
-  ["M7", 305.608, 150.000], ["M7", 305.608, 190.000], ["M7", 316.040, 30.000], ["M7", 316.040, 70.000],
-  ["M7", 316.040, 110.000], ["M7", 316.040, 150.000], ["M7", 316.040, 190.000], ["M7", 326.472, 30.000],
-  ["M7", 326.472, 70.000], ["M7", 326.472, 110.000], ["M7", 326.472, 150.000], ["M7", 326.472, 190.000],
-  ["M7", 336.904, 30.000], ["M7", 336.904, 70.000], ["M7", 336.904, 110.000], ["M7", 336.904, 150.000],
-  ["M7", 336.904, 190.000], ["M7", 347.336, 30.000], ["M7", 347.336, 70.000], ["M7", 347.336, 110.000],
-  ["M7", 347.336, 150.000], ["M7", 347.336, 190.000], ["M7", 357.768, 30.000], ["M7", 357.768, 70.000],
-  ["M7", 357.768, 110.000], ["M7", 357.768, 150.000], ["M7", 357.768, 190.000], ["M7", 368.200, 30.000],
-  ["M7", 368.200, 70.000], ["M7", 368.200, 110.000], ["M7", 368.200, 150.000], ["M7", 368.200, 190.000]
+  ["M7", 3.080, 190.000], ["M7", 13.640, 30.000], ["M7", 13.640, 70.000], ["M7", 13.640, 110.000],
+  ["M7", 13.640, 150.000], ["M7", 13.640, 190.000], ["M7", 24.200, 30.000], ["M7", 24.200, 70.000],
+  ["M7", 24.200, 110.000], ["M7", 24.200, 150.000], ["M7", 24.200, 190.000], ["M7", 34.760, 30.000],
+  ["M7", 34.760, 70.000], ["M7", 34.760, 110.000], ["M7", 34.760, 150.000], ["M7", 34.760, 190.000],
+  ["M7", 45.320, 30.000], ["M7", 45.320, 70.000], ["M7", 45.320, 110.000], ["M7", 45.320, 150.000],
+  ["M7", 45.320, 190.000], ["M7", 55.880, 30.000], ["M7", 55.880, 70.000], ["M7", 55.880, 110.000],
+  ["M7", 55.880, 150.000], ["M7", 55.880, 190.000], ["M7", 66.440, 30.000], ["M7", 66.440, 70.000],
+  ["M7", 66.440, 110.000], ["M7", 66.440, 150.000], ["M7", 66.440, 190.000], ["M7", 77.000, 30.000],
+  ["M7", 77.000, 70.000], ["M7", 77.000, 110.000], ["M7", 77.000, 150.000], ["M7", 77.000, 190.000],
+  ["M7", 87.560, 30.000], ["M7", 87.560, 70.000], ["M7", 87.560, 110.000], ["M7", 87.560, 150.000],
+  ["M7", 87.560, 190.000], ["M7", 93.392, 30.000], ["M7", 93.392, 70.000], ["M7", 93.392, 110.000],
+  ["M7", 93.392, 150.000], ["M7", 98.120, 30.000], ["M7", 98.120, 70.000], ["M7", 98.120, 110.000],
+  ["M7", 98.120, 150.000], ["M7", 98.120, 190.000], ["M7", 108.680, 30.000], ["M7", 108.680, 70.000],
+  ["M7", 108.680, 110.000], ["M7", 108.680, 150.000], ["M7", 108.680, 190.000], ["M7", 119.240, 30.000],
+  ["M7", 119.240, 70.000], ["M7", 119.240, 110.000], ["M7", 119.240, 150.000], ["M7", 119.240, 190.000],
+  ["M7", 129.800, 30.000], ["M7", 129.800, 70.000], ["M7", 129.800, 110.000], ["M7", 129.800, 150.000],
+  ["M7", 129.800, 190.000], ["M7", 140.360, 30.000], ["M7", 140.360, 70.000], ["M7", 140.360, 110.000],
+  ["M7", 140.360, 150.000], ["M7", 140.360, 190.000], ["M7", 150.920, 30.000], ["M7", 150.920, 70.000],
+  ["M7", 150.920, 110.000], ["M7", 150.920, 150.000], ["M7", 150.920, 190.000], ["M7", 161.480, 30.000],
+  ["M7", 161.480, 70.000], ["M7", 161.480, 110.000], ["M7", 161.480, 150.000], ["M7", 161.480, 190.000],
+  ["M7", 172.040, 30.000], ["M7", 172.040, 70.000], ["M7", 172.040, 110.000], ["M7", 172.040, 150.000],
+  ["M7", 172.040, 190.000], ["M7", 182.600, 30.000], ["M7", 182.600, 70.000], ["M7", 182.600, 110.000],
+  ["M7", 182.600, 150.000], ["M7", 182.600, 190.000], ["M7", 188.432, 30.000], ["M7", 188.432, 70.000],
+  ["M7", 188.432, 110.000], ["M7", 188.432, 150.000], ["M7", 193.160, 30.000], ["M7", 193.160, 70.000],
+  ["M7", 193.160, 110.000], ["M7", 193.160, 150.000], ["M7", 193.160, 190.000], ["M7", 203.720, 30.000],
+  ["M7", 203.720, 70.000], ["M7", 203.720, 110.000], ["M7", 203.720, 150.000], ["M7", 203.720, 190.000],
+  ["M7", 214.280, 30.000], ["M7", 214.280, 70.000], ["M7", 214.280, 110.000], ["M7", 214.280, 150.000],
+  ["M7", 214.280, 190.000], ["M7", 224.840, 30.000], ["M7", 224.840, 70.000], ["M7", 224.840, 110.000],
+  ["M7", 224.840, 150.000], ["M7", 224.840, 190.000], ["M7", 235.400, 30.000], ["M7", 235.400, 70.000],
+  ["M7", 235.400, 110.000], ["M7", 235.400, 150.000], ["M7", 235.400, 190.000], ["M7", 245.960, 30.000],
+  ["M7", 245.960, 70.000], ["M7", 245.960, 110.000], ["M7", 245.960, 150.000], ["M7", 245.960, 190.000],
+  ["M7", 256.520, 30.000], ["M7", 256.520, 70.000], ["M7", 256.520, 110.000], ["M7", 256.520, 150.000],
+  ["M7", 256.520, 190.000], ["M7", 267.080, 30.000], ["M7", 267.080, 70.000], ["M7", 267.080, 110.000],
+  ["M7", 267.080, 150.000], ["M7", 267.080, 190.000], ["M7", 277.640, 30.000], ["M7", 277.640, 70.000],
+  ["M7", 277.640, 110.000], ["M7", 277.640, 150.000], ["M7", 277.640, 190.000], ["M7", 283.472, 30.000],
+  ["M7", 283.472, 70.000], ["M7", 283.472, 110.000], ["M7", 283.472, 150.000], ["M7", 288.200, 30.000],
+  ["M7", 288.200, 70.000], ["M7", 288.200, 110.000], ["M7", 288.200, 150.000], ["M7", 288.200, 190.000],
+  ["M7", 298.760, 30.000], ["M7", 298.760, 70.000], ["M7", 298.760, 110.000], ["M7", 298.760, 150.000],
+  ["M7", 298.760, 190.000], ["M7", 309.320, 30.000], ["M7", 309.320, 70.000], ["M7", 309.320, 110.000],
+  ["M7", 309.320, 150.000], ["M7", 309.320, 190.000], ["M7", 319.880, 30.000], ["M7", 319.880, 70.000],
+  ["M7", 319.880, 110.000], ["M7", 319.880, 150.000], ["M7", 319.880, 190.000], ["M7", 330.440, 30.000],
+  ["M7", 330.440, 70.000], ["M7", 330.440, 110.000], ["M7", 330.440, 150.000], ["M7", 330.440, 190.000],
+  ["M7", 341.000, 30.000], ["M7", 341.000, 70.000], ["M7", 341.000, 110.000], ["M7", 341.000, 150.000],
+  ["M7", 341.000, 190.000], ["M7", 351.560, 30.000], ["M7", 351.560, 70.000], ["M7", 351.560, 110.000],
+  ["M7", 351.560, 150.000], ["M7", 351.560, 190.000], ["M7", 362.120, 30.000], ["M7", 362.120, 70.000],
+  ["M7", 362.120, 110.000], ["M7", 362.120, 150.000], ["M7", 362.120, 190.000], ["M7", 372.680, 30.000],
+  ["M7", 372.680, 70.000], ["M7", 372.680, 110.000], ["M7", 372.680, 150.000], ["M7", 372.680, 190.000]
 ]
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+
+# The update port's merge register is clocked by a gate on the same edge as
+# the flops that feed it. The flattened netlist that mutants run on races
+# there in Verilator, and every table-loaded run fails with no mutant on.
+[[mutants.keep]]
+module = "mrr_update_port"
+reason = "its gated merge register races in the flattened simulation that mutants use"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "mrr_update_engine"
+text   = ["if (master_read_valid) begin"]
+reason = "the master table returns the engine's read two cycles after its grant, which register reads cannot delay"
+
+[[coverage.exclude]]
+module = "mrr_update_engine"
+text   = ["if (slot_fail) begin"]
+reason = "a 10-bit slot cannot reach the capacity of 1,024 at FANOUT 8"
+
+[[coverage.exclude]]
+module = "mrr_reg_decode"
+text   = ["default: begin"]
+reason = "the access state holds only its six encoded states after reset"

@@ -10,6 +10,13 @@ source $flow_root/flow/lib/reports.tcl
 flow_load_db $flow_build/2_gpl.odb
 estimate_parasitics -placement
 
+# Regions steer global placement alone. The detailed placer keeps every
+# cell outside a region's group out of it, which would push repair and
+# clock buffers away from the cells that they serve.
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------

@@ -52,7 +52,8 @@ proc scan_swap {report} {
       continue
     }
 
-    # Keep the name, the nets and the place; only the master changes
+    # Keep the name, the nets, the place and the region; only the master
+    # changes
     set nets {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -62,11 +63,15 @@ proc scan_swap {report} {
     }
     set location [$inst getLocation]
     set status   [$inst getPlacementStatus]
+    set region   [$inst getRegion]
     odb::dbInst_destroy $inst
 
     set scan [odb::dbInst_create $block $twin $name]
     dict for {pin net} $nets {
       [$scan findITerm $pin] connect $net
+    }
+    if {$region ne "NULL"} {
+      $region addInst $scan
     }
     [$scan findITerm SE] connect $enable
     if {$status ne "NONE" && $status ne "UNPLACED"} {
@@ -182,8 +187,11 @@ proc scan_stitch {chain_file band} {
     set previous [scan_net_of_port $in_port]
     set length 0
     puts $out "chain $chain_name $in_port $out_port"
-    # The chain ends in the core domain, so that its output is timed on clk
-    foreach domain [lsort -decreasing [dict keys $domains]] {
+    # The chain starts in the core domain, whose tree is delayed into the
+    # insertion window, and ends in the register-port domain, so that its
+    # one crossing runs from the later clock to the earlier and holds in
+    # shift
+    foreach domain [lsort -increasing [dict keys $domains]] {
       foreach inst [scan_order [dict get $domains $domain] $band] {
         set si [$inst findITerm SI]
         $si disconnect

@@ -16,6 +16,23 @@ proc top_point {x y} {
   list [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
 }
 
+# Earliest and latest arrival at the top's own registers and SRAMs on clk
+proc top_sink_span {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_slice* $name]} {
+      continue
+    }
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] { get_name $clock }] clk] < 0} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  list [lindex $arrivals 0] [lindex $arrivals end]
+}
+
 # ----------------------------------------------------------------------------
 # Register tree of the top
 # ----------------------------------------------------------------------------
@@ -37,6 +54,17 @@ clock_tree_synthesis \
   -apply_ndr            none
 
 set attached [clock_attach $sram_clocks $cts_sram_level clk]
+
+# Each SRAM pin gets a buffer of its own beside it. Hung bare on a tree
+# net, the SRAM's pin and wire had slowed every leaf below that net by up
+# to 50 ps.
+foreach pair $sram_clocks {
+  set iterm [lindex $pair 0]
+  set name  [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set place [lmap value [clock_pin_point $iterm] { expr {double($value) / $dbu} }]
+  insert_buffer -buffer_cell $cts_sram_buffer -load_pins [get_pins $name] -location $place \
+    -buffer_name clk_sram -net_name clk_sram
+}
 
 # ----------------------------------------------------------------------------
 # Trunk along the south strip
@@ -109,14 +137,16 @@ detailed_placement
 # Delays into the insertion window
 # ----------------------------------------------------------------------------
 
-# Each slice clock pin gets the window centre less the slice's own mean
-# latency. A chain on the slices' trunk takes the delay that all slices
-# need, and each slice's own chain the rest.
+# Each slice clock pin is delayed to its aim. A chain on the slices' trunk
+# takes the delay that all slices need, and each slice's own chain the
+# rest. The window is checked without derates, so the tree is measured
+# without them too.
 set ::clock_tree_built 1
 flow_read_constraints
+unset_timing_derate
 estimate_parasitics -placement
 
-set slice_target [expr {$cts_window_centre - $cts_slice_latency}]
+set slice_target $cts_slice_pin_aim
 set latest_name [lindex [lsort -real -index 1 [lmap entry $slice_drivers { list [lindex $entry 0] [clock_pin_arrival [lindex $entry 0]/clk] }]] end 0]
 
 set common [clock_delay_to clk_slices_root/A $latest_name/clk $slice_target $cts_delay_buffer]
@@ -124,18 +154,57 @@ set common [clock_delay_to clk_slices_root/A $latest_name/clk $slice_target $cts
 set chains [list [list common $common]]
 foreach entry $slice_drivers {
   lassign $entry slice net x
-  set added [clock_delay_to clk_trunk_$slice/A $slice/clk $slice_target $cts_delay_buffer]
+  set added [clock_delay_to clk_trunk_$slice/A $slice/clk [expr {$slice_target - $cts_trim_range}] \
+    $cts_delay_buffer]
   lappend chains [list $slice $added]
 }
 
-# The branch takes the top's registers and SRAMs to the same centre
+# A chain moves a pin in steps of a whole buffer and stops short of the
+# target, and each slice's driver then takes the size that brings its pin
+# nearest the target. A weaker driver can only make the pin later.
+foreach entry $slice_drivers {
+  set slice  [lindex $entry 0]
+  set driver [$block findInst clk_trunk_$slice]
+  set best   [$driver getMaster]
+  set best_gap ""
+  foreach cell $cts_trim_buffers {
+    $driver swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set gap [expr {abs([clock_pin_arrival $slice/clk] - $slice_target)}]
+    if {$best_gap eq "" || $gap < $best_gap} {
+      set best $cell
+      set best_gap $gap
+    }
+  }
+  $driver swapMaster [[ord::get_db] findMaster $best]
+}
+
+# The branch takes the middle of the top's own registers and SRAMs to its
+# aim
 estimate_parasitics -placement
 set tree_root [lindex $tree_loads 0]
 set root_name [[$tree_root getInst] getName]/[[$tree_root getMTerm] getName]
-set tree_depth [expr {[clock_mean_under clk [lmap entry $slice_drivers { string cat [lindex $entry 0] /clk }]] - [clock_pin_arrival $root_name]}]
-set added [clock_delay_to clk_branch_root/A $root_name [expr {$cts_window_centre - $tree_depth}] \
+lassign [top_sink_span] earliest latest
+set tree_depth [expr {($earliest + $latest) / 2 - [clock_pin_arrival $root_name]}]
+set added [clock_delay_to clk_branch_root/A $root_name [expr {$cts_branch_aim - $tree_depth}] \
   $cts_delay_buffer]
 lappend chains [list branch $added]
+
+# The branch root takes the size that brings the middle nearest the aim
+set branch_driver [$block findInst clk_branch_root]
+set best ""
+set best_gap ""
+foreach cell $cts_trim_buffers {
+  $branch_driver swapMaster [[ord::get_db] findMaster $cell]
+  estimate_parasitics -placement
+  lassign [top_sink_span] earliest latest
+  set gap [expr {abs(($earliest + $latest) / 2 - $cts_branch_aim)}]
+  if {$best_gap eq "" || $gap < $best_gap} {
+    set best $cell
+    set best_gap $gap
+  }
+}
+$branch_driver swapMaster [[ord::get_db] findMaster $best]
 
 detailed_placement
 
@@ -155,5 +224,8 @@ foreach chain $chains {
 foreach entry $slice_drivers {
   puts $out [format "%-28s %8.1f ps" "[lindex $entry 0]/clk" [clock_pin_arrival [lindex $entry 0]/clk]]
 }
-puts $out [format "%-28s %8.1f ps" "top registers, mean" [clock_mean_under clk [lmap entry $slice_drivers { string cat [lindex $entry 0] /clk }]]]
+lassign [top_sink_span] earliest latest
+puts $out [format "%-28s %8.1f ps" "top registers, earliest" $earliest]
+puts $out [format "%-28s %8.1f ps" "top registers, latest" $latest]
+puts $out "arrivals without derates, slow corner"
 close $out

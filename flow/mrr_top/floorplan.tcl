@@ -56,13 +56,16 @@ foreach inst $slices {
 # ----------------------------------------------------------------------------
 
 # SRAMs one row below the north edge of the core, so that snapping to the
-# tracks keeps them inside and no row is left above them. Log SRAM at the west end,
-# mirrored so that its pins face the register-port logic. Master-table
-# banks in pairs either side of the engine at the centre, pins facing
-# inwards, with a pin strip and a channel beside each.
+# tracks keeps them inside and no row is left above them. Log SRAM at the
+# west end, mirrored so that its pins face the register-port logic.
+# Master-table banks in pairs either side of an open centre for the engine
+# and its staging buffer, all with their pins towards the centre. The
+# inner banks face the centre itself and the outer ones a channel of their
+# own, which their wires leave over the inner bank.
 set sram_y   [expr {$core_lly + floor(($core_ury - $core_lly - $sram_height) / 0.27) * 0.27 - 0.27}]
-set centre_x [expr {($core_llx + $core_urx) / 2}]
-set pitch    [expr {$sram_width + $fp_pin_halo + $fp_channel}]
+set centre_x [expr {([lindex $slice_spans 1 1] + [lindex $slice_spans 2 0]) / 2}]
+set inner_west [expr {$centre_x - $fp_centre_width / 2 - $sram_width}]
+set inner_east [expr {$centre_x + $fp_centre_width / 2}]
 
 set table_srams {}
 foreach inst $srams {
@@ -73,19 +76,14 @@ foreach inst $srams {
   }
 }
 
-set half [expr {[llength $table_srams] / 2}]
-set index 0
-foreach inst $table_srams {
-  if {$index < $half} {
-    set slot [expr {$half - $index}]
-    set x [expr {$centre_x - $fp_pin_halo - $slot * $pitch + $fp_channel}]
-    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation MY
-  } else {
-    set slot [expr {$index - $half}]
-    set x [expr {$centre_x + $fp_pin_halo + $slot * $pitch}]
-    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation R0
-  }
-  incr index
+set bank_places [list \
+  [list [expr {$inner_west - $fp_bank_channel - $sram_width}] MY] \
+  [list $inner_west MY] \
+  [list $inner_east R0] \
+  [list [expr {$inner_east + $sram_width + $fp_bank_channel}] R0]]
+foreach inst $table_srams place $bank_places {
+  lassign $place x orientation
+  place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation
 }
 
 foreach inst $srams {
@@ -102,6 +100,109 @@ foreach inst $srams {
   }
   # Room for the hold buffers on the SRAM inputs
   create_blockage -region $strip -soft
+}
+
+# ----------------------------------------------------------------------------
+# Engine region and channels
+# ----------------------------------------------------------------------------
+
+# The engine and its staging buffer stay in the open centre between the
+# inner banks' pin strips, so that the sixteen-way read spans tens of um
+set box_west [expr {$inner_west + $sram_width + $fp_pin_halo}]
+set box_east [expr {$inner_east - $fp_pin_halo}]
+set box_south [expr {$slice_y + $slice_height}]
+set region [odb::dbRegion_create $block engine]
+odb::dbBox_create $region [expr {int($box_west * $dbu)}] [expr {int($box_south * $dbu)}] \
+  [expr {int($box_east * $dbu)}] [expr {int($core_ury * $dbu)}]
+set members {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(stage_buffer|update_engine)\.} [$inst getName]]} {
+    $region addInst $inst
+    lappend members $inst
+  }
+}
+
+# Only registers and clock gates keep their module's name. The gates
+# between them join the region too, or global placement pushes the
+# sixteen-way muxes out of it and across the next SRAM. The walk runs back
+# from data and enable pins and forward from outputs, through gates alone.
+# A gate fed by a port, a macro or a register outside the region stays
+# out: the core reset's gates had joined and pulled the reset synchroniser
+# to the centre, 130 um from the log that it also resets.
+proc region_sequential {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return 1
+  }
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getName] in {CLK GCLK}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc region_gate {inst} {
+  if {[$inst getRegion] ne "NULL" || [region_sequential $inst]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[$net getBTermCount] > 0} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      set driver [$other getInst]
+      if {[$other isOutputSignal] && [$driver getRegion] eq "NULL" && [region_sequential $driver]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc region_walk {region inst depth} {
+  if {$depth == 0} {
+    return
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin ni {D ENA A A1 A2 A3 B B1 B2 B3 C C1 C2 D1 D2}} {
+      continue
+    }
+    if {[$net getITermCount] > 40} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} {
+        continue
+      }
+      set forward [expr {[$iterm isOutputSignal] && [$other isInputSignal]}]
+      set backward [expr {[$iterm isInputSignal] && [$other isOutputSignal]}]
+      if {($forward || $backward) && [region_gate $neighbour]} {
+        $region addInst $neighbour
+        region_walk $region $neighbour [expr {$depth - 1}]
+      }
+    }
+  }
+}
+
+foreach inst $members {
+  region_walk $region $inst $fp_region_depth
+}
+
+# Global placement had packed the channels between slices with engine
+# logic, whose wires then overflowed at the channels' north ends. The
+# channels keep the clock branch, the reset and the repair buffers.
+foreach left [lrange $slice_spans 0 end-1] right [lrange $slice_spans 1 end] {
+  create_blockage -region [list [lindex $left 1] $slice_y [lindex $right 0] [expr {$slice_y + $slice_height}]] -soft
 }
 
 # ----------------------------------------------------------------------------
@@ -122,8 +223,10 @@ set middle [expr {([lindex $slice_spans 1 1] + [lindex $slice_spans 2 0]) / 2}]
 place_pin -pin_name clk   -layer M5 -location [list $middle 0] -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle + 1.0}] 0] -force_to_die_boundary
 
-# Register port on the west edge, test on the north edge
-set_io_pin_constraint -pin_names [get_ports reg_*] -region left:*
+# Register port on the west edge beside the north strip, where its logic
+# stands, and test on the north edge
+set_io_pin_constraint -pin_names [get_ports reg_*] \
+  -region [format "left:%.2f-%.2f" [expr {$slice_y + $slice_height}] $core_ury]
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region top:*
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \

@@ -25,10 +25,17 @@ set fp_south_strip     8.0
 # the SRAMs hold the top's logic at about a fifth of their area, so both
 # stay small to keep the die near 2:1.
 set fp_north_margin    2.0
-set fp_north_gap       4.0
+set fp_north_gap       6.0
 set fp_row_halo        1.0
 set fp_pin_halo        6.0
 set fp_block_halo      1.0
+# Open centre of the north strip between the inner master-table banks, for
+# the engine and staging buffer, and the channel in front of each outer
+# bank's pins
+set fp_centre_width    66.0
+set fp_bank_channel    16.0
+# Gates taken into the engine region from its registers, in levels
+set fp_region_depth    6
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -80,11 +87,21 @@ set cts_cluster_diameter    20
 set cts_max_skew            15
 set cts_sram_level          1
 
+set cts_sram_buffer         BUFx12f_ASAP7_75t_R
+# Delay that a slice driver's size can add, up to about half a BUFx2
+set cts_trim_range          12
+set cts_trim_buffers        {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+                             BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+
 # Every flop and SRAM of the die lies within 490 to 590 ps of the clk pin
-# at the slow corner. The slice's own mean latency, from its clock pin and
-# measured on the routed slice, sets the trunk delay to its pin.
-set cts_window_centre       540
-set cts_slice_latency       302
+# at the slow corner, without derates. Inside the top, a routed slice's
+# flops lie 230 to 297 ps behind its clock pin, whose late arrival comes
+# 16 ps after its early one, so the pin's early arrival belongs near
+# 268 ps. The tree is built on placement estimates, which read it about
+# 40 ps later than the extracted layout, so both aims below are estimates:
+# each slice clock pin, and the middle of the top's own registers and SRAMs.
+set cts_slice_pin_aim       308
+set cts_branch_aim          584
 
 set cts_setup_margin        10
 set cts_hold_margin         5

@@ -1,0 +1,17 @@
+name,figure,value
+mrr_top,bench_cycles,152320
+mrr_top,bench_latency_cycles,9
+mrr_top,bench_lookups_per_cycle,4
+mrr_top,cell_area_um2,3193.94
+mrr_top,core_area_um2,74110.3
+mrr_top,die_area_um2,75351.8
+mrr_top,excepted_endpoints,354
+mrr_top,exceptions,14
+mrr_top,hold_slack_ns,0.012173
+mrr_top,max_delays_ns,0.941
+mrr_top,period_ns,0.941
+mrr_top,power_mw,39.7942
+mrr_top,setup_slack_ns,0.040916
+mrr_top,synth_cells,10984
+mrr_top,timed_endpoints,16753
+mrr_top,wire_length_um,223153
