@@ -8,6 +8,7 @@ module mrr_denial_log
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   rst_n_raw,
 
   input  logic [3:0]             log_valid,
   input  logic [3:0][LOG_W-1:0]  log_data,
@@ -166,7 +167,7 @@ module mrr_denial_log
 
   mrr_sram_rec u_log_sram (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (rst_n_raw),
     .rd_en   (read_en),
     .rd_addr (row),
     .wr_en   (write_en),

@@ -6,6 +6,7 @@
 module mrr_master_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_raw,
   output logic        clearing,
 
   input  logic        reg_read_req,
@@ -105,7 +106,7 @@ module mrr_master_table (
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     mrr_sram_rec u_sram (
       .clk     (clk),
-      .rst_n   (rst_n),
+      .rst_n   (rst_n_raw),
       .rd_en   (read_en[bank]),
       .rd_addr (row),
       .wr_en   (write_en[bank]),

@@ -227,7 +227,7 @@ module mrr_slice
 
   mrr_sram_node u_node_a (
     .clk     (clk),
-    .rst_n   (rst_n_sync),
+    .rst_n   (rst_n),
     .rd_en   (node_read),
     .rd_addr (node_addr),
     .wr_en   (node_write_a),
@@ -238,7 +238,7 @@ module mrr_slice
 
   mrr_sram_node u_node_b (
     .clk     (clk),
-    .rst_n   (rst_n_sync),
+    .rst_n   (rst_n),
     .rd_en   (node_read),
     .rd_addr (node_addr),
     .wr_en   (node_write_b),
@@ -312,7 +312,7 @@ module mrr_slice
 
   mrr_sram_rec u_rec_0 (
     .clk     (clk),
-    .rst_n   (rst_n_sync),
+    .rst_n   (rst_n),
     .rd_en   (record_read[0]),
     .rd_addr (record_row),
     .wr_en   (record_write[0]),
@@ -323,7 +323,7 @@ module mrr_slice
 
   mrr_sram_rec u_rec_1 (
     .clk     (clk),
-    .rst_n   (rst_n_sync),
+    .rst_n   (rst_n),
     .rd_en   (record_read[1]),
     .rd_addr (record_row),
     .wr_en   (record_write[1]),
@@ -334,7 +334,7 @@ module mrr_slice
 
   mrr_sram_rec u_rec_2 (
     .clk     (clk),
-    .rst_n   (rst_n_sync),
+    .rst_n   (rst_n),
     .rd_en   (record_read[2]),
     .rd_addr (record_row),
     .wr_en   (record_write[2]),
@@ -345,7 +345,7 @@ module mrr_slice
 
   mrr_sram_rec u_rec_3 (
     .clk     (clk),
-    .rst_n   (rst_n_sync),
+    .rst_n   (rst_n),
     .rd_en   (record_read[3]),
     .rd_addr (record_row),
     .wr_en   (record_write[3]),

@@ -27,9 +27,10 @@ module mrr_sram_node (
     .rd_out  (rd_data)
   );
 
-  // An update write must always land in a reserved bubble. The enables
-  // come from flops that hold any value until the reset has acted, and a
-  // simulation that starts them at random sees a first edge at time 0.
+  // An update write must always land in a reserved bubble. The check
+  // takes the raw reset, since the enables and the synchronised reset hold
+  // any value until the reset has reached them, and a simulation that
+  // starts them at random sees a first edge at time 0.
   a_no_collision : assert property (@(posedge clk) disable iff (!rst_n || $time == 0)
     !(rd_en === 1'b1 && wr_en === 1'b1));
 

@@ -278,6 +278,7 @@ module mrr_top
   mrr_master_table u_master_table (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .rst_n_raw         (rst_n),
     .clearing          (master_clearing),
     .reg_read_req      (master_read_req),
     .reg_read_slot     (master_read_slot),
@@ -302,6 +303,7 @@ module mrr_top
   mrr_denial_log u_denial_log (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .rst_n_raw      (rst_n),
     .log_valid      (log_valid),
     .log_data       (log_data),
     .clearing       (log_clearing),

@@ -12,8 +12,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 004,ff07453,mrr_slice,signoff,118.6,0.0,-40.0,0,0,11295.1,19256,sign-off FAIL: rst_n hold in shift; node_b clock on a gated leaf; scan_out dead driver
 005,ff07453,mrr_slice,signoff,133.5,0.0,10.2,0,0,11762.6,20505,sign-off FAIL on mutants and gatesim only (testbench); ir 0.40%; skew 38 ps; latency 276 ps SS; util 51.7%
 005,ff07453,mrr_top,final,-74.7,-1880.2,15.6,8097,0,,23042,flow reports only; rst_n bound and late top registers (667 ps) open; top sign-off not run
-006,,mrr_slice,signoff,142.2,0.0,11.2,,,11911.1,20555,slack and clocks only; rebuilt from the current RTL with rst_n on a plain input delay
-006,,mrr_top,place,85.0,0.0,,,,74110.3,13803,ideal clock; engine and staging buffer in a region at a 66 um open centre; channel blockages
-006,,mrr_top,route,10.8,0.0,-2.6,147,0,74110.3,,first global route 137 edges over adjusted capacity by 147 tracks; all with free tracks
-006,,mrr_top,final,10.8,0.0,7.5,147,0,74110.3,22968,clock window 493.9 to 585.4 ps at SS; skew 91.5 ps SS 41.5 ps FF; make check-own passes
-006,,mrr_top,signoff,40.9,0.0,12.2,,0,74110.3,22968,sign-off FAIL on levels and gatesim only (both pending); shift hold +37.2 ps; clock latency 538 ps SS
+006,a774177,mrr_slice,signoff,142.2,0.0,11.2,,,11911.1,20555,slack and clocks only; rebuilt from the current RTL with rst_n on a plain input delay
+006,a774177,mrr_top,place,85.0,0.0,,,,74110.3,13803,ideal clock; engine and staging buffer in a region at a 66 um open centre; channel blockages
+006,a774177,mrr_top,route,10.8,0.0,-2.6,147,0,74110.3,,first global route 137 edges over adjusted capacity by 147 tracks; all with free tracks
+006,a774177,mrr_top,final,10.8,0.0,7.5,147,0,74110.3,22968,clock window 493.9 to 585.4 ps at SS; skew 91.5 ps SS 41.5 ps FF; make check-own passes
+006,a774177,mrr_top,signoff,40.9,0.0,12.2,,0,74110.3,22968,sign-off FAIL on levels and gatesim only (both pending); shift hold +37.2 ps; clock latency 538 ps SS
