@@ -44,8 +44,10 @@ testbench.
      - Medium
      - The engine rejects a slot at or above 16 x ``FANOUT^2``, and the
        capacity is readable in ``CAPACITY``.
-     - ``+test=rejects``, a slot at the capacity rejected with its cause and
-       the tables unchanged.
+     - ``+test=rejects`` checks that bit 10 of a staged slot is dropped. At
+       ``FANOUT`` 8 the capacity is 1,024 and no 10-bit slot reaches it, so
+       the reject itself cannot occur in this build and is not tested.
+       Coverage excludes that branch with this reason.
    * - DR-3
      - The kit's model of ``fakeram_256x64`` ORs a write into the old word, so
        a limit rewritten from 0x1FF to 0x100 read back 0x1FF and a valid bit
@@ -69,8 +71,9 @@ testbench.
        behind the queue's clock gate. The sustained workload carries updates.
      - ``+test=workload`` on the plain and the restructured RTL, responses
        compared cycle for cycle, with ranges arriving with 0 to 4 entries
-       waiting, in a queue-write cycle and in an admission cycle. Not yet run,
-       since the restructuring follows placed timing.
+       waiting, in a queue-write cycle and in an admission cycle
+       (``make admit-compare``, identical traces). A k-induction proof from
+       reset (``make admit-equiv``) and run 003.
    * - DR-5
      - The pipeline offsets were fixed in the top. A stage added between N3
        and R4 moved the bubble a cycle later while the record write kept its
@@ -107,8 +110,9 @@ testbench.
      - Medium
      - The engine sends the control command only between batches, so a
        change takes effect from the next batch.
-     - ``+test=regport``, the bit set and cleared in each step of a batch, in
-       both revisions.
+     - ``+test=regport``, the control register written in each step of a
+       batch, in the base revision. The revision with the atomic quiesce
+       change is not built yet.
    * - DR-9
      - A register-port reset during a log read that waited without bound for
        the SRAM let the old read acknowledge the next access, a write, which
@@ -129,8 +133,9 @@ testbench.
      - The top's own flops and SRAMs are delayed to the slices' internal
        latency, so that every flop and SRAM lies within 490 to 590 ps at the
        slow corner, and the slice's port budgets include that offset.
-     - Own flat insertion and skew script at every corner, and flat timing,
-       in the clock-tree and routed runs. Not yet run.
+     - ``make check-clock-tree`` and ``make check-flat-timing`` on the routed
+       levels of run 006: every flop and SRAM within 493.9 to 585.4 ps at
+       the slow corner, skew 91.5 ps (SS), 41.5 ps (FF) and 59.1 ps (TT).
    * - DR-11
      - The clock's climb from the south pin to the north strip and back to a
        slice's south-edge registers took about 490 um of wire and about
@@ -139,8 +144,8 @@ testbench.
      - A south strip of about 8 um carries the trunk to each slice's clock pin
        at the middle of its south edge, and a delayed branch goes north to the
        top's own sinks.
-     - Own flat insertion script, in the first clock-tree run of both levels.
-       Not yet run.
+     - ``make check-clock-tree`` on the routed levels of run 006, as for
+       DR-10.
    * - DR-12
      - A slice sized at 52% from the synthesised area would end near 59% once
        hold cells on its 824 SRAM inputs (about 4 points), taps (about 1) and
@@ -149,8 +154,8 @@ testbench.
      - The 52% binds the routed slice, and the outline is set from the
        synthesised area times the growth measured at the first placement and
        tree. The sign-off figure, which counts macros, is reported beside it.
-     - Own utilisation script on the routed slice, in the routed run. Not yet
-       run.
+     - ``make check-figures`` on the routed slice: 51.7% in run 005, with
+       the outline set from a measured growth of 1.25.
    * - DR-13
      - The SRAM address pins took the K2 and N3 results directly. About five
        hold buffers on each of those nets cost about 150 ps at the slow
@@ -191,7 +196,8 @@ testbench.
      - The slice's IR run is fed only at the planned crossings of the top's M7
        straps with its M6 straps, and the top's M7 straps are placed over
        those points.
-     - The slice's IR run in sign-off, in the routed run. Not yet run.
+     - The slice's sign-off IR run, fed at those points: 0.40% of drop in
+       run 005, against the slice's share of 1%.
    * - R2-3
      - Sixteen credits might not sustain one lookup a cycle with a real
        ingress's delay in returning credits.

@@ -24,6 +24,10 @@ specification". This document describes how it is built. Figures marked as
 estimates rest on the kit's typical-only SRAM views. Measured figures are kept
 in the run records under ``runs/`` and in the README.
 
+The RTL of the base revision is frozen at commit 15b75e2. A later change
+to it cites the sign-off report, review finding or failing test that needs
+it.
+
 The following table gives the fixed names of the design.
 
 ==========================  ==================================================================
@@ -367,6 +371,22 @@ South strip           about 8 tall          Port buffers and clock trunk
 North strip           about 63 tall         Top logic and five SRAMs
 ====================  ====================  ==========================================
 
+The implemented outline follows the same plan with the measured areas. The
+slice is as tall as its taller SRAM column allows, and its width follows from
+its routed cell area at 52%, with a growth of 1.25 from the synthesised
+netlist to the routed slice. The following table gives the implemented sizes
+of run 006 in ``runs/``.
+
+====================  ====================
+Region                Size (um)
+====================  ====================
+Die                   377.1 x 199.8 (1.89:1)
+Slice                 88.8 x 139.6
+Channel               6.2
+South strip           8.0
+North strip           44.0, below a 6.0 gap
+====================  ====================
+
 8.2 Slice
 ---------
 
@@ -401,7 +421,10 @@ ECO of section 11.
 The south strip holds the buffers between the top's request and response pins
 and the slices' pins, at most one a signal, and the clock trunk. In the north
 strip the log SRAM and the register-port logic stand at the west end, and the
-four master-table banks stand near the engine at the centre. The log queues
+four master-table banks stand in pairs either side of a 66 um open centre,
+pins facing inwards, which holds the update engine and the staging buffer.
+The channels between slices are kept free of cells, since the update bus and
+the log cross them to every slice's north edge. The log queues
 lie in the north strip above the slices' north edges. The delayed clock branch
 runs north through the channel between ``u_slice1`` and ``u_slice2``.
 
