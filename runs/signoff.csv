@@ -1,4 +1,20 @@
 name,figure,value
+mrr_slice,bench_cycles,152320
+mrr_slice,bench_latency_cycles,9
+mrr_slice,bench_lookups_per_cycle,4
+mrr_slice,cell_area_um2,3055.31
+mrr_slice,core_area_um2,9469.48
+mrr_slice,die_area_um2,12399.8
+mrr_slice,excepted_endpoints,4
+mrr_slice,exceptions,4
+mrr_slice,hold_slack_ns,0.011193
+mrr_slice,max_delays_ns,0.941
+mrr_slice,period_ns,0.941
+mrr_slice,power_mw,45.8063
+mrr_slice,setup_slack_ns,0.142182
+mrr_slice,synth_cells,14662
+mrr_slice,timed_endpoints,17545
+mrr_slice,wire_length_um,152322
 mrr_top,bench_cycles,152320
 mrr_top,bench_latency_cycles,9
 mrr_top,bench_lookups_per_cycle,4
