@@ -4,6 +4,9 @@
 # ============================================================================
 
 BUILD     := build
+
+# The ASAP7 platform of OpenROAD-flow-scripts
+export FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES ?= rtl/mrr_pkg.sv $(filter-out rtl/mrr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 include tools/tools.mk
@@ -255,6 +258,13 @@ signoff-top: signoff-slice top-final top-views
 
 own-checks: signoff-top
 	$(foreach check,$(OWN_CHECKS),$(MAKE) $(check) &&) true
+
+# The README's picture of the routed top, written by flow/lib/picture.tcl
+doc/img/mrr_top.png: $(BUILD)/mrr_top/final.def flow/lib/picture.tcl
+	mkdir -p doc/img
+	FLOW_LEVEL=mrr_top FLOW_BUILD=$(CURDIR)/$(BUILD)/mrr_top FLOW_ROOT=$(CURDIR) FLOW_STAGE=final \
+	  FLOW_PICTURE=$(CURDIR)/$@ FLOW_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit -log $(BUILD)/mrr_top/logs/readme_picture.log flow/lib/picture.tcl > /dev/null 2>&1
 
 clean:
 	rm -rf $(BUILD)/mrr_slice $(BUILD)/mrr_top $(HANDOFF)

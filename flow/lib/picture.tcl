@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.tcl
-# Picture of the placed layout from its DEF
+# Picture of a level's layout from its DEF
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/lib/kit.tcl
@@ -15,6 +15,11 @@ foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
 foreach block $flow_blocks {
   read_lef $flow_build/../$block/views/$block.lef
 }
-read_def $flow_build/3_place.def
+# The placed layout by default; FLOW_STAGE, FLOW_PICTURE and
+# FLOW_RESOLUTION (um a pixel) choose another stage, file and scale
+set stage      [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "3_place"}]
+set picture    [expr {[info exists ::env(FLOW_PICTURE)] ? $::env(FLOW_PICTURE) : "$flow_build/placed.png"}]
+set resolution [expr {[info exists ::env(FLOW_RESOLUTION)] ? $::env(FLOW_RESOLUTION) : 0.1}]
+read_def $flow_build/$stage.def
 
-save_image -resolution 0.1 $flow_build/placed.png
+save_image -resolution $resolution $picture
