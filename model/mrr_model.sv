@@ -55,6 +55,10 @@ package mrr_model_pkg;
     logic [9:0]  tag;
     longint      t_handshake;
     longint      cycle_handshake;
+    // Set for a lookup that waited in its queue when a batch's range
+    // arrived, so only that batch's table may answer it
+    bit          new_only;
+    bit [5:0]    new_generation;
   } lookup_t;
 
   // One denial as the slice answered it, with every generation it may carry

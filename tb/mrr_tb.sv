@@ -19,6 +19,10 @@ module mrr_tb;
   localparam int     REG_ACCESS_MAX  = 20;
   localparam int     FULL_RATE_DELAY = 6;
 
+  // Reserve bubbles of the table writes may stall a lookup outside the
+  // range by a few cycles beyond its credit and latency bounds
+  localparam int     STALL_MARGIN    = 4;
+
   // A reset is synchronised in two flops, so a port may still move for a few
   // edges after rst_n or reg_rst_n falls.
   localparam int     CORE_GRACE      = 4;
@@ -217,11 +221,16 @@ module mrr_tb;
   logic [31:0] avoid_high   [PORTS];
   bit          avoid        [PORTS];
   logic [9:0]  next_tag     [PORTS];
+  int          aim_first    [PORTS];
+  int          aim_count    [PORTS];
+  bit          steady       [PORTS];
+  longint      steady_from  [PORTS];
 
   longint      responses    [PORTS];
   longint      credits_back [PORTS];
   longint      handshakes   [PORTS];
   longint      last_handshake[PORTS];
+  longint      last_response [PORTS];
   longint      total_responses;
 
   bit          checks_live;
@@ -245,14 +254,18 @@ module mrr_tb;
     gap_max[i]       = 8;
     focus_percent[i] = 0;
     avoid[i]         = 0;
+    aim_count[i]     = 0;
+    steady[i]        = 0;
+    steady_from[i]   = 0;
   endfunction
 
   function automatic void flush_port(int i);
     pending[i].delete();
     credit_due[i].delete();
-    credit_owed[i]  = 0;
-    responses[i]    = 0;
-    credits_back[i] = 0;
+    credit_owed[i]   = 0;
+    responses[i]     = 0;
+    credits_back[i]  = 0;
+    last_response[i] = 0;
   endfunction
 
   // Page near an aperture of the latest table, or anywhere
@@ -264,6 +277,12 @@ module mrr_tb;
     logic [31:0] page;
     int          choice;
     table_state = model.current();
+    if (aim_count[i] > 0 && table_state.full) begin
+      slot  = int'(rng.range(aim_first[i], aim_first[i] + aim_count[i] - 1));
+      base  = table_state.base[slot];
+      limit = table_state.record[slot][31:0];
+      return (limit > base) ? 32'(rng.range(longint'(base), longint'(limit))) : base;
+    end
     for (int attempt = 0; attempt < 8; attempt++) begin
       if (focus_percent[i] > 0 && rng.chance(focus_percent[i])) begin
         page = 32'(rng.range(longint'(focus_low[i]), longint'(focus_high[i])));
@@ -315,6 +334,8 @@ module mrr_tb;
     item.tag             = '0;
     item.t_handshake     = 0;
     item.cycle_handshake = 0;
+    item.new_only        = 0;
+    item.new_generation  = '0;
     return item;
   endfunction
 
@@ -374,6 +395,7 @@ module mrr_tb;
                cycle, i, rsp_tag[i], rsp_status[i], rsp_endpoint[i]);
     responses[i]++;
     total_responses++;
+    last_response[i] = cycle;
     if (window_open)
       window_responses++;
     if (responses[i] - credits_back[i] > CREDITS)
@@ -387,6 +409,8 @@ module mrr_tb;
     expected = "";
     foreach (index[k]) begin
       state = model.states[index[k]];
+      if (item.new_only && state.generation != item.new_generation)
+        continue;
       if (state.lookup_enable && !state.full)
         fail("bench enabled lookups before every slot was written");
       state.answer(item.page, item.op, item.tenant, status, endpoint);
@@ -401,6 +425,9 @@ module mrr_tb;
     end
     if (!matched) begin
       seen = $sformatf("status %0d endpoint 0x%03h", rsp_status[i], rsp_endpoint[i]);
+      if (item.new_only)
+        expected = {expected, $sformatf(" only generation %0d, since it waited for that batch's range",
+                                        item.new_generation)};
       fail($sformatf("port %0d tag %0d page 0x%08h op %0d tenant 0x%03h: seen %s, expected%s",
                      i, item.tag, item.page, item.op, item.tenant, seen, expected));
     end
@@ -485,6 +512,34 @@ module mrr_tb;
     end
   endfunction
 
+  // Cycles since the port last moved: a response, or the handshake of the
+  // oldest lookup still waiting
+  function automatic longint quiet_since(int i);
+    longint last;
+    last = last_response[i];
+    if (pending[i].size() > 0 && pending[i][0].cycle_handshake > last)
+      last = pending[i][0].cycle_handshake;
+    return cycle - last;
+  endfunction
+
+  // A lookup outside the range is never held, so its port keeps the pace
+  // that its credits allow
+  function automatic void check_progress(int i);
+    lookup_t head;
+    longint  quiet_cycles;
+    if (!steady[i] || core_in_reset || pending[i].size() == 0)
+      return;
+    head = pending[i][0];
+    if (head.page >= model.range_base && head.page <= model.range_limit)
+      return;
+    quiet_cycles = quiet_since(i);
+    if (cycle - steady_from[i] < quiet_cycles)
+      quiet_cycles = cycle - steady_from[i];
+    if (quiet_cycles > credit_delay[i] + MAX_LATENCY + STALL_MARGIN)
+      fail($sformatf("port %0d stalled %0d cycles on tag %0d page 0x%08h outside the range 0x%08h to 0x%08h",
+                     i, quiet_cycles, head.tag, head.page, model.range_base, model.range_limit));
+  endfunction
+
   function automatic void prune_states();
     longint oldest;
     oldest = edge_ps - 400_000;
@@ -507,8 +562,10 @@ module mrr_tb;
           flush_port(i);
         core_flush_pending = 0;
       end
-      for (int i = 0; i < PORTS; i++)
+      for (int i = 0; i < PORTS; i++) begin
         port_step(i);
+        check_progress(i);
+      end
       if (cycle % 64 == 0)
         prune_states();
     end
@@ -1035,6 +1092,8 @@ module mrr_tb;
     item.tag             = '0;
     item.t_handshake     = 0;
     item.cycle_handshake = 0;
+    item.new_only        = 0;
+    item.new_generation  = '0;
     return item;
   endfunction
 
@@ -1462,6 +1521,176 @@ module mrr_tb;
     probe_around(slot, lower);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Ranges that move from batch to batch
+  // --------------------------------------------------------------------------
+
+  localparam int SHIFT_SLOTS   = 8;
+  localparam int SHIFT_BATCHES = 8;
+
+  // Slices take the range in one step, so a hold seen on one port has
+  // reached the others within these cycles
+  localparam int RANGE_SKEW    = 4;
+
+  int          shift_first[2];
+  logic [31:0] shift_low  [2];
+  logic [31:0] shift_high [2];
+
+  function automatic void shift_span(int region);
+    mrr_state table_state;
+    int       first;
+    table_state = model.current();
+    first = shift_first[region];
+    shift_low[region]  = table_state.base[first];
+    shift_high[region] = table_state.base[first + SHIFT_SLOTS - 1];
+    // Slots of a group share one record, so a limit may lie below its base
+    for (int s = first; s < first + SHIFT_SLOTS; s++) begin
+      if (table_state.master[s][31:0] > shift_high[region])
+        shift_high[region] = table_state.master[s][31:0];
+      if (table_state.master[s][31:0] < shift_low[region])
+        shift_low[region] = table_state.master[s][31:0];
+    end
+  endfunction
+
+  // New records on the same bases and limits, so every page of the region
+  // stays an aperture and mostly changes its answer
+  task automatic stage_shift(int region);
+    mrr_state    table_state;
+    logic [63:0] record;
+    int          slot;
+    table_state = model.current();
+    for (int e = 0; e < SHIFT_SLOTS; e++) begin
+      slot   = shift_first[region] + e;
+      record = random_record(table_state.master[slot][31:0]);
+      stage_entry(e, slot, table_state.base[slot], record);
+    end
+  endtask
+
+  // Region 0 lies below region 1. Each range reaches up to three quarters of
+  // the way to the other region and no further, so that two ranges in a row
+  // are disjoint or overlap without covering each other's slots.
+  task automatic set_shift_range(int region);
+    logic [31:0] gap;
+    logic [31:0] low;
+    logic [31:0] high;
+    gap = shift_low[1] - shift_high[0];
+    low  = shift_low[region];
+    high = shift_high[region];
+    if (region == 0) begin
+      low  = low - 32'(rng.range(0, longint'(low / 4)));
+      high = high + 32'(rng.range(0, longint'(gap / 4 * 3)));
+    end else begin
+      low  = low - 32'(rng.range(0, longint'(gap / 4 * 3)));
+      high = high + 32'(rng.range(0, longint'((32'hFFFF_FFFF - high) / 4)));
+    end
+    set_range(low, high);
+  endtask
+
+  // The sentinel port runs at full rate inside the new range and shows when
+  // the range arrives. The other three fill their queues with every credit
+  // held and get their credits back once the range is in. The held port
+  // waits inside the new range, so its queued lookups must all see the new
+  // table. The two steady ports wait in the previous range, which the new
+  // one leaves out, so their lookups must go on at once. The roles rotate
+  // over the ports from batch to batch.
+  task automatic shifting_ranges();
+    int     region;
+    int     sentinel;
+    int     held;
+    int     waited;
+    int     holds_seen;
+    int     slots[$];
+    bit     written;
+    bit     seen;
+
+    shift_first[0] = int'(rng.range(260, 400));
+    shift_first[1] = int'(rng.range(700, 1000));
+    shift_span(0);
+    shift_span(1);
+    if (shift_high[0] >= shift_low[1])
+      fail("bench regions for shifted ranges overlap");
+    holds_seen = 0;
+
+    for (int batch = 0; batch < SHIFT_BATCHES; batch++) begin
+      region   = batch % 2;
+      sentinel = batch % PORTS;
+      held     = (batch + 1) % PORTS;
+
+      // Traffic of this batch
+      for (int i = 0; i < PORTS; i++) begin
+        steady[i]       = 0;
+        traffic[i]      = TRAFFIC_FULL;
+        credit_mode[i]  = (i == sentinel) ? CREDIT_FIXED : CREDIT_HOLD;
+        credit_delay[i] = FULL_RATE_DELAY;
+        aim_first[i]    = shift_first[(i == sentinel || i == held) ? region : 1 - region];
+        aim_count[i]    = SHIFT_SLOTS;
+      end
+
+      stage_shift(region);
+      set_shift_range(region);
+
+      waited = 0;
+      for (int i = 0; i < PORTS; i++) begin
+        if (i == sentinel)
+          continue;
+        while (responses[i] - credits_back[i] != CREDITS || credit_due[i].size() > 0) begin
+          wait_cycles(1);
+          waited++;
+          if (waited > 400)
+            fail($sformatf("port %0d did not take all its credits before the batch", i));
+        end
+      end
+
+      // Commit, then return the credits once the sentinel shows the hold
+      seen = 0;
+      fork
+        begin
+          commit_start(SHIFT_SLOTS, written);
+          if (!written)
+            fail("shifted-range batch rejected");
+        end
+        begin
+          for (int c = 0; c < 600 && !seen; c++) begin
+            wait_cycles(1);
+            if (pending[sentinel].size() > 0 && quiet_since(sentinel) > MAX_LATENCY)
+              seen = 1;
+          end
+          if (seen) begin
+            wait_cycles(RANGE_SKEW);
+            foreach (pending[held][k]) begin
+              pending[held][k].new_only       = 1;
+              pending[held][k].new_generation = model.generation;
+            end
+            holds_seen++;
+          end
+          traffic[held] = TRAFFIC_OFF;
+          for (int i = 0; i < PORTS; i++) begin
+            if (i == sentinel)
+              continue;
+            credit_mode[i] = CREDIT_FIXED;
+            release_credits(i, credit_owed[i]);
+            if (i != held) begin
+              credit_delay[i] = int'(rng.range(FULL_RATE_DELAY, 12));
+              steady_from[i]  = cycle;
+              steady[i]       = 1;
+            end
+          end
+        end
+      join
+      settle();
+      shift_span(region);
+    end
+    quiet_ports();
+    $display("batches with the hold seen on the sentinel port: %0d of %0d", holds_seen, SHIFT_BATCHES);
+    if (holds_seen == 0)
+      fail("no shifted-range batch held the sentinel port");
+
+    for (int region_index = 0; region_index < 2; region_index++)
+      for (int k = 0; k < SHIFT_SLOTS; k++)
+        slots.push_back(shift_first[region_index] + k);
+    probe_slots(slots);
+  endtask
+
   task automatic test_updates();
     int          slots[$];
     int          levels[$];
@@ -1504,6 +1733,9 @@ module mrr_tb;
     quiet_ports();
     region_slots(slots);
     probe_slots(slots);
+
+    // Batch ranges that differ from one COMMIT to the next
+    shifting_ranges();
 
     // Record rewritten, then deleted, then restored
     record = model.current().master[1];
