@@ -17,3 +17,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 006,a774177,mrr_top,route,10.8,0.0,-2.6,147,0,74110.3,,first global route 137 edges over adjusted capacity by 147 tracks; all with free tracks
 006,a774177,mrr_top,final,10.8,0.0,7.5,147,0,74110.3,22968,clock window 493.9 to 585.4 ps at SS; skew 91.5 ps SS 41.5 ps FF; make check-own passes
 006,a774177,mrr_top,signoff,40.9,0.0,12.2,,0,74110.3,22968,sign-off FAIL on levels and gatesim only (both pending); shift hold +37.2 ps; clock latency 538 ps SS
+007,15b75e2,mrr_slice,signoff,142.2,0.0,11.2,0,0,11762.6,20555,sign-off FAIL on mutants only (25 of 30); gatesim passes; IR 0.40%; skew 38 ps; latency 276 ps SS
+007,15b75e2,mrr_top,signoff,40.9,0.0,12.2,0,0,74110.3,22968,sign-off FAIL on a stale pending row (gatesim passes) and levels open; IR 1.62%; shift hold +37.2 ps

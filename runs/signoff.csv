@@ -26,7 +26,7 @@ mrr_top,exceptions,14
 mrr_top,hold_slack_ns,0.012173
 mrr_top,max_delays_ns,0.941
 mrr_top,period_ns,0.941
-mrr_top,power_mw,39.7942
+mrr_top,power_mw,223.019
 mrr_top,setup_slack_ns,0.040916
 mrr_top,synth_cells,10984
 mrr_top,timed_endpoints,16753
