@@ -259,6 +259,12 @@ signoff-top: signoff-slice top-final top-views
 own-checks: signoff-top
 	$(foreach check,$(OWN_CHECKS),$(MAKE) $(check) &&) true
 
+# Feed points of both levels' IR runs, from the top's floorplan, written to
+# build/mrr_top/reports/feeds_*.toml for the sign-off configurations
+.PHONY: feeds
+feeds: $(BUILD)/mrr_top/1_floorplan.odb
+	$(call run_layout_step,mrr_top,feeds,feeds)
+
 # The README's picture of the routed top, written by flow/lib/picture.tcl
 doc/img/mrr_top.png: $(BUILD)/mrr_top/final.def flow/lib/picture.tcl
 	mkdir -p doc/img

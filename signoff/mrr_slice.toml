@@ -135,9 +135,10 @@ driver = "BUFx2_ASAP7_75t_R"
 # ----------------------------------------------------------------------------
 
 # The slice is fed only where the top's M7 straps cross its M6 supply pins.
-# The M7 pitch (10.432 um) divides the slice pitch in the row (93.888 um),
-# so the same points, in slice coordinates, hold for every copy, and the
-# drop along M6 between them is counted here.
+# The M7 pitch (10.56 um) divides the slice pitch in the row (95.04 um), so
+# the same points, in slice coordinates, hold for every copy, and the drop
+# along M6 between them is counted here. The lists below are written by
+# flow/lib/feeds.tcl from the top's floorplan, into the top's reports.
 [power]
 sources.VDD = [
   ["M6", 2.648, 1.977], ["M6", 2.648, 7.377], ["M6", 2.648, 12.777], ["M6", 2.648, 18.177],
@@ -146,59 +147,59 @@ sources.VDD = [
   ["M6", 2.648, 66.777], ["M6", 2.648, 72.177], ["M6", 2.648, 77.577], ["M6", 2.648, 82.977],
   ["M6", 2.648, 88.377], ["M6", 2.648, 93.777], ["M6", 2.648, 99.177], ["M6", 2.648, 104.577],
   ["M6", 2.648, 109.977], ["M6", 2.648, 115.377], ["M6", 2.648, 120.777], ["M6", 2.648, 126.177],
-  ["M6", 2.648, 131.577], ["M6", 2.648, 136.977], ["M6", 13.080, 1.977], ["M6", 13.080, 7.377],
-  ["M6", 13.080, 12.777], ["M6", 13.080, 18.177], ["M6", 13.080, 23.577], ["M6", 13.080, 28.977],
-  ["M6", 13.080, 34.377], ["M6", 13.080, 39.777], ["M6", 13.080, 45.177], ["M6", 13.080, 50.577],
-  ["M6", 13.080, 55.977], ["M6", 13.080, 61.377], ["M6", 13.080, 66.777], ["M6", 13.080, 72.177],
-  ["M6", 13.080, 77.577], ["M6", 13.080, 82.977], ["M6", 13.080, 88.377], ["M6", 13.080, 93.777],
-  ["M6", 13.080, 99.177], ["M6", 13.080, 104.577], ["M6", 13.080, 109.977], ["M6", 13.080, 115.377],
-  ["M6", 13.080, 120.777], ["M6", 13.080, 126.177], ["M6", 13.080, 131.577], ["M6", 13.080, 136.977],
-  ["M6", 23.512, 1.977], ["M6", 23.512, 7.377], ["M6", 23.512, 12.777], ["M6", 23.512, 18.177],
-  ["M6", 23.512, 23.577], ["M6", 23.512, 28.977], ["M6", 23.512, 34.377], ["M6", 23.512, 39.777],
-  ["M6", 23.512, 45.177], ["M6", 23.512, 50.577], ["M6", 23.512, 55.977], ["M6", 23.512, 61.377],
-  ["M6", 23.512, 66.777], ["M6", 23.512, 72.177], ["M6", 23.512, 77.577], ["M6", 23.512, 82.977],
-  ["M6", 23.512, 88.377], ["M6", 23.512, 93.777], ["M6", 23.512, 99.177], ["M6", 23.512, 104.577],
-  ["M6", 23.512, 109.977], ["M6", 23.512, 115.377], ["M6", 23.512, 120.777], ["M6", 23.512, 126.177],
-  ["M6", 23.512, 131.577], ["M6", 23.512, 136.977], ["M6", 33.944, 1.977], ["M6", 33.944, 7.377],
-  ["M6", 33.944, 12.777], ["M6", 33.944, 18.177], ["M6", 33.944, 23.577], ["M6", 33.944, 28.977],
-  ["M6", 33.944, 34.377], ["M6", 33.944, 39.777], ["M6", 33.944, 45.177], ["M6", 33.944, 50.577],
-  ["M6", 33.944, 55.977], ["M6", 33.944, 61.377], ["M6", 33.944, 66.777], ["M6", 33.944, 72.177],
-  ["M6", 33.944, 77.577], ["M6", 33.944, 82.977], ["M6", 33.944, 88.377], ["M6", 33.944, 93.777],
-  ["M6", 33.944, 99.177], ["M6", 33.944, 104.577], ["M6", 33.944, 109.977], ["M6", 33.944, 115.377],
-  ["M6", 33.944, 120.777], ["M6", 33.944, 126.177], ["M6", 33.944, 131.577], ["M6", 33.944, 136.977],
-  ["M6", 44.376, 1.977], ["M6", 44.376, 7.377], ["M6", 44.376, 12.777], ["M6", 44.376, 18.177],
-  ["M6", 44.376, 23.577], ["M6", 44.376, 28.977], ["M6", 44.376, 34.377], ["M6", 44.376, 39.777],
-  ["M6", 44.376, 45.177], ["M6", 44.376, 50.577], ["M6", 44.376, 55.977], ["M6", 44.376, 61.377],
-  ["M6", 44.376, 66.777], ["M6", 44.376, 72.177], ["M6", 44.376, 77.577], ["M6", 44.376, 82.977],
-  ["M6", 44.376, 88.377], ["M6", 44.376, 93.777], ["M6", 44.376, 99.177], ["M6", 44.376, 104.577],
-  ["M6", 44.376, 109.977], ["M6", 44.376, 115.377], ["M6", 44.376, 120.777], ["M6", 44.376, 126.177],
-  ["M6", 44.376, 131.577], ["M6", 44.376, 136.977], ["M6", 54.808, 1.977], ["M6", 54.808, 7.377],
-  ["M6", 54.808, 12.777], ["M6", 54.808, 18.177], ["M6", 54.808, 23.577], ["M6", 54.808, 28.977],
-  ["M6", 54.808, 34.377], ["M6", 54.808, 39.777], ["M6", 54.808, 45.177], ["M6", 54.808, 50.577],
-  ["M6", 54.808, 55.977], ["M6", 54.808, 61.377], ["M6", 54.808, 66.777], ["M6", 54.808, 72.177],
-  ["M6", 54.808, 77.577], ["M6", 54.808, 82.977], ["M6", 54.808, 88.377], ["M6", 54.808, 93.777],
-  ["M6", 54.808, 99.177], ["M6", 54.808, 104.577], ["M6", 54.808, 109.977], ["M6", 54.808, 115.377],
-  ["M6", 54.808, 120.777], ["M6", 54.808, 126.177], ["M6", 54.808, 131.577], ["M6", 54.808, 136.977],
-  ["M6", 65.240, 1.977], ["M6", 65.240, 7.377], ["M6", 65.240, 12.777], ["M6", 65.240, 18.177],
-  ["M6", 65.240, 23.577], ["M6", 65.240, 28.977], ["M6", 65.240, 34.377], ["M6", 65.240, 39.777],
-  ["M6", 65.240, 45.177], ["M6", 65.240, 50.577], ["M6", 65.240, 55.977], ["M6", 65.240, 61.377],
-  ["M6", 65.240, 66.777], ["M6", 65.240, 72.177], ["M6", 65.240, 77.577], ["M6", 65.240, 82.977],
-  ["M6", 65.240, 88.377], ["M6", 65.240, 93.777], ["M6", 65.240, 99.177], ["M6", 65.240, 104.577],
-  ["M6", 65.240, 109.977], ["M6", 65.240, 115.377], ["M6", 65.240, 120.777], ["M6", 65.240, 126.177],
-  ["M6", 65.240, 131.577], ["M6", 65.240, 136.977], ["M6", 75.672, 1.977], ["M6", 75.672, 7.377],
-  ["M6", 75.672, 12.777], ["M6", 75.672, 18.177], ["M6", 75.672, 23.577], ["M6", 75.672, 28.977],
-  ["M6", 75.672, 34.377], ["M6", 75.672, 39.777], ["M6", 75.672, 45.177], ["M6", 75.672, 50.577],
-  ["M6", 75.672, 55.977], ["M6", 75.672, 61.377], ["M6", 75.672, 66.777], ["M6", 75.672, 72.177],
-  ["M6", 75.672, 77.577], ["M6", 75.672, 82.977], ["M6", 75.672, 88.377], ["M6", 75.672, 93.777],
-  ["M6", 75.672, 99.177], ["M6", 75.672, 104.577], ["M6", 75.672, 109.977], ["M6", 75.672, 115.377],
-  ["M6", 75.672, 120.777], ["M6", 75.672, 126.177], ["M6", 75.672, 131.577], ["M6", 75.672, 136.977],
-  ["M6", 86.104, 1.977], ["M6", 86.104, 7.377], ["M6", 86.104, 12.777], ["M6", 86.104, 18.177],
-  ["M6", 86.104, 23.577], ["M6", 86.104, 28.977], ["M6", 86.104, 34.377], ["M6", 86.104, 39.777],
-  ["M6", 86.104, 45.177], ["M6", 86.104, 50.577], ["M6", 86.104, 55.977], ["M6", 86.104, 61.377],
-  ["M6", 86.104, 66.777], ["M6", 86.104, 72.177], ["M6", 86.104, 77.577], ["M6", 86.104, 82.977],
-  ["M6", 86.104, 88.377], ["M6", 86.104, 93.777], ["M6", 86.104, 99.177], ["M6", 86.104, 104.577],
-  ["M6", 86.104, 109.977], ["M6", 86.104, 115.377], ["M6", 86.104, 120.777], ["M6", 86.104, 126.177],
-  ["M6", 86.104, 131.577], ["M6", 86.104, 136.977]
+  ["M6", 2.648, 131.577], ["M6", 2.648, 136.977], ["M6", 13.208, 1.977], ["M6", 13.208, 7.377],
+  ["M6", 13.208, 12.777], ["M6", 13.208, 18.177], ["M6", 13.208, 23.577], ["M6", 13.208, 28.977],
+  ["M6", 13.208, 34.377], ["M6", 13.208, 39.777], ["M6", 13.208, 45.177], ["M6", 13.208, 50.577],
+  ["M6", 13.208, 55.977], ["M6", 13.208, 61.377], ["M6", 13.208, 66.777], ["M6", 13.208, 72.177],
+  ["M6", 13.208, 77.577], ["M6", 13.208, 82.977], ["M6", 13.208, 88.377], ["M6", 13.208, 93.777],
+  ["M6", 13.208, 99.177], ["M6", 13.208, 104.577], ["M6", 13.208, 109.977], ["M6", 13.208, 115.377],
+  ["M6", 13.208, 120.777], ["M6", 13.208, 126.177], ["M6", 13.208, 131.577], ["M6", 13.208, 136.977],
+  ["M6", 23.768, 1.977], ["M6", 23.768, 7.377], ["M6", 23.768, 12.777], ["M6", 23.768, 18.177],
+  ["M6", 23.768, 23.577], ["M6", 23.768, 28.977], ["M6", 23.768, 34.377], ["M6", 23.768, 39.777],
+  ["M6", 23.768, 45.177], ["M6", 23.768, 50.577], ["M6", 23.768, 55.977], ["M6", 23.768, 61.377],
+  ["M6", 23.768, 66.777], ["M6", 23.768, 72.177], ["M6", 23.768, 77.577], ["M6", 23.768, 82.977],
+  ["M6", 23.768, 88.377], ["M6", 23.768, 93.777], ["M6", 23.768, 99.177], ["M6", 23.768, 104.577],
+  ["M6", 23.768, 109.977], ["M6", 23.768, 115.377], ["M6", 23.768, 120.777], ["M6", 23.768, 126.177],
+  ["M6", 23.768, 131.577], ["M6", 23.768, 136.977], ["M6", 34.328, 1.977], ["M6", 34.328, 7.377],
+  ["M6", 34.328, 12.777], ["M6", 34.328, 18.177], ["M6", 34.328, 23.577], ["M6", 34.328, 28.977],
+  ["M6", 34.328, 34.377], ["M6", 34.328, 39.777], ["M6", 34.328, 45.177], ["M6", 34.328, 50.577],
+  ["M6", 34.328, 55.977], ["M6", 34.328, 61.377], ["M6", 34.328, 66.777], ["M6", 34.328, 72.177],
+  ["M6", 34.328, 77.577], ["M6", 34.328, 82.977], ["M6", 34.328, 88.377], ["M6", 34.328, 93.777],
+  ["M6", 34.328, 99.177], ["M6", 34.328, 104.577], ["M6", 34.328, 109.977], ["M6", 34.328, 115.377],
+  ["M6", 34.328, 120.777], ["M6", 34.328, 126.177], ["M6", 34.328, 131.577], ["M6", 34.328, 136.977],
+  ["M6", 44.888, 1.977], ["M6", 44.888, 7.377], ["M6", 44.888, 12.777], ["M6", 44.888, 18.177],
+  ["M6", 44.888, 23.577], ["M6", 44.888, 28.977], ["M6", 44.888, 34.377], ["M6", 44.888, 39.777],
+  ["M6", 44.888, 45.177], ["M6", 44.888, 50.577], ["M6", 44.888, 55.977], ["M6", 44.888, 61.377],
+  ["M6", 44.888, 66.777], ["M6", 44.888, 72.177], ["M6", 44.888, 77.577], ["M6", 44.888, 82.977],
+  ["M6", 44.888, 88.377], ["M6", 44.888, 93.777], ["M6", 44.888, 99.177], ["M6", 44.888, 104.577],
+  ["M6", 44.888, 109.977], ["M6", 44.888, 115.377], ["M6", 44.888, 120.777], ["M6", 44.888, 126.177],
+  ["M6", 44.888, 131.577], ["M6", 44.888, 136.977], ["M6", 55.448, 1.977], ["M6", 55.448, 7.377],
+  ["M6", 55.448, 12.777], ["M6", 55.448, 18.177], ["M6", 55.448, 23.577], ["M6", 55.448, 28.977],
+  ["M6", 55.448, 34.377], ["M6", 55.448, 39.777], ["M6", 55.448, 45.177], ["M6", 55.448, 50.577],
+  ["M6", 55.448, 55.977], ["M6", 55.448, 61.377], ["M6", 55.448, 66.777], ["M6", 55.448, 72.177],
+  ["M6", 55.448, 77.577], ["M6", 55.448, 82.977], ["M6", 55.448, 88.377], ["M6", 55.448, 93.777],
+  ["M6", 55.448, 99.177], ["M6", 55.448, 104.577], ["M6", 55.448, 109.977], ["M6", 55.448, 115.377],
+  ["M6", 55.448, 120.777], ["M6", 55.448, 126.177], ["M6", 55.448, 131.577], ["M6", 55.448, 136.977],
+  ["M6", 66.008, 1.977], ["M6", 66.008, 7.377], ["M6", 66.008, 12.777], ["M6", 66.008, 18.177],
+  ["M6", 66.008, 23.577], ["M6", 66.008, 28.977], ["M6", 66.008, 34.377], ["M6", 66.008, 39.777],
+  ["M6", 66.008, 45.177], ["M6", 66.008, 50.577], ["M6", 66.008, 55.977], ["M6", 66.008, 61.377],
+  ["M6", 66.008, 66.777], ["M6", 66.008, 72.177], ["M6", 66.008, 77.577], ["M6", 66.008, 82.977],
+  ["M6", 66.008, 88.377], ["M6", 66.008, 93.777], ["M6", 66.008, 99.177], ["M6", 66.008, 104.577],
+  ["M6", 66.008, 109.977], ["M6", 66.008, 115.377], ["M6", 66.008, 120.777], ["M6", 66.008, 126.177],
+  ["M6", 66.008, 131.577], ["M6", 66.008, 136.977], ["M6", 76.568, 1.977], ["M6", 76.568, 7.377],
+  ["M6", 76.568, 12.777], ["M6", 76.568, 18.177], ["M6", 76.568, 23.577], ["M6", 76.568, 28.977],
+  ["M6", 76.568, 34.377], ["M6", 76.568, 39.777], ["M6", 76.568, 45.177], ["M6", 76.568, 50.577],
+  ["M6", 76.568, 55.977], ["M6", 76.568, 61.377], ["M6", 76.568, 66.777], ["M6", 76.568, 72.177],
+  ["M6", 76.568, 77.577], ["M6", 76.568, 82.977], ["M6", 76.568, 88.377], ["M6", 76.568, 93.777],
+  ["M6", 76.568, 99.177], ["M6", 76.568, 104.577], ["M6", 76.568, 109.977], ["M6", 76.568, 115.377],
+  ["M6", 76.568, 120.777], ["M6", 76.568, 126.177], ["M6", 76.568, 131.577], ["M6", 76.568, 136.977],
+  ["M6", 87.128, 1.977], ["M6", 87.128, 7.377], ["M6", 87.128, 12.777], ["M6", 87.128, 18.177],
+  ["M6", 87.128, 23.577], ["M6", 87.128, 28.977], ["M6", 87.128, 34.377], ["M6", 87.128, 39.777],
+  ["M6", 87.128, 45.177], ["M6", 87.128, 50.577], ["M6", 87.128, 55.977], ["M6", 87.128, 61.377],
+  ["M6", 87.128, 66.777], ["M6", 87.128, 72.177], ["M6", 87.128, 77.577], ["M6", 87.128, 82.977],
+  ["M6", 87.128, 88.377], ["M6", 87.128, 93.777], ["M6", 87.128, 99.177], ["M6", 87.128, 104.577],
+  ["M6", 87.128, 109.977], ["M6", 87.128, 115.377], ["M6", 87.128, 120.777], ["M6", 87.128, 126.177],
+  ["M6", 87.128, 131.577], ["M6", 87.128, 136.977]
 ]
 sources.VSS = [
   ["M6", 1.976, 1.593], ["M6", 1.976, 6.993], ["M6", 1.976, 12.393], ["M6", 1.976, 17.793],
@@ -207,59 +208,59 @@ sources.VSS = [
   ["M6", 1.976, 66.393], ["M6", 1.976, 71.793], ["M6", 1.976, 77.193], ["M6", 1.976, 82.593],
   ["M6", 1.976, 87.993], ["M6", 1.976, 93.393], ["M6", 1.976, 98.793], ["M6", 1.976, 104.193],
   ["M6", 1.976, 109.593], ["M6", 1.976, 114.993], ["M6", 1.976, 120.393], ["M6", 1.976, 125.793],
-  ["M6", 1.976, 131.193], ["M6", 1.976, 136.593], ["M6", 12.408, 1.593], ["M6", 12.408, 6.993],
-  ["M6", 12.408, 12.393], ["M6", 12.408, 17.793], ["M6", 12.408, 23.193], ["M6", 12.408, 28.593],
-  ["M6", 12.408, 33.993], ["M6", 12.408, 39.393], ["M6", 12.408, 44.793], ["M6", 12.408, 50.193],
-  ["M6", 12.408, 55.593], ["M6", 12.408, 60.993], ["M6", 12.408, 66.393], ["M6", 12.408, 71.793],
-  ["M6", 12.408, 77.193], ["M6", 12.408, 82.593], ["M6", 12.408, 87.993], ["M6", 12.408, 93.393],
-  ["M6", 12.408, 98.793], ["M6", 12.408, 104.193], ["M6", 12.408, 109.593], ["M6", 12.408, 114.993],
-  ["M6", 12.408, 120.393], ["M6", 12.408, 125.793], ["M6", 12.408, 131.193], ["M6", 12.408, 136.593],
-  ["M6", 22.840, 1.593], ["M6", 22.840, 6.993], ["M6", 22.840, 12.393], ["M6", 22.840, 17.793],
-  ["M6", 22.840, 23.193], ["M6", 22.840, 28.593], ["M6", 22.840, 33.993], ["M6", 22.840, 39.393],
-  ["M6", 22.840, 44.793], ["M6", 22.840, 50.193], ["M6", 22.840, 55.593], ["M6", 22.840, 60.993],
-  ["M6", 22.840, 66.393], ["M6", 22.840, 71.793], ["M6", 22.840, 77.193], ["M6", 22.840, 82.593],
-  ["M6", 22.840, 87.993], ["M6", 22.840, 93.393], ["M6", 22.840, 98.793], ["M6", 22.840, 104.193],
-  ["M6", 22.840, 109.593], ["M6", 22.840, 114.993], ["M6", 22.840, 120.393], ["M6", 22.840, 125.793],
-  ["M6", 22.840, 131.193], ["M6", 22.840, 136.593], ["M6", 33.272, 1.593], ["M6", 33.272, 6.993],
-  ["M6", 33.272, 12.393], ["M6", 33.272, 17.793], ["M6", 33.272, 23.193], ["M6", 33.272, 28.593],
-  ["M6", 33.272, 33.993], ["M6", 33.272, 39.393], ["M6", 33.272, 44.793], ["M6", 33.272, 50.193],
-  ["M6", 33.272, 55.593], ["M6", 33.272, 60.993], ["M6", 33.272, 66.393], ["M6", 33.272, 71.793],
-  ["M6", 33.272, 77.193], ["M6", 33.272, 82.593], ["M6", 33.272, 87.993], ["M6", 33.272, 93.393],
-  ["M6", 33.272, 98.793], ["M6", 33.272, 104.193], ["M6", 33.272, 109.593], ["M6", 33.272, 114.993],
-  ["M6", 33.272, 120.393], ["M6", 33.272, 125.793], ["M6", 33.272, 131.193], ["M6", 33.272, 136.593],
-  ["M6", 43.704, 1.593], ["M6", 43.704, 6.993], ["M6", 43.704, 12.393], ["M6", 43.704, 17.793],
-  ["M6", 43.704, 23.193], ["M6", 43.704, 28.593], ["M6", 43.704, 33.993], ["M6", 43.704, 39.393],
-  ["M6", 43.704, 44.793], ["M6", 43.704, 50.193], ["M6", 43.704, 55.593], ["M6", 43.704, 60.993],
-  ["M6", 43.704, 66.393], ["M6", 43.704, 71.793], ["M6", 43.704, 77.193], ["M6", 43.704, 82.593],
-  ["M6", 43.704, 87.993], ["M6", 43.704, 93.393], ["M6", 43.704, 98.793], ["M6", 43.704, 104.193],
-  ["M6", 43.704, 109.593], ["M6", 43.704, 114.993], ["M6", 43.704, 120.393], ["M6", 43.704, 125.793],
-  ["M6", 43.704, 131.193], ["M6", 43.704, 136.593], ["M6", 54.136, 1.593], ["M6", 54.136, 6.993],
-  ["M6", 54.136, 12.393], ["M6", 54.136, 17.793], ["M6", 54.136, 23.193], ["M6", 54.136, 28.593],
-  ["M6", 54.136, 33.993], ["M6", 54.136, 39.393], ["M6", 54.136, 44.793], ["M6", 54.136, 50.193],
-  ["M6", 54.136, 55.593], ["M6", 54.136, 60.993], ["M6", 54.136, 66.393], ["M6", 54.136, 71.793],
-  ["M6", 54.136, 77.193], ["M6", 54.136, 82.593], ["M6", 54.136, 87.993], ["M6", 54.136, 93.393],
-  ["M6", 54.136, 98.793], ["M6", 54.136, 104.193], ["M6", 54.136, 109.593], ["M6", 54.136, 114.993],
-  ["M6", 54.136, 120.393], ["M6", 54.136, 125.793], ["M6", 54.136, 131.193], ["M6", 54.136, 136.593],
-  ["M6", 64.568, 1.593], ["M6", 64.568, 6.993], ["M6", 64.568, 12.393], ["M6", 64.568, 17.793],
-  ["M6", 64.568, 23.193], ["M6", 64.568, 28.593], ["M6", 64.568, 33.993], ["M6", 64.568, 39.393],
-  ["M6", 64.568, 44.793], ["M6", 64.568, 50.193], ["M6", 64.568, 55.593], ["M6", 64.568, 60.993],
-  ["M6", 64.568, 66.393], ["M6", 64.568, 71.793], ["M6", 64.568, 77.193], ["M6", 64.568, 82.593],
-  ["M6", 64.568, 87.993], ["M6", 64.568, 93.393], ["M6", 64.568, 98.793], ["M6", 64.568, 104.193],
-  ["M6", 64.568, 109.593], ["M6", 64.568, 114.993], ["M6", 64.568, 120.393], ["M6", 64.568, 125.793],
-  ["M6", 64.568, 131.193], ["M6", 64.568, 136.593], ["M6", 75.000, 1.593], ["M6", 75.000, 6.993],
-  ["M6", 75.000, 12.393], ["M6", 75.000, 17.793], ["M6", 75.000, 23.193], ["M6", 75.000, 28.593],
-  ["M6", 75.000, 33.993], ["M6", 75.000, 39.393], ["M6", 75.000, 44.793], ["M6", 75.000, 50.193],
-  ["M6", 75.000, 55.593], ["M6", 75.000, 60.993], ["M6", 75.000, 66.393], ["M6", 75.000, 71.793],
-  ["M6", 75.000, 77.193], ["M6", 75.000, 82.593], ["M6", 75.000, 87.993], ["M6", 75.000, 93.393],
-  ["M6", 75.000, 98.793], ["M6", 75.000, 104.193], ["M6", 75.000, 109.593], ["M6", 75.000, 114.993],
-  ["M6", 75.000, 120.393], ["M6", 75.000, 125.793], ["M6", 75.000, 131.193], ["M6", 75.000, 136.593],
-  ["M6", 85.432, 1.593], ["M6", 85.432, 6.993], ["M6", 85.432, 12.393], ["M6", 85.432, 17.793],
-  ["M6", 85.432, 23.193], ["M6", 85.432, 28.593], ["M6", 85.432, 33.993], ["M6", 85.432, 39.393],
-  ["M6", 85.432, 44.793], ["M6", 85.432, 50.193], ["M6", 85.432, 55.593], ["M6", 85.432, 60.993],
-  ["M6", 85.432, 66.393], ["M6", 85.432, 71.793], ["M6", 85.432, 77.193], ["M6", 85.432, 82.593],
-  ["M6", 85.432, 87.993], ["M6", 85.432, 93.393], ["M6", 85.432, 98.793], ["M6", 85.432, 104.193],
-  ["M6", 85.432, 109.593], ["M6", 85.432, 114.993], ["M6", 85.432, 120.393], ["M6", 85.432, 125.793],
-  ["M6", 85.432, 131.193], ["M6", 85.432, 136.593]
+  ["M6", 1.976, 131.193], ["M6", 1.976, 136.593], ["M6", 12.536, 1.593], ["M6", 12.536, 6.993],
+  ["M6", 12.536, 12.393], ["M6", 12.536, 17.793], ["M6", 12.536, 23.193], ["M6", 12.536, 28.593],
+  ["M6", 12.536, 33.993], ["M6", 12.536, 39.393], ["M6", 12.536, 44.793], ["M6", 12.536, 50.193],
+  ["M6", 12.536, 55.593], ["M6", 12.536, 60.993], ["M6", 12.536, 66.393], ["M6", 12.536, 71.793],
+  ["M6", 12.536, 77.193], ["M6", 12.536, 82.593], ["M6", 12.536, 87.993], ["M6", 12.536, 93.393],
+  ["M6", 12.536, 98.793], ["M6", 12.536, 104.193], ["M6", 12.536, 109.593], ["M6", 12.536, 114.993],
+  ["M6", 12.536, 120.393], ["M6", 12.536, 125.793], ["M6", 12.536, 131.193], ["M6", 12.536, 136.593],
+  ["M6", 23.096, 1.593], ["M6", 23.096, 6.993], ["M6", 23.096, 12.393], ["M6", 23.096, 17.793],
+  ["M6", 23.096, 23.193], ["M6", 23.096, 28.593], ["M6", 23.096, 33.993], ["M6", 23.096, 39.393],
+  ["M6", 23.096, 44.793], ["M6", 23.096, 50.193], ["M6", 23.096, 55.593], ["M6", 23.096, 60.993],
+  ["M6", 23.096, 66.393], ["M6", 23.096, 71.793], ["M6", 23.096, 77.193], ["M6", 23.096, 82.593],
+  ["M6", 23.096, 87.993], ["M6", 23.096, 93.393], ["M6", 23.096, 98.793], ["M6", 23.096, 104.193],
+  ["M6", 23.096, 109.593], ["M6", 23.096, 114.993], ["M6", 23.096, 120.393], ["M6", 23.096, 125.793],
+  ["M6", 23.096, 131.193], ["M6", 23.096, 136.593], ["M6", 33.656, 1.593], ["M6", 33.656, 6.993],
+  ["M6", 33.656, 12.393], ["M6", 33.656, 17.793], ["M6", 33.656, 23.193], ["M6", 33.656, 28.593],
+  ["M6", 33.656, 33.993], ["M6", 33.656, 39.393], ["M6", 33.656, 44.793], ["M6", 33.656, 50.193],
+  ["M6", 33.656, 55.593], ["M6", 33.656, 60.993], ["M6", 33.656, 66.393], ["M6", 33.656, 71.793],
+  ["M6", 33.656, 77.193], ["M6", 33.656, 82.593], ["M6", 33.656, 87.993], ["M6", 33.656, 93.393],
+  ["M6", 33.656, 98.793], ["M6", 33.656, 104.193], ["M6", 33.656, 109.593], ["M6", 33.656, 114.993],
+  ["M6", 33.656, 120.393], ["M6", 33.656, 125.793], ["M6", 33.656, 131.193], ["M6", 33.656, 136.593],
+  ["M6", 44.216, 1.593], ["M6", 44.216, 6.993], ["M6", 44.216, 12.393], ["M6", 44.216, 17.793],
+  ["M6", 44.216, 23.193], ["M6", 44.216, 28.593], ["M6", 44.216, 33.993], ["M6", 44.216, 39.393],
+  ["M6", 44.216, 44.793], ["M6", 44.216, 50.193], ["M6", 44.216, 55.593], ["M6", 44.216, 60.993],
+  ["M6", 44.216, 66.393], ["M6", 44.216, 71.793], ["M6", 44.216, 77.193], ["M6", 44.216, 82.593],
+  ["M6", 44.216, 87.993], ["M6", 44.216, 93.393], ["M6", 44.216, 98.793], ["M6", 44.216, 104.193],
+  ["M6", 44.216, 109.593], ["M6", 44.216, 114.993], ["M6", 44.216, 120.393], ["M6", 44.216, 125.793],
+  ["M6", 44.216, 131.193], ["M6", 44.216, 136.593], ["M6", 54.776, 1.593], ["M6", 54.776, 6.993],
+  ["M6", 54.776, 12.393], ["M6", 54.776, 17.793], ["M6", 54.776, 23.193], ["M6", 54.776, 28.593],
+  ["M6", 54.776, 33.993], ["M6", 54.776, 39.393], ["M6", 54.776, 44.793], ["M6", 54.776, 50.193],
+  ["M6", 54.776, 55.593], ["M6", 54.776, 60.993], ["M6", 54.776, 66.393], ["M6", 54.776, 71.793],
+  ["M6", 54.776, 77.193], ["M6", 54.776, 82.593], ["M6", 54.776, 87.993], ["M6", 54.776, 93.393],
+  ["M6", 54.776, 98.793], ["M6", 54.776, 104.193], ["M6", 54.776, 109.593], ["M6", 54.776, 114.993],
+  ["M6", 54.776, 120.393], ["M6", 54.776, 125.793], ["M6", 54.776, 131.193], ["M6", 54.776, 136.593],
+  ["M6", 65.336, 1.593], ["M6", 65.336, 6.993], ["M6", 65.336, 12.393], ["M6", 65.336, 17.793],
+  ["M6", 65.336, 23.193], ["M6", 65.336, 28.593], ["M6", 65.336, 33.993], ["M6", 65.336, 39.393],
+  ["M6", 65.336, 44.793], ["M6", 65.336, 50.193], ["M6", 65.336, 55.593], ["M6", 65.336, 60.993],
+  ["M6", 65.336, 66.393], ["M6", 65.336, 71.793], ["M6", 65.336, 77.193], ["M6", 65.336, 82.593],
+  ["M6", 65.336, 87.993], ["M6", 65.336, 93.393], ["M6", 65.336, 98.793], ["M6", 65.336, 104.193],
+  ["M6", 65.336, 109.593], ["M6", 65.336, 114.993], ["M6", 65.336, 120.393], ["M6", 65.336, 125.793],
+  ["M6", 65.336, 131.193], ["M6", 65.336, 136.593], ["M6", 75.896, 1.593], ["M6", 75.896, 6.993],
+  ["M6", 75.896, 12.393], ["M6", 75.896, 17.793], ["M6", 75.896, 23.193], ["M6", 75.896, 28.593],
+  ["M6", 75.896, 33.993], ["M6", 75.896, 39.393], ["M6", 75.896, 44.793], ["M6", 75.896, 50.193],
+  ["M6", 75.896, 55.593], ["M6", 75.896, 60.993], ["M6", 75.896, 66.393], ["M6", 75.896, 71.793],
+  ["M6", 75.896, 77.193], ["M6", 75.896, 82.593], ["M6", 75.896, 87.993], ["M6", 75.896, 93.393],
+  ["M6", 75.896, 98.793], ["M6", 75.896, 104.193], ["M6", 75.896, 109.593], ["M6", 75.896, 114.993],
+  ["M6", 75.896, 120.393], ["M6", 75.896, 125.793], ["M6", 75.896, 131.193], ["M6", 75.896, 136.593],
+  ["M6", 86.456, 1.593], ["M6", 86.456, 6.993], ["M6", 86.456, 12.393], ["M6", 86.456, 17.793],
+  ["M6", 86.456, 23.193], ["M6", 86.456, 28.593], ["M6", 86.456, 33.993], ["M6", 86.456, 39.393],
+  ["M6", 86.456, 44.793], ["M6", 86.456, 50.193], ["M6", 86.456, 55.593], ["M6", 86.456, 60.993],
+  ["M6", 86.456, 66.393], ["M6", 86.456, 71.793], ["M6", 86.456, 77.193], ["M6", 86.456, 82.593],
+  ["M6", 86.456, 87.993], ["M6", 86.456, 93.393], ["M6", 86.456, 98.793], ["M6", 86.456, 104.193],
+  ["M6", 86.456, 109.593], ["M6", 86.456, 114.993], ["M6", 86.456, 120.393], ["M6", 86.456, 125.793],
+  ["M6", 86.456, 131.193], ["M6", 86.456, 136.593]
 ]
 
 # ----------------------------------------------------------------------------
