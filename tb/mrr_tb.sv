@@ -1010,23 +1010,55 @@ module mrr_tb;
 
   // Every slot a base of its own, slot 0 above page 0. The four slots of a
   // group share one record, so the load needs fewer register writes.
-  function automatic void layout_full();
-    logic [31:0] bases[$];
+  //
+  // The upper-level keys (every 16th slot) follow a fixed pattern whose low
+  // 26 bits are complemented in the second variant, so each of those bits is
+  // seen at 0 and at 1 over the two runs. The other slots of a node lie
+  // within 2^20 pages above their key, and the last one is widened up to the
+  // next key, so a page just below a key always hits an aperture of its own.
+  function automatic logic [31:0] key_base(int q, int variant);
+    logic [7:0]  high;
+    logic [23:0] low;
+    low = 24'(q * 32'h9E37_79B1 >> 5);
+    if (variant == 0)
+      high = 8'(4 * q + (~(3 * q) & 3));
+    else
+      high = 8'(8'h10 + 3 * q);
+    return {high, (variant == 0) ? low : ~low};
+  endfunction
+
+  function automatic void layout_full(int variant = 0);
+    logic [31:0] offsets[$];
+    logic [31:0] key;
+    logic [31:0] span;
     logic [31:0] gap;
     logic [31:0] limit;
     logic [63:0] record;
-    for (int s = 2; s < CAPACITY; s++)
-      bases.push_back(32'h0000_0400 + 32'(rng.range(0, 32'hFFF0_0000)));
-    bases.sort();
-    for (int s = 3; s < CAPACITY; s++)
-      if (rng.chance(2))
-        bases[s-2] = bases[s-3];
+    int          slot;
     layout_base[0]   = 32'h0000_0040;
     layout_record[0] = make_record(1, 3'b111, tenants[0], 12'h0A0, 32'h0000_007F);
     layout_base[1]   = 32'h0000_0100;
     layout_record[1] = make_record(1, 3'b111, tenants[1], 12'h0A1, 32'h0000_01FF);
-    for (int s = 2; s < CAPACITY; s++)
-      layout_base[s] = bases[s-2];
+    for (int q = 0; q < CAPACITY / 16; q++) begin
+      key = (q == 0) ? 32'h0000_0200 : key_base(q, variant);
+      if (q > 0)
+        layout_base[16 * q] = key;
+      span = 32'h000F_FFFF;
+      if (q + 1 < CAPACITY / 16 && (key_base(q + 1, variant) - key) / 2 < span)
+        span = (key_base(q + 1, variant) - key) / 2;
+      if (span == 0)
+        span = 1;
+      offsets.delete();
+      for (int k = 1; k < 16; k++)
+        offsets.push_back(32'(rng.range(1, span)));
+      offsets.sort();
+      for (int k = 1; k < 16; k++) begin
+        slot = 16 * q + k;
+        if (slot < 2)
+          continue;
+        layout_base[slot] = (k > 1 && rng.chance(2)) ? layout_base[slot - 1] : key + offsets[k - 1];
+      end
+    end
     for (int group = 0; group < CAPACITY / 4; group++) begin
       for (int k = 0; k < 4; k++) begin
         if (group * 4 + k < 2)
@@ -1039,9 +1071,18 @@ module mrr_tb;
             limit = layout_base[group * 4 + k] + 32'(rng.range(0, (gap > 32'h2_0000) ? 32'h1_FFFF : gap));
           record = random_record(limit);
           record[REC_GEN_LSB +: GEN_W] = 6'(rng.word());
+          if (group % 4 == 0)
+            record[REC_VALID_BIT] = 1'b1;
         end
         layout_record[group * 4 + k] = record;
       end
+    end
+    // Last slot of each node open up to the next key
+    for (int q = 1; q < CAPACITY / 16; q++) begin
+      slot   = 16 * q - 1;
+      record = make_record(1, 3'b111, tenants[q % 8], 12'(rng.word()), layout_base[16 * q] - 32'd1);
+      record[REC_GEN_LSB +: GEN_W] = 6'(rng.word());
+      layout_record[slot] = record;
     end
   endfunction
 
@@ -1293,6 +1334,37 @@ module mrr_tb;
     core_reset_end_ps = now_ps();
   endtask
 
+  // req_ready after rst_n is released: 0 on the first and second edges,
+  // while the reset is still synchronised, and 1 from the cycle after that.
+  // A release within a few picoseconds of an edge is left unchecked.
+  localparam int READY_EDGE = 2;
+
+  initial begin : ready_after_reset
+    longint release_ps;
+    longint since_edge_ps;
+    forever begin
+      @(posedge rst_n);
+      release_ps    = now_ps();
+      since_edge_ps = release_ps - edge_ps;
+      if (period_ps == 0 || since_edge_ps < 10 || since_edge_ps > period_ps - 10)
+        continue;
+      for (int e = 1; e <= READY_EDGE + 1; e++) begin
+        @(posedge clk);
+        #(quarter_ns);
+        if (rst_n !== 1'b1)
+          break;
+        for (int i = 0; i < PORTS; i++) begin
+          if (trace)
+            $display("TRACE %0d ready %0d edge %0d after rst_n: %b", cycle, i, e, req_ready[i]);
+          if (e <= READY_EDGE && req_ready[i] !== 1'b0)
+            fail($sformatf("port %0d ready on edge %0d after rst_n was released", i, e));
+          if (e > READY_EDGE && req_ready[i] !== 1'b1)
+            fail($sformatf("port %0d not ready %0d edges after rst_n was released", i, e));
+        end
+      end
+    end
+  end
+
   task automatic register_reset(int length_ticks);
     reg_rst_n = 1'b0;
     repeat (length_ticks)
@@ -1323,29 +1395,31 @@ module mrr_tb;
     drain();
   endtask
 
-  // Pages one bit away from each key: every bit of the upper-level keys,
-  // two random bits of the others
-  task automatic probe_key_bits();
+  // Pages one bit away from each key, with the pages on either side of the
+  // upper-level keys: every bit of those keys, some random bits of the others
+  task automatic probe_key_bits(int other_bits);
     mrr_state    table_state;
-    logic [31:0] page;
+    logic [31:0] pages[$];
     logic [9:0]  tenant;
     int          slot;
-    int          bits[$];
     table_state = model.current();
     for (int s = 0; s < CAPACITY; s++) begin
-      bits.delete();
-      if (s % 16 == 0)
+      pages.delete();
+      if (s % 16 == 0) begin
         for (int b = 0; b < PAGE_W; b++)
-          bits.push_back(b);
-      else
-        repeat (2)
-          bits.push_back(int'(rng.range(0, PAGE_W - 1)));
-      foreach (bits[k]) begin
-        page   = table_state.base[s] ^ (32'd1 << bits[k]);
-        slot   = table_state.select_slot(page);
+          pages.push_back(table_state.base[s] ^ (32'd1 << b));
+        pages.push_back(table_state.base[s] - 32'd1);
+        pages.push_back(table_state.base[s]);
+        pages.push_back(table_state.base[s] + 32'd1);
+      end else begin
+        repeat (other_bits)
+          pages.push_back(table_state.base[s] ^ (32'd1 << rng.range(0, PAGE_W - 1)));
+      end
+      foreach (pages[k]) begin
+        slot   = table_state.select_slot(pages[k]);
         tenant = (slot >= 0) ? table_state.record[slot][REC_TENANT_LSB +: TENANT_W] : 10'd0;
         for (int i = 0; i < PORTS; i++)
-          directed[i].push_back(probe(page, 2'((k + i) % 3), tenant));
+          directed[i].push_back(probe(pages[k], 2'((k + i) % 3), tenant));
       end
     end
     drain();
@@ -1407,7 +1481,7 @@ module mrr_tb;
     for (int s = 0; s < CAPACITY; s++)
       slots.push_back(s);
     probe_edges(slots);
-    probe_key_bits();
+    probe_key_bits(2);
 
     // Slot 0 starts above page 0
     pages = '{32'h0, 32'h3F, 32'h40, 32'h41, 32'h7F, 32'h80, 32'hFF, 32'h100, 32'h1FF, 32'h200};
@@ -1702,9 +1776,10 @@ module mrr_tb;
     bit          written;
 
     start();
-    layout_full();
+    layout_full(1);
     load_layout();
     set_control(2'b01);
+    probe_key_bits(0);
 
     // Ranges hold lookups inside them while lookups outside go on
     stage_region(200);
