@@ -73,7 +73,9 @@ testbench.
        compared cycle for cycle, with ranges arriving with 0 to 4 entries
        waiting, in a queue-write cycle and in an admission cycle
        (``make admit-compare``, identical traces). A k-induction proof from
-       reset (``make admit-equiv``) and run 003.
+       reset (``make admit-equiv``) and run 003. ``+test=updates`` also
+       changes the range from batch to batch while queues wait, which
+       catches a range load stuck at 0.
    * - DR-5
      - The pipeline offsets were fixed in the top. A stage added between N3
        and R4 moved the bubble a cycle later while the record write kept its
