@@ -15,7 +15,7 @@ mrr_slice,setup_slack_ns,0.142182
 mrr_slice,synth_cells,14662
 mrr_slice,timed_endpoints,17545
 mrr_slice,wire_length_um,152322
-mrr_top,bench_cycles,152320
+mrr_top,bench_cycles,156338
 mrr_top,bench_latency_cycles,9
 mrr_top,bench_lookups_per_cycle,4
 mrr_top,cell_area_um2,3193.94
@@ -26,7 +26,7 @@ mrr_top,exceptions,14
 mrr_top,hold_slack_ns,0.012173
 mrr_top,max_delays_ns,0.941
 mrr_top,period_ns,0.941
-mrr_top,power_mw,223.019
+mrr_top,power_mw,222.994
 mrr_top,setup_slack_ns,0.040916
 mrr_top,synth_cells,10984
 mrr_top,timed_endpoints,16753
