@@ -19,3 +19,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 006,a774177,mrr_top,signoff,40.9,0.0,12.2,,0,74110.3,22968,sign-off FAIL on levels and gatesim only (both pending); shift hold +37.2 ps; clock latency 538 ps SS
 007,15b75e2,mrr_slice,signoff,142.2,0.0,11.2,0,0,11762.6,20555,sign-off FAIL on mutants only (25 of 30); gatesim passes; IR 0.40%; skew 38 ps; latency 276 ps SS
 007,15b75e2,mrr_top,signoff,40.9,0.0,12.2,0,0,74110.3,22968,sign-off FAIL on a stale pending row (gatesim passes) and levels open; IR 1.62%; shift hold +37.2 ps
+008,20bfaee,mrr_top,signoff,40.9,0.0,12.2,0,0,74110.3,22968,sign-off OPEN: only levels open; gatesim passes; started while the testbench was being extended
+009,379b33a,mrr_slice,signoff,142.2,0.0,11.2,0,0,11762.6,20555,SIGNOFF PASS; mutants 28 of 30 and 17 of 20; IR 0.43%; bench 24.5 s
+009,87a0e2e,mrr_top,signoff,40.9,0.0,12.2,0,0,74110.3,22968,SIGNOFF PASS; levels passes on the slice's PASS; pending list empty

@@ -1,5 +1,5 @@
 name,figure,value
-mrr_slice,bench_cycles,152320
+mrr_slice,bench_cycles,156338
 mrr_slice,bench_latency_cycles,9
 mrr_slice,bench_lookups_per_cycle,4
 mrr_slice,cell_area_um2,3055.31
@@ -10,7 +10,7 @@ mrr_slice,exceptions,4
 mrr_slice,hold_slack_ns,0.011193
 mrr_slice,max_delays_ns,0.941
 mrr_slice,period_ns,0.941
-mrr_slice,power_mw,45.8063
+mrr_slice,power_mw,45.7674
 mrr_slice,setup_slack_ns,0.142182
 mrr_slice,synth_cells,14662
 mrr_slice,timed_endpoints,17545
@@ -26,7 +26,7 @@ mrr_top,exceptions,14
 mrr_top,hold_slack_ns,0.012173
 mrr_top,max_delays_ns,0.941
 mrr_top,period_ns,0.941
-mrr_top,power_mw,222.994
+mrr_top,power_mw,222.838
 mrr_top,setup_slack_ns,0.040916
 mrr_top,synth_cells,10984
 mrr_top,timed_endpoints,16753

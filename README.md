@@ -13,24 +13,19 @@ the slow corner, with 29 SRAMs.
 
 ## Status
 
-The figures below come from run 007 in `runs/`, the sign-off of both
-levels on the RTL frozen at commit 15b75e2, unless a row names another run.
-The design is **not signed off**. Every check of the sign-off command passes
-at both levels but these, which stand in `signoff/pending` with their
-figures:
-
-- the slice's mutant bar: 25 of 30 mutants caught against 26, with survivors
-  in single bits of the two-bit compare cells that no page of the testbench
-  reaches;
-- the top's `levels` check, which stays open while the slice is not
-  `SIGNOFF PASS`.
+Both levels are signed off: the sign-off command gave `SIGNOFF PASS` for
+`mrr_slice` and for `mrr_top` in run 009 in `runs/`, on the RTL frozen at
+commit 15b75e2 and the layouts of run 006. The figures below come from runs
+007 and 009 unless a row names another run; the layouts and timing did not
+change between them. `signoff/pending` is empty.
 
 Closed: the whole RTL at full size (1,024 slots, 29 SRAMs), the testbench
 against the reference model, both levels routed to GDS with no router or DRC
-marker, timing at both corners in both modes, the clock window and skew,
+marker, timing at every corner in both modes, the clock window and skew,
 static IR drop, the floorplan targets, scan, and the cycle-exact admit-loop
-restructuring with its proof. Open: the mutant bar above, and the atomic
-quiesce ECO, which is not started.
+restructuring with its proof. Open: the atomic quiesce ECO, which is not
+started, and a run of `make signoff` as one command from a clean checkout,
+whose stages and sign-off runs were run separately on the same commits.
 
 ## Targets and results
 
@@ -52,10 +47,11 @@ measured result.
 | Channels | at most 10 um | 6.2 um | 007, `make check-figures` |
 | Pins | sides and places of the plan | all in place | 007, `make check-floorplan` |
 | Layers | slice M1 to M6, top M1 to M7 | met | 007, sign-off `routing` |
-| Static IR drop | 3% a rail, 1% slice and 2% top, SRAMs at 4 mW | 0.40% slice, 1.62% top | 007, sign-off `ir` |
+| Static IR drop | 3% a rail, 1% slice and 2% top, SRAMs at 4 mW | 0.43% slice, 1.62% top | 009 slice, 007 top, sign-off `ir` |
 | Throughput | 4.25 G lookups/s | 4.000 lookups a cycle, 4.25 G/s | 007, `FIGURE lookups_per_cycle` |
 | Latency | at most 12 cycles | 9 cycles | 007, `FIGURE latency_cycles` |
 | Cells | about 25,000 a slice, 14,000 top | 20,555 a slice, 22,968 top (placed, with buffers) | 007, sign-off `placement` |
+| Mutants | 26 of 30, 14 of 20 in control logic | slice 28 and 17, top 29 and 20 | 009, sign-off `mutants` |
 | Admit loop | closed by cycle-exact restructuring | worst loop endpoint +99.1 ps to +124.2 ps at placement; proved equal | 003, `make admit-equiv`, `make admit-compare` |
 
 The SRAM figures rest on the kit's typical-only views and are estimates.
