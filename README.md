@@ -51,7 +51,7 @@ measured result.
 | Throughput | 4.25 G lookups/s | 4.000 lookups a cycle, 4.25 G/s | 007, `FIGURE lookups_per_cycle` |
 | Latency | at most 12 cycles | 9 cycles | 007, `FIGURE latency_cycles` |
 | Cells | about 25,000 a slice, 14,000 top | 20,555 a slice, 22,968 top (placed, with buffers) | 007, sign-off `placement` |
-| Mutants | 26 of 30, 14 of 20 in control logic | slice 28 and 17, top 29 and 20 | 009, sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control logic | slice 28 and 17, top 29 and 19 | 009, sign-off `mutants` |
 | Admit loop | closed by cycle-exact restructuring | worst loop endpoint +99.1 ps to +124.2 ps at placement; proved equal | 003, `make admit-equiv`, `make admit-compare` |
 
 The SRAM figures rest on the kit's typical-only views and are estimates.
