@@ -47,3 +47,13 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeram_256x64  = 4.0
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The slice outline that 52% utilisation gives, 88.8 x 139.6 um at RTL
+# freeze, with 1% for track snapping
+[[goal]]
+figure = "die_area_um2"
+max    = 12520

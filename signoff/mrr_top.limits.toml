@@ -116,3 +116,13 @@ min    = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 12
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Four slices at 52% utilisation in a row with their channels, and the
+# north strip, 377.1 x 199.8 um at RTL freeze, with 1% for track snapping
+[[goal]]
+figure = "die_area_um2"
+max    = 76100

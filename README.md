@@ -43,6 +43,7 @@ measured result.
 | Skew | at most 100 ps | 91.5 ps SS, 41.5 ps FF, 59.1 ps TT, flat | 007, `make check-clock-tree` |
 | SLVT share | at most 35% of cells | 0% at both levels | 007, `make check-figures` |
 | Outline | about 2:1 | 377.1 x 199.8 um, 1.89:1 | 006, `make check-floorplan` in CI |
+| Die area at RTL freeze | slice at most 12,520 um2, top at most 76,100 um2 | 12,399.8 um2 slice, 75,351.8 um2 top | 009, sign-off `goals` |
 | Slice utilisation | 52% | 51.7% routed | 007, `make check-figures` |
 | Channels | at most 10 um | 6.2 um | 007, `make check-figures` |
 | Pins | sides and places of the plan | all in place | 007, `make check-floorplan` |
