@@ -509,11 +509,11 @@ Register port    2.5 ns each way on reg_clk                                     
 Insertion delay  Every flop and SRAM within 490 to 590 ps at SS                     Own script, flat
 Skew             At most 100 ps over every flop and SRAM, at every corner           Own script, flat
 IR drop          3% a rail, shared 1% in a slice and 2% in the top                  Sign-off, both levels
-Cells            25,000 a slice and 14,000 in the top                               Own script, placed count
+Cells            25,000 a slice and 14,000 in the top, first cut (section 10.2)     Own script, placed count
 Cell limit       Twice the above, with the synthesised netlist held to 1.5 times    Sign-off
                  the limit
 SLVT             At most 35% of the cells at each level                             Own script
-Utilisation      52% in the routed slice                                            Own script
+Utilisation      52% in the routed slice, within the band of section 10.2           Own script
 Latency          At most 12 cycles without contention                               Testbench figure
 Throughput       One lookup a cycle a slice, 4.25 G lookups/s in all                Testbench figure
 ===============  =================================================================  ==========================
@@ -550,6 +550,20 @@ leave more of the north strip empty. The 144 um height holds the two node
 SRAMs and a record bank in the east column (135.6 um). The 92 um width holds
 the west record column (16.7 um), the east column (33.3 um) and a logic column
 of about 42 um between them.
+
+**Utilisation band.** The outline is rounded up to the site width (0.054 um)
+and the row height (0.27 um), which lowers the routed utilisation by up to
+0.3 points. It is sized for a growth of 1.25 from the synthesised and
+scan-swapped area to the routed cells, while the growth measured about 1.20
+at the first clock tree (run 004) and 1.246 in run 009. The routed slice can
+therefore lie up to 2.1 points below 52% (52 x 0.05 / 1.25). The ECO of
+section 11 adds at most 200 cells a slice, about 30 um2 or 0.5 points at the
+average cell of 0.15 um2. The routed slice is held to 49.5% to 52.5%.
+
+The placed slice has no clock tree, hold cells or routed repair yet, and
+these added 7.5 points in run 009 (44.2% placed, 51.7% routed). The placed
+slice is therefore held to 42.0% to 45.0%. The floorplan check applies the
+placed band to a layout without signal wires and the routed band otherwise.
 
 **Die and aspect.** The width is the row of slices with its channels and a
 margin of about 6 um at each side, 4 x 92 + 3 x 10 + 2 x 6 = 410 um. Half of
@@ -588,6 +602,30 @@ A slice has 824 SRAM input pins (2 x 264 and 4 x 74), which gives about
 4,100 hold cells and about 4 points of utilisation. A node SRAM needs about
 96 um2 of hold cells along its 46.8 um pin edge, which a 6 um band holds at
 about a third of its area.
+
+**Cell counts.** At ``FANOUT`` 8, its largest allowed value, a slice places
+20,555 cells, so the first cut of 25,000 cannot be reached and the plan takes
+about 20,600. Of its 4,344 hold cells, 2,181 serve the SRAM inputs (2.6 a
+pin), 1,577 the scan shift paths and 586 flops fed from the ports. The top
+placed 22,968 cells in run 009 against the 14,000 of the first cut. Over its
+10,984 synthesised cells it added 5,882 hold cells, 5,198 repair buffers, 437
+clock tree and delay cells and 410 port buffers (run 010). Global routing
+added 3,445 of the hold cells, most of them on the denial log's queue
+entries, where the router padded endpoints that met hold narrowly by a share
+of the whole instance area, slices included. The top's routed hold margin is
+therefore set just below zero, and the top places 19,603 cells. The
+remaining growth is hold repair at the SRAM and slice inputs, timing repair
+and port buffers, which the first cut did not count. No logic is added or
+removed to meet a count. The following table gives the first cut, the placed
+cells and the corrected plan.
+
+======  =============  ===============  =================  ===============
+Level   First cut      Placed, run 009  Placed, run 013    Corrected plan
+======  =============  ===============  =================  ===============
+Slice   25,000         20,555           20,555             20,600
+Top     14,000         22,968           19,603             19,600
+Design  114,000        105,188          101,823            102,000
+======  =============  ===============  =================  ===============
 
 **IR drop.** The 3% a rail is 18.9 mV at 0.63 V, and is shared 1% (6.3 mV) in
 a slice and 2% (12.6 mV) in the top, since the drops of the two levels add.

@@ -22,3 +22,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 008,20bfaee,mrr_top,signoff,40.9,0.0,12.2,0,0,74110.3,22968,sign-off OPEN: only levels open; gatesim passes; started while the testbench was being extended
 009,379b33a,mrr_slice,signoff,142.2,0.0,11.2,0,0,11762.6,20555,SIGNOFF PASS; mutants 28 of 30 and 17 of 20; IR 0.43%; bench 24.5 s
 009,87a0e2e,mrr_top,signoff,40.9,0.0,12.2,0,0,74110.3,22968,SIGNOFF PASS; levels passes on the slice's PASS; pending list empty
+012,a664d0a,mrr_slice,signoff,142.2,0.0,11.2,0,0,11762.6,20555,make signoff from a clean clone: SIGNOFF PASS; own checks pass; 2859 s for both levels and the own checks
+012,a664d0a,mrr_top,signoff,40.9,0.0,12.2,0,0,74110.3,22968,make signoff from a clean clone: SIGNOFF PASS

@@ -20,6 +20,10 @@ source $setup
 # ----------------------------------------------------------------------------
 
 set target_util          0.52
+# Routed slice, and the placed slice, which lacks the clock tree, hold
+# cells and routed repair (7.5 points in run 009)
+set target_util_routed   {0.495 0.525}
+set target_util_placed   {0.420 0.450}
 set target_top_layer     [dict get {mrr_slice M6 mrr_top M7} $level]
 set target_channel_um    10.0
 set target_aspect        {1.8 2.2}
@@ -77,8 +81,13 @@ set signal_top [lindex [split $route_signal -] end]
 result routing_layers [expr {$signal_top eq $target_top_layer}] \
   "signal layers $route_signal, top layer $target_top_layer"
 
+# Signal wires tell a routed DEF from a placed one, for the utilisation band
 set highest 0
 set highest_name none
+set wired 0
+set decoder [odb::dbWireDecoder]
+set segments [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -87,19 +96,22 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
+  incr wired
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode ni $segments} {
       continue
     }
-    set layer [$shape getTechLayer]
+    set layer [$decoder getLayer]
     if {[$layer getRoutingLevel] > $highest} {
       set highest [$layer getRoutingLevel]
       set highest_name [$layer getName]
     }
   }
 }
+set routed [expr {$wired > 0}]
 set limit_level [[[ord::get_db_tech] findLayer $target_top_layer] getRoutingLevel]
-result routed_layers [expr {$highest <= $limit_level}] "highest signal wire $highest_name"
+result routed_layers [expr {$highest <= $limit_level}] "highest signal wire $highest_name, $wired nets routed"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -212,8 +224,11 @@ if {$level eq "mrr_slice"} {
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set util [expr {$cell_area / ($core_area - $macro_area)}]
-  result utilisation [expr {$util <= $target_util && $fp_target_util <= $target_util}] \
-    [format "%.1f%% of the core less macros (setting %.2f)" [expr {100 * $util}] $fp_target_util]
+  set stage [expr {$routed ? "routed" : "placed"}]
+  lassign [set target_util_$stage] low high
+  result utilisation [expr {$util >= $low && $util <= $high && $fp_target_util <= $target_util}] \
+    [format "%.1f%% of the core less macros, %s band %.1f%% to %.1f%% (setting %.2f)" \
+      [expr {100 * $util}] $stage [expr {100 * $low}] [expr {100 * $high}] $fp_target_util]
 }
 
 # ----------------------------------------------------------------------------

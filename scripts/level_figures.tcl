@@ -17,7 +17,8 @@ source $root/flow/lib/kit.tcl
 # ----------------------------------------------------------------------------
 
 set slvt_limit     0.35
-set util_limit     0.52
+# Routed slice, 52% within the band of the specification's section 10.2
+set util_band      {0.495 0.525}
 set channel_limit  10.0
 set cell_estimate  [dict get {mrr_slice 25000 mrr_top 14000} $level]
 
@@ -134,9 +135,10 @@ if {$level eq "mrr_slice"} {
   }
   set core_area [expr {[um [expr {$urx - $llx}]] * [um [expr {$ury - $lly}]]}]
   set util [expr {$cell_area / ($core_area - $macro_area)}]
-  result utilisation [expr {$util <= $util_limit}] \
-    [format "%.1f%%, %.0f um2 of cells and taps over %.0f um2 of core less %.0f um2 of macros (at most %.0f%%)" \
-      [expr {100 * $util}] $cell_area $core_area $macro_area [expr {100 * $util_limit}]]
+  lassign $util_band util_low util_high
+  result utilisation [expr {$util >= $util_low && $util <= $util_high}] \
+    [format "%.1f%%, %.0f um2 of cells and taps over %.0f um2 of core less %.0f um2 of macros (%.1f%% to %.1f%%)" \
+      [expr {100 * $util}] $cell_area $core_area $macro_area [expr {100 * $util_low}] [expr {100 * $util_high}]]
 }
 
 # ----------------------------------------------------------------------------

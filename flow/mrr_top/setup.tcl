@@ -113,7 +113,11 @@ set cts_hold_buffer_percent 40
 
 set route_adjustments  {M2-M3 0.30 M4-M7 0.20}
 set route_setup_margin 5
-set route_hold_margin  3
+
+# Just under zero. With a positive margin, the router's hold repair pads
+# every endpoint near the margin up to a share of all instance area, and at
+# the top that area is mostly slices and SRAMs (3,445 cells in run 009).
+set route_hold_margin  -0.1
 set route_time_limit   2400
 
 # ----------------------------------------------------------------------------
