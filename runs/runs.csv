@@ -24,3 +24,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 009,87a0e2e,mrr_top,signoff,40.9,0.0,12.2,0,0,74110.3,22968,SIGNOFF PASS; levels passes on the slice's PASS; pending list empty
 012,a664d0a,mrr_slice,signoff,142.2,0.0,11.2,0,0,11762.6,20555,make signoff from a clean clone: SIGNOFF PASS; own checks pass; 2859 s for both levels and the own checks
 012,a664d0a,mrr_top,signoff,40.9,0.0,12.2,0,0,74110.3,22968,make signoff from a clean clone: SIGNOFF PASS
+013,e66eba0,mrr_top,signoff,58.3,0.0,5.8,0,0,74110.3,19603,routed hold margin just below 0: 3365 fewer cells; timing layout decks and logic groups pass; IR 1.62%
