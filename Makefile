@@ -12,6 +12,7 @@ RTL_FILES ?= rtl/mrr_pkg.sv $(filter-out rtl/mrr_pkg.sv,$(sort $(wildcard rtl/*.
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/floorplan_cases.mk
+include scripts/bench_cases.mk
 
 .PHONY: all FORCE
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-views slice-equiv

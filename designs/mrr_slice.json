@@ -54,7 +54,8 @@
       "+test=credits",
       "+test=regport",
       "+test=log",
-      "+test=resets"
+      "+test=resets",
+      "+test=admit"
     ]
   },
   "spec": "doc/spec.rst",

@@ -145,10 +145,15 @@ module mrr_tb;
   longint cycle;
   longint edge_ps;
   longint reg_ticks;
+  longint reg_edge_ps;
   bit     finished;
 
+  // $realtime is read into a real first. Verilator takes it in whole
+  // nanoseconds inside an integral expression.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   function automatic void fail(string text);
@@ -239,7 +244,27 @@ module mrr_tb;
   longint      core_flush_cycle;
   longint      core_reset_start_ps;
   longint      core_reset_end_ps;
+  longint      core_release_cycle;
+  longint      reg_release_tick;
+  int          core_releases;
+  int          ready_checks;
+  int          first_accesses;
   bit          credit_noise;
+
+  // Admission around a batch: the window's range, the sentinel port's
+  // latencies and port 0's answers
+  localparam int SENTINEL = 1;
+
+  bit          admit_watch;
+  logic [31:0] admit_base;
+  logic [31:0] admit_limit;
+  longint      admit_free_from;
+  longint      admit_last_response;
+  longint      sentinel_handshake[$];
+  int          sentinel_latency  [$];
+  lookup_t     probe_item        [$];
+  logic [1:0]  probe_status      [$];
+  logic [11:0] probe_endpoint    [$];
 
   bit          measure_latency;
   int          latency_max;
@@ -372,6 +397,35 @@ module mrr_tb;
     req_tag[i]     = item.tag;
   endfunction
 
+  function automatic bit in_window(logic [31:0] page);
+    return page >= admit_base && page <= admit_limit;
+  endfunction
+
+  // A lookup outside the range is never held. With a credit free it is
+  // answered within the latency bound of its handshake, or one cycle after
+  // the previous response of its port, plus the reserve bubbles.
+  function automatic void admit_note(int i, lookup_t item);
+    longint due;
+    if (i == SENTINEL) begin
+      sentinel_handshake.push_back(item.cycle_handshake);
+      sentinel_latency.push_back(int'(cycle - item.cycle_handshake));
+      return;
+    end
+    if (i != 0)
+      return;
+    probe_item.push_back(item);
+    probe_status.push_back(rsp_status[0]);
+    probe_endpoint.push_back(rsp_endpoint[0]);
+    due = (item.cycle_handshake > admit_free_from) ? item.cycle_handshake : admit_free_from;
+    due = due + MAX_LATENCY;
+    if (admit_last_response + 1 > due)
+      due = admit_last_response + 1;
+    admit_last_response = cycle;
+    if (!in_window(item.page) && cycle > due + STALL_MARGIN)
+      fail($sformatf("port 0 tag %0d page 0x%08h outside the range 0x%08h to 0x%08h answered %0d cycles after its handshake, %0d after it was due",
+                     item.tag, item.page, admit_base, admit_limit, cycle - item.cycle_handshake, cycle - due));
+  endfunction
+
   function automatic void check_response(int i, bit in_grace);
     lookup_t     item;
     int          index[$];
@@ -433,6 +487,8 @@ module mrr_tb;
     end
 
     latency = int'(cycle - item.cycle_handshake);
+    if (admit_watch)
+      admit_note(i, item);
     if (measure_latency) begin
       if (latency > latency_max)
         latency_max = latency;
@@ -640,6 +696,7 @@ module mrr_tb;
     forever begin
       @(posedge reg_clk);
       reg_ticks++;
+      reg_edge_ps = now_ps();
       #(REG_PERIOD_NS / 5.0);
       ack_now = reg_ack;
       if (!checks_live) begin
@@ -1180,6 +1237,18 @@ module mrr_tb;
   // Start of every run
   // --------------------------------------------------------------------------
 
+  // rst_n is released a set fraction of a period after a clk edge, so that
+  // the edge that first samples it is known in every simulator
+  localparam real RELEASE_FRACTION = 0.4;
+
+  task automatic release_core();
+    @(posedge clk);
+    #(RELEASE_FRACTION * period_ns);
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+    core_releases++;
+  endtask
+
   task automatic initial_reset();
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
@@ -1190,22 +1259,24 @@ module mrr_tb;
       @(posedge clk);
     repeat (4)
       @(posedge reg_clk);
-    #(0.3);
-    rst_n     = 1'b1;
+    #(REG_PERIOD_NS / 4.0);
     reg_rst_n = 1'b1;
+    reg_release_tick = reg_ticks;
+    release_core();
     core_in_reset     = 0;
     core_reset_end_ps = now_ps();
     model.states[0].latest = 0;
     wait_cycles(2);
     checks_live = 1;
-    reg_tick();
   endtask
 
   task automatic check_reset_registers();
     logic [31:0] status;
     logic [31:0] data;
     longint      t_unused;
-    reg_check(A_ID);
+    first_access(0, A_ID, 32'd0, data);
+    if (data != ID_VALUE)
+      fail($sformatf("first read of ID after reset gave 0x%08h", data));
     reg_check(A_CAPACITY);
     reg_check(A_CONTROL);
     reg_check(A_RANGE_BASE);
@@ -1227,6 +1298,12 @@ module mrr_tb;
   endtask
 
   task automatic pass();
+    // Every release must have been checked; a count short of it means the
+    // bench ended inside a check
+    $display("rst_n releases with ready checked on its exact edge: %0d of %0d", ready_checks, core_releases);
+    $display("register accesses made on the first edge after a reset: %0d", first_accesses);
+    if (ready_checks != core_releases)
+      fail("a release of rst_n went unchecked");
     $display("FIGURE cycles %0d", cycle);
     $display("test %s passed", test_name);
     $display("BENCH PASS");
@@ -1327,7 +1404,7 @@ module mrr_tb;
     core_flush_pending  = 1;
     model.core_reset(core_reset_start_ps);
     #(length_cycles * period_ns);
-    rst_n = 1'b1;
+    release_core();
     reset_state = model.current();
     reset_state.latest = now_ps();
     core_in_reset     = 0;
@@ -1335,8 +1412,9 @@ module mrr_tb;
   endtask
 
   // req_ready after rst_n is released: 0 on the first and second edges,
-  // while the reset is still synchronised, and 1 from the cycle after that.
-  // A release within a few picoseconds of an edge is left unchecked.
+  // while the reset is still synchronised, and 1 from the third. A release
+  // within a few picoseconds of an edge would leave the edges ambiguous, and
+  // the bench never makes one.
   localparam int READY_EDGE = 2;
 
   initial begin : ready_after_reset
@@ -1346,8 +1424,9 @@ module mrr_tb;
       @(posedge rst_n);
       release_ps    = now_ps();
       since_edge_ps = release_ps - edge_ps;
-      if (period_ps == 0 || since_edge_ps < 10 || since_edge_ps > period_ps - 10)
-        continue;
+      if (since_edge_ps < 10 || since_edge_ps > period_ps - 10)
+        fail($sformatf("rst_n released %0d ps after a clk edge, too close to tell the edges apart",
+                       since_edge_ps));
       for (int e = 1; e <= READY_EDGE + 1; e++) begin
         @(posedge clk);
         #(quarter_ns);
@@ -1361,6 +1440,8 @@ module mrr_tb;
           if (e > READY_EDGE && req_ready[i] !== 1'b1)
             fail($sformatf("port %0d not ready %0d edges after rst_n was released", i, e));
         end
+        if (e > READY_EDGE)
+          ready_checks++;
       end
     end
   end
@@ -1370,6 +1451,32 @@ module mrr_tb;
     repeat (length_ticks)
       reg_tick();
     reg_rst_n = 1'b1;
+    reg_release_tick = reg_ticks;
+  endtask
+
+  // The first access after a reset starts on the first reg_clk edge after
+  // the reset ends. reg_rst_n ends on the second reg_clk edge after its
+  // release and rst_n on the second clk edge after its own, and reg_req
+  // rises a quarter period after the last reg_clk edge at or before that
+  // point.
+  task automatic first_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data);
+    longint raise_ps;
+    longint t_request;
+    longint t_ack;
+    bit     done;
+    wait (reg_ticks >= reg_release_tick + 2);
+    wait (!core_in_reset && cycle >= core_release_cycle + 2);
+    raise_ps = reg_edge_ps + longint'(REG_PERIOD_NS * 250.0);
+    if (now_ps() < raise_ps)
+      #((raise_ps - now_ps()) / 1000.0);
+    if (reg_req !== 1'b0 || reg_ack !== 1'b0)
+      fail($sformatf("register port busy at the first access after reset (reg_req %b, reg_ack %b)",
+                     reg_req, reg_ack));
+    reg_raw(write, address, data, read_data, t_request, t_ack, done);
+    if (!done)
+      fail($sformatf("first access to 0x%04h after reset cut off", address));
+    first_accesses++;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1863,6 +1970,14 @@ module mrr_tb;
     probe_slots(probe_list);
   endtask
 
+  task automatic expect_written(int count);
+    bit written;
+    commit_start(count, written);
+    if (!written)
+      fail("bench expected a written batch");
+    settle();
+  endtask
+
   task automatic stage_reject_batch(int first);
     mrr_state    table_state;
     logic [63:0] record;
@@ -1953,6 +2068,15 @@ module mrr_tb;
     check_master(slot);
     slots.push_back(slot);
     probe_slots(slots);
+
+    // An invalid old record is not checked, though its limit of 0 lies
+    // outside the range; the last unused slot stays below the band
+    slot = CAPACITY - 33;
+    stage_entry(0, slot, 32'h0000_0050, make_record(0, 3'b111, tenants[0], 12'h0A0, 32'h0000_0060));
+    set_range(32'h0000_0050, 32'h0000_0060);
+    expect_written(1);
+    check_master(slot);
+    probe_pages('{32'h0000_004F, 32'h0000_0050, 32'h0000_0060});
     check_log(16);
   endtask
 
@@ -2301,15 +2425,6 @@ module mrr_tb;
   // Resets
   // ==========================================================================
 
-  // A read whose value is one of the given choices; the model takes it
-  task automatic read_choice(logic [15:0] address, logic [31:0] first, logic [31:0] second,
-                             output logic [31:0] data);
-    longint t_unused;
-    reg_read_raw(address, data, t_unused, t_unused);
-    if (data != first && data != second)
-      fail($sformatf("read 0x%04h gave 0x%08h, expected 0x%08h or 0x%08h", address, data, first, second));
-  endtask
-
   task automatic check_after_core_reset();
     logic [31:0] status;
     longint      t_unused;
@@ -2427,7 +2542,7 @@ module mrr_tb;
     settle();
 
     // reg_rst_n alone in each cycle of a write and of a log read; the next
-    // access starts on the first edge after it
+    // access starts on the first edge that it allows
     for (int i = 0; i < PORTS; i++)
       traffic[i] = TRAFFIC_BURST;
     for (offset = 0; offset < 12; offset++) begin
@@ -2445,15 +2560,18 @@ module mrr_tb;
             register_reset(4);
           end
         join
-        reg_tick();
         if (kind == 0) begin
-          read_choice(A_RANGE_LIMIT, old_value, new_value, data);
+          first_access(0, A_RANGE_LIMIT, 32'd0, data);
+          if (data != old_value && data != new_value)
+            fail($sformatf("first read of RANGE_LIMIT after reg_rst_n gave 0x%08h, expected 0x%08h or 0x%08h",
+                           data, old_value, new_value));
           if (done && data != new_value)
             fail("acknowledged write lost to reg_rst_n");
           model.range_limit = data;
           reg_check(A_RANGE_LIMIT);
         end else begin
-          reg_write(A_RANGE_BASE, new_value);
+          first_access(1, A_RANGE_BASE, new_value, unused);
+          model_write(A_RANGE_BASE, new_value);
           reg_check(A_RANGE_BASE);
         end
       end
@@ -2482,15 +2600,19 @@ module mrr_tb;
           join
         end
       join
-      reg_tick();
+      first_access(0, A_RANGE_BASE, 32'd0, data);
       if (kind == 1) begin
-        read_choice(A_RANGE_BASE, old_value, new_value, data);
+        if (data != old_value && data != new_value)
+          fail($sformatf("first read of RANGE_BASE after reg_rst_n gave 0x%08h, expected 0x%08h or 0x%08h",
+                         data, old_value, new_value));
         if (done && data != new_value)
           fail("acknowledged write lost to reg_rst_n");
         model.range_base = data;
         settle();
       end else begin
-        read_choice(A_RANGE_BASE, 32'd0, new_value, data);
+        if (data != 32'd0 && data != new_value)
+          fail($sformatf("first read of RANGE_BASE after the resets gave 0x%08h, expected 0 or 0x%08h",
+                         data, new_value));
         model.range_base = data;
         reg_check(A_CONTROL);
         reg_check(A_RANGE_LIMIT);
@@ -2499,6 +2621,361 @@ module mrr_tb;
     end
     quiet_ports();
     check_log(32);
+  endtask
+
+
+  // ==========================================================================
+  // Admission around a batch
+  // ==========================================================================
+
+  // Two windows, each one aperture whose bounds are its batch's range, with
+  // an aperture on either side. The second window's base is the complement
+  // of the first one's, so every base bit is seen at 0 and at 1, and each
+  // window lies within one value of page bits 31:24.
+  localparam int WINDOW_FIRST  = CAPACITY - 8;
+  localparam int STREAM_LEAD   = 6;
+
+  // Owners of the interim records; a final owner is never one of them
+  localparam logic [11:0] INTERIM_OWNER = 12'h800;
+
+  int     admit_batches;
+  longint arrival_after_commit;
+  int     held_on_arrival;
+  int     held_in_load_cycle;
+  int     passed_during_batch;
+
+  function automatic logic [31:0] window_base(int w);
+    return (w == 0) ? 32'h4A35_C6D9 : 32'hB5CA_3926;
+  endfunction
+
+  function automatic logic [31:0] window_limit(int w);
+    return (w == 0) ? 32'h4AB3_2926 : 32'hB5FC_D6D9;
+  endfunction
+
+  function automatic int window_slot(int w);
+    return WINDOW_FIRST + 3 * w + 1;
+  endfunction
+
+  function automatic logic [63:0] window_record(int w, logic [11:0] owner);
+    return make_record(1, 3'b111, tenants[3 * w + 1], owner, window_limit(w));
+  endfunction
+
+  // Unused slots at base 0 below the windows and two apertures at the top
+  function automatic void layout_admit();
+    logic [31:0] bases [8];
+    logic [31:0] limits[8];
+    for (int s = 0; s < WINDOW_FIRST; s++) begin
+      layout_base[s]   = '0;
+      layout_record[s] = '0;
+    end
+    for (int w = 0; w < 2; w++) begin
+      bases[3 * w]      = window_base(w) - 32'h0001_0000;
+      limits[3 * w]     = window_base(w) - 32'd1;
+      bases[3 * w + 1]  = window_base(w);
+      limits[3 * w + 1] = window_limit(w);
+      bases[3 * w + 2]  = window_limit(w) + 32'd1;
+      limits[3 * w + 2] = window_limit(w) + 32'h0001_0000;
+    end
+    bases[6]  = 32'hF000_0000;
+    limits[6] = 32'hF7FF_FFFF;
+    bases[7]  = 32'hF800_0000;
+    limits[7] = 32'hFFFF_FFFF;
+    for (int k = 0; k < 8; k++) begin
+      layout_base[WINDOW_FIRST + k]   = bases[k];
+      layout_record[WINDOW_FIRST + k] = make_record(1, 3'b111, tenants[k], 12'(16 + k), limits[k]);
+    end
+  endfunction
+
+  // Pages at and next to the base and limit, and one bit away from each,
+  // split by the range; lower bits first
+  function automatic void window_pages(int w, ref logic [31:0] in_pages[$], ref logic [31:0] out_pages[$]);
+    logic [31:0] base;
+    logic [31:0] limit;
+    logic [31:0] pages[$];
+    bit          seen[logic [31:0]];
+    base  = window_base(w);
+    limit = window_limit(w);
+    pages = '{base, limit, base + 32'd1, limit - 32'd1, base - 32'd1, limit + 32'd1};
+    for (int b = 0; b < PAGE_W; b++) begin
+      pages.push_back(base ^ (32'd1 << b));
+      pages.push_back(limit ^ (32'd1 << b));
+    end
+    in_pages.delete();
+    out_pages.delete();
+    foreach (pages[k]) begin
+      if (seen.exists(pages[k]))
+        continue;
+      seen[pages[k]] = 1;
+      if (pages[k] >= base && pages[k] <= limit)
+        in_pages.push_back(pages[k]);
+      else
+        out_pages.push_back(pages[k]);
+    end
+  endfunction
+
+  // Reads, writes and atomics with the tenant of the page's aperture, so a
+  // page inside the window is granted and shows the record's owner
+  function automatic lookup_t window_probe(logic [31:0] page, int n);
+    mrr_state   table_state;
+    int         slot;
+    logic [9:0] tenant;
+    table_state = model.current();
+    slot   = table_state.select_slot(page);
+    tenant = (slot >= 0) ? table_state.record[slot][REC_TENANT_LSB +: TENANT_W] : 10'd0;
+    return probe(page, 2'(n % 3), tenant);
+  endfunction
+
+  // Entries 0 to 14 write interim records to the window's slot and entry
+  // 15 the final one, so a lookup let past the range reads the old record,
+  // an interim one or, only near the release, the new one
+  task automatic stage_window(int w);
+    for (int e = 0; e < STAGE_ENTRIES - 1; e++)
+      stage_entry(e, window_slot(w), window_base(w), window_record(w, INTERIM_OWNER + 12'(e)));
+    set_range(window_base(w), window_limit(w));
+  endtask
+
+  // The sentinel port streams lookups inside the range, and the first of
+  // them to wait longer than the rest was transferred in the cycle the
+  // range reached the slices
+  task automatic admit_open(int w);
+    stage_entry(STAGE_ENTRIES - 1, window_slot(w), window_base(w),
+                window_record(w, 12'h100 + 12'(admit_batches)));
+    admit_batches++;
+    sentinel_handshake.delete();
+    sentinel_latency.delete();
+    probe_item.delete();
+    probe_status.delete();
+    probe_endpoint.delete();
+    admit_base          = window_base(w);
+    admit_limit         = window_limit(w);
+    admit_free_from     = 0;
+    admit_last_response = 0;
+    admit_watch         = 1;
+    traffic[SENTINEL]       = TRAFFIC_FULL;
+    credit_mode[SENTINEL]   = CREDIT_FIXED;
+    credit_delay[SENTINEL]  = 2;
+    focus_low[SENTINEL]     = window_base(w);
+    focus_high[SENTINEL]    = window_limit(w);
+    focus_percent[SENTINEL] = 100;
+  endtask
+
+  // Every lookup of port 0 inside the range transferred in or after the
+  // arrival cycle must show the new table. Returns the arrival cycle and the
+  // first such lookup, or -1.
+  task automatic admit_close(output longint arrival, output int first_held);
+    mrr_state    table_state;
+    logic [1:0]  status;
+    logic [11:0] endpoint;
+    int          fastest;
+    lookup_t     item;
+
+    settle();
+    traffic[SENTINEL] = TRAFFIC_OFF;
+    drain();
+    admit_watch = 0;
+    focus_percent[SENTINEL] = 0;
+
+    fastest = MAX_LATENCY * 100;
+    foreach (sentinel_latency[k])
+      if (sentinel_latency[k] < fastest)
+        fastest = sentinel_latency[k];
+    arrival = -1;
+    foreach (sentinel_latency[k])
+      if (arrival < 0 && sentinel_latency[k] > fastest)
+        arrival = sentinel_handshake[k];
+    if (arrival < 0)
+      fail($sformatf("batch %0d: no lookup of the sentinel port was held", admit_batches));
+
+    table_state = model.current();
+    first_held  = -1;
+    foreach (probe_item[k]) begin
+      item = probe_item[k];
+      if (!in_window(item.page) || item.cycle_handshake < arrival)
+        continue;
+      table_state.answer(item.page, item.op, item.tenant, status, endpoint);
+      if (status != probe_status[k] || endpoint != probe_endpoint[k])
+        fail($sformatf("port 0 tag %0d page 0x%08h transferred %0d cycles after the range arrived was let past the batch: status %0d endpoint 0x%03h, new table status %0d endpoint 0x%03h",
+                       item.tag, item.page, item.cycle_handshake - arrival, probe_status[k], probe_endpoint[k],
+                       status, endpoint));
+      if (first_held < 0)
+        first_held = k;
+    end
+  endtask
+
+  // Port 0 fills its queue with every credit held. Once the sentinel shows
+  // the hold, its credits return, the two pages outside the range at the
+  // head go on and the first page inside it must wait in the given entry.
+  task automatic admit_queued(int w, int entry, logic [31:0] in_pages[$], logic [31:0] out_pages[$]);
+    int     rotate;
+    int     waited;
+    int     waiting;
+    bit     seen;
+    bit     written;
+    longint c0;
+    longint arrival;
+    int     first_held;
+
+    // The next lookup takes the entry after the last one admitted
+    rotate = (entry - 2 - int'(handshakes[0] % QUEUE_DEPTH) + 2 * QUEUE_DEPTH) % QUEUE_DEPTH;
+    repeat (rotate)
+      directed[0].push_back(window_probe(out_pages[0], 0));
+    drain();
+
+    admit_open(w);
+    credit_mode[0] = CREDIT_HOLD;
+    for (int n = 0; n < CREDITS; n++)
+      directed[0].push_back(window_probe(out_pages[n % out_pages.size()], n));
+    directed[0].push_back(window_probe(out_pages[(2 * entry) % out_pages.size()], 0));
+    directed[0].push_back(window_probe(out_pages[(2 * entry + 1) % out_pages.size()], 1));
+    directed[0].push_back(window_probe(in_pages[entry % in_pages.size()], 2));
+    directed[0].push_back(window_probe(in_pages[(entry + 1) % in_pages.size()], 3));
+    waited = 0;
+    while (responses[0] - credits_back[0] != CREDITS || pending[0].size() != QUEUE_DEPTH ||
+           directed[0].size() > 0 || req_valid[0]) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 400)
+        fail("port 0 did not fill its queue before the batch");
+    end
+
+    c0   = cycle;
+    seen = 0;
+    fork
+      begin
+        commit_start(STAGE_ENTRIES, written);
+        if (!written)
+          fail("window batch rejected");
+      end
+      begin
+        for (int c = 0; c < 600 && !seen; c++) begin
+          wait_cycles(1);
+          if (pending[SENTINEL].size() > 0 && quiet_since(SENTINEL) > MAX_LATENCY)
+            seen = 1;
+        end
+        if (!seen)
+          fail("the sentinel port showed no hold");
+        waiting = 0;
+        foreach (pending[0][k]) begin
+          if (in_window(pending[0][k].page)) begin
+            pending[0][k].new_only       = 1;
+            pending[0][k].new_generation = model.generation;
+            waiting++;
+          end
+        end
+        admit_free_from = cycle + 3;
+        credit_mode[0]  = CREDIT_FIXED;
+        credit_delay[0] = FULL_RATE_DELAY;
+        release_credits(0, credit_owed[0]);
+      end
+    join
+    admit_close(arrival, first_held);
+    arrival_after_commit = arrival - c0;
+    if (waiting != 2)
+      fail($sformatf("batch %0d: %0d lookups inside the range waited in the queue, expected 2",
+                     admit_batches, waiting));
+  endtask
+
+  // Port 0 streams lookups across the range's arrival, pairs inside the
+  // range and pairs outside it. Every page inside is the target, so the
+  // target is the first lookup written while the range is pending, in the
+  // arrival cycle or just after it. With no target the stream holds pages
+  // outside the range alone.
+  task automatic admit_stream(int w, bit with_target, logic [31:0] target, logic [31:0] out_pages[$],
+                              ref int out_next, input int phase, input int length);
+    int     lead;
+    bit     written;
+    longint c0;
+    longint arrival;
+    int     first_held;
+    int     passed;
+
+    admit_open(w);
+    credit_mode[0]  = CREDIT_FIXED;
+    credit_delay[0] = FULL_RATE_DELAY;
+    lead = STREAM_LEAD + phase;
+    c0   = cycle;
+    fork
+      begin
+        commit_start(STAGE_ENTRIES, written);
+        if (!written)
+          fail("window batch rejected");
+      end
+      begin
+        while (cycle < c0 + arrival_after_commit - lead - 1)
+          wait_cycles(1);
+        for (int n = 0; n < length; n++) begin
+          if (with_target && (n + phase) % 4 < 2)
+            directed[0].push_back(window_probe(target, n));
+          else
+            directed[0].push_back(window_probe(out_pages[out_next++ % out_pages.size()], n));
+        end
+      end
+    join
+    admit_close(arrival, first_held);
+    arrival_after_commit = arrival - c0;
+
+    passed = 0;
+    foreach (probe_item[k])
+      if (!in_window(probe_item[k].page) && probe_item[k].cycle_handshake >= arrival)
+        passed++;
+    passed_during_batch += passed;
+    if (!with_target) begin
+      if (passed == 0)
+        fail($sformatf("batch %0d: no page outside the range was sent after it arrived", admit_batches));
+      return;
+    end
+    if (first_held < 0)
+      fail($sformatf("batch %0d: the stream for page 0x%08h missed the range's arrival", admit_batches, target));
+    held_on_arrival++;
+    if (probe_item[first_held].cycle_handshake == arrival)
+      held_in_load_cycle++;
+  endtask
+
+  task automatic test_admit();
+    logic [31:0] in_pages[$];
+    logic [31:0] out_pages[$];
+    logic [31:0] between[$];
+    int          out_next;
+
+    start();
+    layout_admit();
+    load_layout();
+    set_control(2'b01);
+
+    for (int w = 0; w < 2; w++) begin
+      window_pages(w, in_pages, out_pages);
+      stage_window(w);
+
+      // Full queue at the arrival, first page inside in each entry
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++)
+        admit_queued(w, entry, in_pages, out_pages);
+
+      // Each page inside written on the arrival
+      out_next = 0;
+      foreach (in_pages[k])
+        admit_stream(w, 1, in_pages[k], out_pages, out_next, k % 4, 2 * (STREAM_LEAD + k % 4));
+
+      // Every page outside while the range is pending
+      admit_stream(w, 0, 32'd0, out_pages, out_next, 0, out_pages.size());
+
+      // The slices still hold a range over both windows when this one
+      // arrives, so a page between them written in the arrival cycle must
+      // take its flag from the arriving range
+      between.delete();
+      foreach (out_pages[k])
+        if (out_pages[k] >= window_base(0) && out_pages[k] <= window_limit(1))
+          between.push_back(out_pages[k]);
+      set_range(window_base(0), window_limit(1));
+      commit(1);
+      set_range(window_base(w), window_limit(w));
+      out_next = 0;
+      admit_stream(w, 0, 32'd0, between, out_next, 0, 2 * STREAM_LEAD);
+    end
+    quiet_ports();
+    $display("window batches: %0d", admit_batches);
+    $display("pages inside the range held on arrival: %0d, %0d of them written in the arrival cycle",
+             held_on_arrival, held_in_load_cycle);
+    $display("lookups outside the range transferred after it arrived: %0d", passed_during_batch);
   endtask
 
 
@@ -2525,6 +3002,17 @@ module mrr_tb;
     window_responses    = 0;
     total_responses     = 0;
     core_reset_end_ps   = 0;
+    core_release_cycle  = 0;
+    reg_release_tick    = 0;
+    reg_edge_ps         = 0;
+    core_releases       = 0;
+    ready_checks        = 0;
+    first_accesses      = 0;
+    admit_watch         = 0;
+    admit_batches       = 0;
+    held_on_arrival     = 0;
+    held_in_load_cycle  = 0;
+    passed_during_batch = 0;
     core_flush_pending  = 0;
     core_in_reset       = 1;
     for (int i = 0; i < PORTS; i++) begin
@@ -2565,6 +3053,7 @@ module mrr_tb;
       "regport":  test_regport();
       "log":      test_log();
       "resets":   test_resets();
+      "admit":    test_admit();
       default:    fail("unknown test");
     endcase
     pass();
