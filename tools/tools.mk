@@ -69,3 +69,44 @@ define run_equiv
 	  $(EQUIV_TOOL) --config job.yaml > ../logs/equiv.log 2>&1; \
 	  status=$$?; tail -5 ../logs/equiv.log; exit $$status
 endef
+
+# ----------------------------------------------------------------------------
+# Levels built in a folder of their own
+# ----------------------------------------------------------------------------
+
+# A revision of a level (an ECO) keeps the level's settings and constraints
+# but builds into another folder. RTL_FILES may be set for the target.
+# $(1) level, $(2) folder under $(BUILD)
+define run_synth_in
+	mkdir -p $(BUILD)/$(2)/logs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(CURDIR)/$(BUILD)/$(2) FLOW_ROOT=$(CURDIR) \
+	FLOW_RTL="$(addprefix $(CURDIR)/,$(RTL_FILES))" FLOW_THREADS=$(THREADS) \
+	  $(SYNTH_TOOL) --run-record $(BUILD)/$(2)/logs/synth.record.json \
+	  tools/synth.tcl > $(BUILD)/$(2)/logs/synth.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(2)/logs/synth.log; exit 1)
+endef
+
+# $(1) level, $(2) folder under $(BUILD) with a logs folder, $(3) stage
+# script in flow/lib, $(4) log name; one command for a recipe line, which
+# may start with more variables
+run_layout_in = FLOW_LEVEL=$(1) FLOW_BUILD=$(CURDIR)/$(BUILD)/$(2) FLOW_ROOT=$(CURDIR) \
+	  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
+	  -log $(BUILD)/$(2)/logs/$(4).log flow/lib/$(3).tcl > /dev/null 2>&1 \
+	  || (grep -E "ERROR|Error" $(BUILD)/$(2)/logs/$(4).log | tail -20; exit 1)
+
+# $(1) level, $(2) folder under $(BUILD) with the level's synthesis, $(3)
+# netlist; RTL_FILES may be set for the target
+define run_equiv_in
+	rm -rf $(BUILD)/$(2)/equiv && mkdir -p $(BUILD)/$(2)/equiv/in
+	cp $(3) $(BUILD)/$(2)/equiv/in/net.v
+	cp -r $(BUILD)/$(2)/stages $(BUILD)/$(2)/equiv/in/stages
+	$(SYNTH_TOOL) ref --top $(1) $$(sed 's/^/--lib /' $(BUILD)/$(2)/libraries.txt) \
+	  $(foreach b,$(BLOCKS_$(1)),--blackbox $(b)) --remove-port scan_out \
+	  -o $(BUILD)/$(2)/equiv/in/ref.v --findings $(BUILD)/$(2)/equiv/in/findings.txt \
+	  $(RTL_FILES) > $(BUILD)/$(2)/logs/equiv_ref.log 2>&1
+	tools/equiv_job.sh $(1) $(EQUIV_WALL_S) $(THREADS) $(BUILD)/$(2)/libraries.txt $(CLOCKS_$(1)) \
+	  > $(BUILD)/$(2)/equiv/job.yaml
+	cd $$(realpath $(BUILD)/$(2)/equiv) && \
+	  $(EQUIV_TOOL) --config job.yaml > ../logs/equiv.log 2>&1; \
+	  status=$$?; tail -5 ../logs/equiv.log; exit $$status
+endef
