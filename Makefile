@@ -13,6 +13,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/floorplan_cases.mk
 include scripts/bench_cases.mk
+include scripts/mutant_cases.mk
 
 .PHONY: all FORCE
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-views slice-equiv

@@ -262,14 +262,3 @@ sources.VSS = [
   ["M6", 86.456, 109.593], ["M6", 86.456, 114.993], ["M6", 86.456, 120.393], ["M6", 86.456, 125.793],
   ["M6", 86.456, 131.193], ["M6", 86.456, 136.593]
 ]
-
-# ----------------------------------------------------------------------------
-# Mutants
-# ----------------------------------------------------------------------------
-
-# The update port's merge register is clocked by a gate on the same edge as
-# the flops that feed it. The flattened netlist that mutants run on races
-# there in Verilator, and every table-loaded run fails with no mutant on.
-[[mutants.keep]]
-module = "mrr_update_port"
-reason = "its gated merge register races in the flattened simulation that mutants use"

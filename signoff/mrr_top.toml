@@ -236,17 +236,6 @@ sources.VSS = [
 ]
 
 # ----------------------------------------------------------------------------
-# Mutants
-# ----------------------------------------------------------------------------
-
-# The update port's merge register is clocked by a gate on the same edge as
-# the flops that feed it. The flattened netlist that mutants run on races
-# there in Verilator, and every table-loaded run fails with no mutant on.
-[[mutants.keep]]
-module = "mrr_update_port"
-reason = "its gated merge register races in the flattened simulation that mutants use"
-
-# ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
 
