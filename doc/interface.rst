@@ -208,10 +208,14 @@ aperture or resource.
 Case                                       Outcome
 =========================================  ===================================
 Lookup of a page inside the range of a     Held from the cycle the range
-pending batch                              reaches the slice until the
-                                           release. It is then answered from
-                                           the new table
-Lookup outside the range while a batch     Answered without delay, with the
+pending batch, waiting in its queue when   reaches the slice until the
+the range arrives or transferred later     release. It is then answered from
+                                           the new table, never from the old
+                                           one or from part of the batch
+Lookups inside the range on two ports,     Both held or both admitted, since
+transferred in the same cycle, each with   the range reaches all four slices
+a credit free and an empty queue           in the same cycle
+Lookup outside the range while a batch     Never held, and answered with the
 is written                                 same result before, during and
                                            after the batch
 Lookup admitted before the range arrived   Answered from the old table
@@ -236,6 +240,67 @@ Denials from all four slices in one cycle  Each queued in its slice's
                                            a denial that finds its queue full
                                            is dropped and counted
 =========================================  ===================================
+
+A lookup outside the range that finds a response credit free is answered at
+most 12 cycles after its request handshake, or one cycle after the previous
+response of its port if that is later. The SRAM slots that the batch's writes
+reserve can add up to 4 cycles to this.
+
+4.3 Atomic quiesce
+------------------
+
+The atomic quiesce revision holds every atomic at the head of its queue
+while a batch is pending, if ``ATOMIC_QUIESCE`` is 1 in the slices. The base
+revision stores and sends the bit and otherwise ignores it. In the base
+revision, and in the atomic quiesce revision with the bit at 0, the outcomes
+of section 4.2 hold unchanged.
+
+The slices take the bit with the lookup enable from the control command
+(section 6.1), which the engine sends only while no batch is being checked
+or written. Each batch is therefore governed by the last value written to
+``CONTROL`` before its ``COMMIT``. The bit is 0 after ``rst_n``, in
+``CONTROL`` and in every slice.
+
+The following table gives the outcomes in the atomic quiesce revision with
+the bit at 1.
+
+=========================================  ============================================
+Case                                       Outcome
+=========================================  ============================================
+Atomic waiting in its queue when the       Held at the queue head from the cycle the
+range arrives, or transferred while the    range reaches the slice until the release,
+batch is pending, inside or outside the    then answered from the new table. A denial
+range                                      is logged with the new generation
+Atomic admitted before the range arrived   Answered from the old table
+Atomic held when the release arrives       Admitted in the same cycle as the held
+                                           lookups inside the range, in all four
+                                           slices
+Read or write outside the range with no    Never held, and answered within the bound
+atomic ahead of it in its queue            of section 4.2
+Read or write behind a held atomic in its  Waits until the atomic is admitted, since
+queue                                      each queue answers in order. The bound of
+                                           section 4.2 does not apply
+Lookup of any operation inside the range   Held as in section 4.2
+Rejected batch                             No range is sent and no atomic is held
+``CONTROL`` write during a batch           The running batch keeps the value that it
+                                           started with, and the next batch takes
+                                           the new one
+``rst_n`` while atomics are held           The batch ends, and the held atomics are
+                                           dropped with the other queued lookups and
+                                           get no response. The bit reads 0 and is 0
+                                           in the slices until it is written again
+``reg_rst_n`` alone while atomics are      No effect on the hold. ``CONTROL`` and the
+held                                       slices' copy are kept, and the atomics are
+                                           released with the batch
+``reg_rst_n`` during a ``CONTROL`` write   The write is performed whole or not at all
+                                           (section 7), and the slices follow the
+                                           value that ``CONTROL`` then reads
+=========================================  ============================================
+
+A port group that mixes atomics with reads and writes outside the range
+therefore stalls for the rest of the batch once an atomic reaches its queue
+head. With ``LOOKUP_EN`` at 0 atomics are held in the same way, and are then
+answered with no aperture.
 
 5 Denied-access log
 ===================
@@ -290,9 +355,8 @@ LOG_HI[n]          0x8004  RO   Bits 63:32 of the latched entry
 
 A ``*_HI`` read returns the word latched by the last ``*_LO`` read of either
 region, whatever its own address. ``ATOMIC_QUIESCE`` is stored and sent to
-the slices in both revisions, and acted on only in the revision with the
-atomic quiesce change, where every atomic is held at the queue head while a
-batch is pending.
+the slices in both revisions, and acted on only in the atomic quiesce
+revision (section 4.3).
 
 6.1 CONTROL
 -----------
@@ -305,7 +369,8 @@ transferred at least 16 ``clk`` cycles after it is sent, so every request
 made 16 ``clk`` cycles or more after the acknowledge of a ``STATUS`` read
 that follows the write and shows ``BUSY`` and ``CTRL_PENDING`` both 0 uses
 it. A request between the write and that point may be answered with either
-value.
+value. A change of ``ATOMIC_QUIESCE`` takes effect by batch instead, and each
+batch is governed by the last value written before its ``COMMIT``.
 
 6.2 STATUS
 ----------
@@ -356,13 +421,18 @@ block that it resets. No port accepts a transfer while the logic behind it is
 in reset: ``req<i>_ready`` is 0 and no credit is counted from the second
 ``clk`` edge after ``rst_n`` falls until the first cycle after the
 synchronised reset ends, and no register access is started while either
-reset is in effect in the core. A request transferred in the two cycles
-before the reset takes effect is dropped with the other queued lookups and
-gets no response. An access whose ``reg_req`` is
-still 1 when ``rst_n`` ends is performed then and acknowledged, even if it
-had been performed and acknowledged before the reset. The first
-access after either reset may start on the first ``reg_clk`` edge after it
-ends.
+reset is in effect in the core. Counted from the release of ``rst_n``,
+``req<i>_ready`` is therefore 0 after the first and second ``clk`` edges and 1
+after the third. A request transferred in the two cycles before the reset
+takes effect is dropped with the other queued lookups and gets no response.
+An access whose ``reg_req`` is still 1 when ``rst_n`` ends is performed then
+and acknowledged, even if it had been performed and acknowledged before the
+reset.
+
+The first access after either reset may start on the first ``reg_clk`` edge
+after it ends, and is then performed and acknowledged. After ``reg_rst_n``
+alone this is the third ``reg_clk`` edge after the release, so ``reg_req`` may
+rise once the second has passed.
 
 After ``rst_n`` every slot of the table must be written before
 ``LOOKUP_EN`` is set, since keys and records are not reset.

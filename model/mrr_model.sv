@@ -583,6 +583,28 @@ package mrr_model_pkg;
           return j;
       return -1;
     endfunction
+
+    // ------------------------------------------------------------------------
+    // Revision
+    // ------------------------------------------------------------------------
+
+    // 0 for the base revision, 1 for the atomic quiesce revision, which also
+    // holds every atomic while a batch is pending and ATOMIC_QUIESCE is 1
+    bit atomic_quiesce_revision = 0;
+
+    // ATOMIC_QUIESCE in the slices during the latest batch. A CONTROL change
+    // waits for the batch to end, so this is the value at its COMMIT.
+    function bit batch_quiesce();
+      for (int j = states.size() - 1; j >= 0; j--)
+        if (!states[j].control_change)
+          return states[j].quiesce;
+      return states[0].quiesce;
+    endfunction
+
+    // Atomics outside the range wait at their queue head in the latest batch
+    function bit holds_atomics();
+      return atomic_quiesce_revision && batch_quiesce();
+    endfunction
   endclass
 
 endpackage

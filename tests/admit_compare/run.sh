@@ -7,9 +7,11 @@
 # Usage from the repository root:
 #   tests/admit_compare/run.sh [WORKDIR]
 # ADMIT_QUEUE names the restructured queue under test (rtl/mrr_admit_queue.sv
-# by default). SIM_TOOL overrides the simulator that tools/tools.mk names.
-# Results go to WORKDIR, which must lie below build/ (build/admit_compare by
-# default).
+# by default). With ADMIT_COMPARE=eco the base revision is compared instead
+# with the atomic quiesce revision in ECO_RTL (build/eco/src/rtl by default),
+# whose ATOMIC_QUIESCE both runs leave at 0. SIM_TOOL overrides the simulator
+# that tools/tools.mk names. Results go to WORKDIR, which must lie below
+# build/ (build/admit_compare by default).
 
 set -euo pipefail
 
@@ -17,7 +19,15 @@ root="$(cd "$(dirname "$0")/../.." && pwd)"
 cd "$root"
 
 queue="${ADMIT_QUEUE:-rtl/mrr_admit_queue.sv}"
+mode="${ADMIT_COMPARE:-queue}"
+eco_rtl="${ECO_RTL:-build/eco/src/rtl}"
 workdir="${1:-build/admit_compare}"
+
+case "$mode" in
+  queue) variants=(plain restructured) ;;
+  eco)   variants=(base eco) ;;
+  *) echo "admit_compare: ADMIT_COMPARE must be queue or eco" >&2; exit 2 ;;
+esac
 
 case "$workdir" in
   build/*..*) echo "admit_compare: work folder must lie below build/" >&2; exit 2 ;;
@@ -27,6 +37,10 @@ esac
 
 if [ ! -f "$queue" ]; then
   echo "admit_compare: $queue not found" >&2
+  exit 2
+fi
+if [ "$mode" = eco ] && [ ! -f "$eco_rtl/mrr_admit_queue.sv" ]; then
+  echo "admit_compare: $eco_rtl/mrr_admit_queue.sv not found" >&2
   exit 2
 fi
 
@@ -54,7 +68,9 @@ sources() {
   local variant="$1"
   local file
   for file in "${rtl_files[@]}"; do
-    if [ "$file" != rtl/mrr_admit_queue.sv ]; then
+    if [ "$variant" = eco ]; then
+      echo "$eco_rtl/${file#rtl/}"
+    elif [ "$variant" = base ] || [ "$file" != rtl/mrr_admit_queue.sv ]; then
       echo "$file"
     elif [ "$variant" = plain ]; then
       echo tests/cases/mrr_admit_queue_plain.sv
@@ -93,19 +109,19 @@ simulate() {
 
 failed=0
 for run in workload updates; do
-  for variant in plain restructured; do
+  for variant in "${variants[@]}"; do
     simulate "$variant" "$run" "+test=$run +trace" || failed=1
   done
-  plain="$workdir/plain.$run.trace"
-  restructured="$workdir/restructured.$run.trace"
-  if [ ! -s "$plain" ]; then
-    echo "admit_compare: $run FAIL, no trace from the plain queue"
+  first="$workdir/${variants[0]}.$run.trace"
+  second="$workdir/${variants[1]}.$run.trace"
+  if [ ! -s "$first" ]; then
+    echo "admit_compare: $run FAIL, no trace from the ${variants[0]} run"
     failed=1
-  elif cmp -s "$plain" "$restructured"; then
-    echo "admit_compare: $run PASS, $(wc -l < "$plain") trace lines identical"
+  elif cmp -s "$first" "$second"; then
+    echo "admit_compare: $run PASS, $(wc -l < "$first") trace lines identical"
   else
     echo "admit_compare: $run FAIL, traces differ:"
-    diff "$plain" "$restructured" | head -n 8 || true
+    diff "$first" "$second" | head -n 8 || true
     failed=1
   fi
 done
