@@ -14,6 +14,8 @@ include scripts/checks.mk
 include scripts/floorplan_cases.mk
 include scripts/bench_cases.mk
 include scripts/mutant_cases.mk
+include eco/eco.mk
+include flow/eco.mk
 
 .PHONY: all FORCE
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-views slice-equiv
@@ -178,6 +180,8 @@ ci: ci-function admit-equiv admit-compare ci-gpl ci-early ci-floorplan
 ci-function:
 	$(SIGNOFF) run signoff/mrr_top.toml --only lock,design,bench,mutants,coverage --out $(OUT)/ci_top_function
 	$(SIGNOFF) run signoff/mrr_slice.toml --only lock,design --out $(OUT)/ci_slice_function
+	$(MAKE) eco-sources
+	$(SIGNOFF) run signoff/mrr_top_eco.toml --only lock,design,bench,coverage --out $(OUT)/ci_top_eco_function
 
 # The restructured admit queue against the plain one: a proof from reset,
 # and the testbench's response traces compared cycle for cycle
@@ -230,37 +234,66 @@ $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/views/$(1).lef
 	done
 	cp $(BUILD)/$(1)/final.spef         $(HANDOFF)/$(1)/$(1).spef
 	cp $(BUILD)/$(1)/final.v            $(HANDOFF)/$(1)/$(1).v
-	cp constraints/$(1).sdc             $(HANDOFF)/$(1)/$(1).sdc
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$$$mode FLOW_SDC_OUT=$(CURDIR)/$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc \
+	    $(call run_layout_step,$(1),handoff_sdc,handoff_sdc_$$$$mode) || exit 1; \
+	done
 
 endef
 
 $(eval $(call handoff_rules,mrr_slice))
 $(eval $(call handoff_rules,mrr_top))
 
-handoff: $(HANDOFF)/mrr_slice/mrr_slice.gds $(HANDOFF)/mrr_top/mrr_top.gds
+handoff: $(HANDOFF)/mrr_slice/mrr_slice.gds $(HANDOFF)/mrr_top/mrr_top.gds eco-handoff
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from a clean checkout to GDS, then the sign-off of each, the
-# slice first since the top needs its verdict, then the project's own
-# checks. OWN_CHECKS names make targets or commands run after the sign-off.
-SIGNOFF_JOBS ?= 8
-OWN_CHECKS   ?= check-floorplan check-own check-own-bad admit-equiv admit-compare
+# Every level of both revisions from a clean checkout to GDS, then the
+# sign-off of each, each slice before its top since the top needs the
+# slice's verdict, then the project's own checks. The two tops take the
+# lock in turn, since one top run takes most of the machine's memory.
+# OWN_CHECKS names make targets run after the sign-off; SIGNOFF_FLAGS may
+# add --record or --release.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+OWN_CHECKS    ?= check-floorplan check-own check-own-bad admit-equiv admit-compare \
+                 check-bench-bad check-update-mutants check-update-mutants-bad \
+                 check-eco-own eco-admit-equiv eco-admit-compare top-eco-frozen \
+                 top-eco-frozen-bad slice-eco-bad
+TOP_LOCK      := flock $(OUT)/.top.lock
 
-.PHONY: signoff signoff-slice signoff-top own-checks
+.PHONY: signoff signoff-levels signoff-slice signoff-top signoff-slice-eco signoff-top-eco own-checks
 
-signoff: signoff-slice signoff-top own-checks
+# Two jobs, so that each revision's slice runs beside the other's; a failed
+# level stops only what depends on it, and the own checks run in any case
+signoff:
+	status=0; \
+	$(MAKE) -k -j 2 signoff-levels || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+signoff-levels: signoff-slice signoff-top signoff-slice-eco signoff-top-eco
 
 signoff-slice: slice-final slice-views
-	$(SIGNOFF) run signoff/mrr_slice.toml -j $(SIGNOFF_JOBS) --out $(OUT)/mrr_slice
+	$(SIGNOFF) run signoff/mrr_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(OUT)/mrr_slice
 
 signoff-top: signoff-slice top-final top-views
-	$(SIGNOFF) run signoff/mrr_top.toml -j $(SIGNOFF_JOBS) --out $(OUT)/mrr_top
+	mkdir -p $(OUT)
+	$(TOP_LOCK) $(SIGNOFF) run signoff/mrr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(OUT)/mrr_top
 
-own-checks: signoff-top
-	$(foreach check,$(OWN_CHECKS),$(MAKE) $(check) &&) true
+signoff-slice-eco: eco-sources slice-eco-final slice-eco-views
+	$(SIGNOFF) run signoff/mrr_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(OUT)/mrr_slice_eco
+
+signoff-top-eco: signoff-slice-eco top-eco-final top-eco-views
+	mkdir -p $(OUT)
+	$(TOP_LOCK) $(SIGNOFF) run signoff/mrr_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(OUT)/mrr_top_eco
+
+own-checks:
+	status=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || { echo "OWN CHECK FAIL $$check"; status=1; }; \
+	done; exit $$status
 
 # Feed points of both levels' IR runs, from the top's floorplan, written to
 # build/mrr_top/reports/feeds_*.toml for the sign-off configurations

@@ -12,7 +12,9 @@ The plan of FULDA-MRR was reviewed before design work by working concrete
 cases through it, in ordinary operation, at its limits, on errors and mode
 changes, and against its budgets. Each finding below was shown by a failing
 case and changed the plan. The findings R2-1 to R2-3 come from a second
-reading of the plan.
+reading of the plan, and R3-1 to R3-6 from a review of the signed-off
+layouts and their tests before the ECO. The findings E-1 to E-3 come from the
+same review of the atomic quiesce change.
 
 1 Findings
 ==========
@@ -125,7 +127,8 @@ testbench.
        is dropped without an acknowledge, and each reset's minimum length is
        derived from these times.
      - ``+test=resets``, ``reg_rst_n`` in each cycle of a transfer, then an
-       access in the first cycle after it.
+       access on the first ``reg_clk`` edge that the interface allows after
+       it.
    * - DR-10
      - One tree balanced the slice clock pins with the top's own flops at
        about 200 ps and left about 390 ps inside each slice. The die's skew
@@ -208,3 +211,105 @@ testbench.
        rate (6 cycles with the present pipeline) and the rate otherwise. The
        sustained workload returns each credit 6 cycles after its response.
      - ``+test=workload``.
+   * - R3-1
+     - Three faults in the admit queue passed every run: the write-time base
+       compare with one bit inverted, an entry's arrival-time compare stuck
+       at below, and the hold reading the flag two entries from the head.
+       Each let a lookup inside the range read the old record, or held one
+       outside it, and no run checked either at the ports.
+     - High
+     - The interface specification, section 4.2, states the outcomes: a
+       lookup inside the range is answered only from the new table, the range
+       reaches all slices in the same cycle, and a lookup outside it is
+       answered within its bound. A run checks them bit by bit.
+     - ``+test=admit``: pages at, next to and one bit away from the range's
+       base and limit at every offset around the range's arrival;
+       ``make check-bench-bad`` on two wrong admit queues; slice mutants of
+       the flag compares and the flag select caught.
+   * - R3-2
+     - A node SRAM's chip enable stuck at 1, so that it reads in every cycle
+       without a write, passed every run.
+     - Low
+     - None to the design. An extra read changes only the macro's output in
+       a cycle that follows no read. Both readers of that output, the third
+       level's compares (used only with ``n3_valid``, through the record
+       read) and the update's merge (captured only with its pipeline valid),
+       use it only in the cycle after a read of their own, when both versions
+       hold the same word, since a write never meets a read.
+     - This argument, checked against the RTL of the node SRAM wrapper, the
+       slice's N3 stage and the update port; the wrappers' assertion that a
+       write never meets a read, live in every run.
+   * - R3-3
+     - The exact check of the cycle in which ``req<i>_ready`` rises after
+       ``rst_n`` never ran in the simulator of the sign-off bench, which read
+       the time stamps in whole nanoseconds, so a slice whose reset
+       synchroniser passed ``rst_n`` straight through passed. The first
+       register access after ``reg_rst_n`` started one edge before the first
+       that the interface allows, and never exactly on it.
+     - Medium
+     - Exact time stamps, each reset released 0.4 of a period after an edge,
+       and a release that the check cannot place fails. The interface
+       specification, section 7, gives the edges. The first access after
+       every reset starts on the first allowed edge and is checked.
+     - Every run (11 releases checked in ``+test=resets``, 31 first
+       accesses), ``make check-bench-ready-early``; the slice mutant of the
+       reset synchroniser caught.
+   * - R3-4
+     - ``mrr_update_port``, where the ECO keeps its bit, had no mutants. With
+       it drawn, every table-loaded run of the sign-off's mutant simulation
+       failed with no mutant on. The flattened netlist holds the merge's lane
+       select as a part-select of the 32-bit key that starts below bit 0
+       (at -32 times the lane), and the mutant simulator reads it as if it
+       started at bit 0, so keys for lanes 1 to 7 merge as zero. The same
+       netlist passes every run in the team simulator, and the RTL passes in
+       both.
+     - Medium
+     - A fault of the sign-off command's tools, not of the design, so the
+       module is drawn and the mutant check stands in the pending list with
+       a 'tool:' reason. A census of 121 text mutants of the update port in
+       the team simulator stands in for it.
+     - ``make check-update-mutants``: 111 of 121 caught, 69 of 79 in control
+       logic; ``make check-update-mutants-bad`` fails on two bad lists.
+   * - R3-5
+     - The floorplan check passed any slice utilisation up to 52%, so a
+       slice filled to 25.6% or one twice too large passed.
+     - Medium
+     - The routed slice is held to 49.5% to 52.5% and the placed slice to
+       42.0% to 45.0%, derived in the specification, section 10.2.
+     - ``make check-floorplan`` (44.2% placed), ``make check-figures`` (51.7%
+       routed), ``make check-floorplan-util-bad`` on a half-filled slice;
+       run 010.
+   * - R3-6
+     - The top placed 22,968 cells against 10,984 synthesised and 14,000
+       planned. The routed hold repair padded 3,445 cells onto endpoints
+       that already met hold, up to a share of all instance area, which at
+       the top is mostly slices and SRAMs.
+     - Medium
+     - The top's routed hold margin is just below zero, which leaves 19,603
+       placed cells with setup +58.3 ps and hold +5.8 ps at sign-off. The
+       planned sizes are corrected in the specification, section 10.2.
+     - Runs 010 and 013, ``make cell-classes``.
+   * - E-1
+     - With ``ATOMIC_QUIESCE`` at 1, a read outside the range queued behind
+       a held atomic waits for the whole batch, about 120 cycles for 16
+       entries, where the base revision bounds its answer at 12 cycles plus 4.
+     - Low
+     - The interface specification, section 4.3, states the exception, since
+       each queue answers in order.
+     - ``+test=quiesce`` keeps reads and writes on ports without atomics at
+       their pace. The wait behind an atomic is not tested on its own.
+   * - E-2
+     - The sign-off's mutant draw landed on none of the new lines, and the
+       update port, which keeps the new bit, carries no sign-off mutants
+       (R3-4).
+     - Medium
+     - Ten hand mutants of the hold term and the flop, run through the ECO
+       bench.
+     - ``make eco-mutants``: 10 of 10 caught; ``make eco-mutants-bad``.
+   * - E-3
+     - ``reg_rst_n`` alone might reset ``CONTROL`` at the top but not the
+       slices' copy, so that the two disagree.
+     - None
+     - None needed. ``CONTROL`` lives in the update engine, which only
+       ``rst_n`` resets, so ``reg_rst_n`` leaves both copies equal.
+     - ``+test=quiesce_resets``.

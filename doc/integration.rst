@@ -40,7 +40,11 @@ SPEF            Parasitics of the routed design at each corner
 SDC             Constraints of both modes (``func`` and ``shift``)
 ==============  ===========================================================
 
-Both revisions of section 8 are delivered with the same set of views.
+Both revisions of section 8 are delivered with the same set of views, under
+``build/handoff/mrr_top`` and ``build/handoff/mrr_slice`` for the base
+revision and ``build/handoff/mrr_top_eco`` and ``build/handoff/mrr_slice_eco``
+for the atomic quiesce revision. The top's GDS already contains its slices,
+so the chip needs only the ``mrr_top`` views of the chosen revision.
 
 3 Clocks and resets
 ===================
@@ -53,6 +57,13 @@ Clock      func                  shift             Relation
 clk        941 ps (1.0625 GHz)   10 ns (100 MHz)   Core clock
 reg_clk    5 ns (200 MHz)        10 ns (100 MHz)   Asynchronous to clk
 =========  ====================  ================  ===================
+
+The ``clk`` pin reaches every flop and SRAM of the macro, slices included,
+between 490 and 590 ps after its edge at the slow corner, with at most
+100 ps of skew at every corner (measured 493.9 to 585.4 ps). The chip's
+flops that exchange data with the macro should see their clock about the
+window's middle after the same edge. The window's SRAM figures rest on the
+typical-only SRAM views and are estimates.
 
 Both resets are active low and are synchronised inside the macro. Either may
 be applied alone. Their minimum lengths are given in "FULDA-MRR interface
@@ -151,7 +162,19 @@ chain lengths are given in the run records.
 Two revisions are delivered, the base revision and the atomic quiesce
 revision. They have the same pins, outline, port budgets, register map and
 ``ID``, so the chip and its software can take either without change, and the
-memory-model review can choose either. Software tells them apart only by
-behaviour. With ``CONTROL.ATOMIC_QUIESCE`` at 1, the atomic quiesce revision
-holds every atomic while a batch is pending, and the base revision stores the
-bit and ignores it. Both revisions are signed off at both levels.
+memory-model review can choose either. The chip selects a revision by the
+set of views that it instantiates (section 2). Software tells them apart
+only by behaviour.
+
+``CONTROL.ATOMIC_QUIESCE`` is 0 after ``rst_n``, in ``CONTROL`` and in every
+slice, and ``reg_rst_n`` alone leaves it as it was. With the bit at 1 the
+atomic quiesce revision holds every atomic at the head of its queue while a
+batch is pending ("FULDA-MRR interface specification", section 4.3). The
+base revision stores and sends the bit and otherwise ignores it, and with
+the bit at 0 both revisions answer cycle for cycle alike. A new value takes
+effect from the next batch.
+
+The atomic quiesce revision is the base layout with one flop and a patch of
+its admit term in each slice, placed and routed as an ECO. Its floorplan,
+pins, clock tree, port timing and feed points are those of the base
+revision. The README gives the sign-off status of each revision and level.

@@ -638,12 +638,62 @@ column of each slice.
 11 ECO
 ======
 
-The atomic quiesce change holds every atomic at the queue head while a batch
-is pending, whenever ``CONTROL.ATOMIC_QUIESCE`` is 1. It adds one flop a
-slice, loaded by the existing control command, and changes the admit term so
-that an atomic head is also held. The top already stores the bit and sends it
-in both revisions. Because the control command is sent only between batches,
-a change of the bit takes effect from the next batch.
+11.1 Change
+-----------
+
+The atomic quiesce change holds every atomic (op 2) at the head of its admit
+queue while a batch is pending, whenever ``CONTROL.ATOMIC_QUIESCE`` is 1 in
+the slice. An atomic that reaches the queue head while a batch is pending
+then waits for the new table, wherever its page lies. The top stores the bit
+and sends it with the rest of ``CONTROL`` in both revisions, so the top's RTL
+is the same in both.
+The following table gives what each revision holds while a batch is pending.
+
+==================  ==================  ============================================
+Revision            ATOMIC_QUIESCE      Held at the queue head
+==================  ==================  ============================================
+Base                0 or 1              Lookups inside the range
+Atomic quiesce      0                   Lookups inside the range
+Atomic quiesce      1                   Lookups inside the range, and every atomic
+==================  ==================  ============================================
+
+The bit resets to 0 at the top and in every slice with ``rst_n``. The engine
+sends a control command only between batches, so a batch is governed by the
+last value written before its ``COMMIT``, and a write during a batch takes
+effect from the next one. The outcomes where an atomic meets a batch, a
+reset or a change of the bit are given in "FULDA-MRR interface
+specification", section 4.3.
+
+11.2 Control flop and admit term
+--------------------------------
+
+Each slice's update port keeps the bit in one new flop, loaded from data bit
+1 of the control command in the same cycle as the lookup enable, and reset
+by the slice's synchronised reset. The admit queue forms a hold term for
+each entry from the entry's range flag, the operation bits of its payload
+and this flop:
+
+``hold_slot[slot] = range_flag[slot] | (atomic_quiesce & op == OP_ATOMIC)``
+
+The decision takes ``range_pending & hold_slot[read_ptr]`` in place of
+``range_pending & range_flag[read_ptr]``. Every input of the term is a flop
+that the admission does not change in the same cycle, so the term is settled
+ahead of the head select. The loop from the read pointer through the head
+select to the admission is therefore as long as in section 4.2. An atomic
+that is held is not admitted, takes no credit and passes no SRAM, so
+``DRAIN_CYCLES`` and the write sequence of section 5 are unchanged.
+
+``CONTROL`` is kept in the update engine, which is reset by ``rst_n`` alone.
+``reg_rst_n`` resets neither ``CONTROL`` nor the slices' copy, so the two stay
+equal through a reset of the register port.
+
+With the bit at 0, the atomic quiesce revision must give the base revision's
+responses cycle for cycle on the sustained workload and on the updates run,
+and its admit queue, driven by its own update port, must equal the base
+queue from reset under every input sequence.
+
+11.3 ECO limits
+---------------
 
 The ECO is a script on the signed-off databases, with the RTL change as a
 patch in ``eco/`` that the build applies to a copy. At most 200 cells a slice

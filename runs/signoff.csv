@@ -15,6 +15,23 @@ mrr_slice,setup_slack_ns,0.142182
 mrr_slice,synth_cells,14662
 mrr_slice,timed_endpoints,17545
 mrr_slice,wire_length_um,152322
+mrr_slice_eco,bench_cycles,156009
+mrr_slice_eco,bench_latency_cycles,9
+mrr_slice_eco,bench_lookups_per_cycle,4
+mrr_slice_eco,cell_area_um2,3061.13
+mrr_slice_eco,core_area_um2,9469.48
+mrr_slice_eco,die_area_um2,12399.8
+mrr_slice_eco,eco_cells,108
+mrr_slice_eco,excepted_endpoints,6
+mrr_slice_eco,exceptions,4
+mrr_slice_eco,hold_slack_ns,0.011193
+mrr_slice_eco,max_delays_ns,0.941
+mrr_slice_eco,period_ns,0.941
+mrr_slice_eco,power_mw,45.7961
+mrr_slice_eco,setup_slack_ns,0.139425
+mrr_slice_eco,synth_cells,14670
+mrr_slice_eco,timed_endpoints,17550
+mrr_slice_eco,wire_length_um,153562
 mrr_top,bench_cycles,156338
 mrr_top,bench_latency_cycles,9
 mrr_top,bench_lookups_per_cycle,4
@@ -31,3 +48,20 @@ mrr_top,setup_slack_ns,0.040916
 mrr_top,synth_cells,10984
 mrr_top,timed_endpoints,16753
 mrr_top,wire_length_um,223153
+mrr_top_eco,bench_cycles,156009
+mrr_top_eco,bench_latency_cycles,9
+mrr_top_eco,bench_lookups_per_cycle,4
+mrr_top_eco,cell_area_um2,2932.33
+mrr_top_eco,core_area_um2,74110.3
+mrr_top_eco,die_area_um2,75351.8
+mrr_top_eco,eco_cells,0
+mrr_top_eco,excepted_endpoints,354
+mrr_top_eco,exceptions,14
+mrr_top_eco,hold_slack_ns,0.005726
+mrr_top_eco,max_delays_ns,0.941
+mrr_top_eco,period_ns,0.941
+mrr_top_eco,power_mw,222.909
+mrr_top_eco,setup_slack_ns,0.052797
+mrr_top_eco,synth_cells,10984
+mrr_top_eco,timed_endpoints,16753
+mrr_top_eco,wire_length_um,220410

@@ -16,16 +16,21 @@ LEVELS := mrr_slice mrr_top
 # Inputs
 # ----------------------------------------------------------------------------
 
+# The folders of the revision under check, the base unless set
+SLICE_DIR ?= $(BUILD)/mrr_slice
+TOP_DIR   ?= $(BUILD)/mrr_top
+LEVEL_DIR  = $(if $(filter mrr_slice,$(1)),$(SLICE_DIR),$(TOP_DIR))
+
 # The final database of a level once it exists, else the placed one
-check_stage = $(or $(CHECK_STAGE),$(if $(wildcard $(BUILD)/$(1)/final.v),final,3_place))
+check_stage = $(or $(CHECK_STAGE),$(if $(wildcard $(call LEVEL_DIR,$(1))/final.v),final,3_place))
 
 # Length of each chain in the order of its stitching record
 chain_length = $(shell awk '/^end/ { print $$3 }' $(1) 2>/dev/null)
 
-SLICE_NETLIST := $(BUILD)/mrr_slice/$(call check_stage,mrr_slice).v
-TOP_NETLIST   := $(BUILD)/mrr_top/$(call check_stage,mrr_top).v
-SLICE_CHAIN   := $(call chain_length,$(BUILD)/mrr_slice/scan_chains.txt)
-TOP_CHAIN     := $(call chain_length,$(BUILD)/mrr_top/scan_chains.txt)
+SLICE_NETLIST := $(SLICE_DIR)/$(call check_stage,mrr_slice).v
+TOP_NETLIST   := $(TOP_DIR)/$(call check_stage,mrr_top).v
+SLICE_CHAIN   := $(call chain_length,$(SLICE_DIR)/scan_chains.txt)
+TOP_CHAIN     := $(call chain_length,$(TOP_DIR)/scan_chains.txt)
 SRAM_MODELS   := sim/fakeram_256x64.v sim/fakeram7_64x256.v
 CELL_MODELS   := $(CHECKS)/models/asap7_cells.v
 
@@ -107,7 +112,7 @@ ESTIMATES := $(foreach level,$(LEVELS),$(if $(filter final,$(call check_stage,$(
 # OpenROAD's hierarchical link leaves the nets at the slice boundaries
 # without parasitics, so the layout tool runs the flat sessions. One
 # session a corner.
-FLAT = CHECK_TOP=$(BUILD)/mrr_top CHECK_SLICE=$(BUILD)/mrr_slice CHECK_ESTIMATE=$(CHECKS)/estimate \
+FLAT = CHECK_TOP=$(TOP_DIR) CHECK_SLICE=$(SLICE_DIR) CHECK_ESTIMATE=$(CHECKS)/estimate \
   $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
 
 check-flat-timing: $(ESTIMATES)
@@ -145,7 +150,8 @@ FIGURES = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/level_figu
 check-figures:
 	mkdir -p $(CHECKS)/figures
 	status=0; for level in $(LEVELS); do \
-	  CHECK_LEVEL=$$level CHECK_FOLDER=$(BUILD)/$$level $(FIGURES) > $(CHECKS)/figures/$$level.log 2>&1 || status=1; \
+	  folder=$$(if [ $$level = mrr_slice ]; then echo $(SLICE_DIR); else echo $(TOP_DIR); fi); \
+	  CHECK_LEVEL=$$level CHECK_FOLDER=$$folder $(FIGURES) > $(CHECKS)/figures/$$level.log 2>&1 || status=1; \
 	  grep -E '^(pass|FAIL|info|LEVEL_FIGURES)' $(CHECKS)/figures/$$level.log; \
 	done; exit $$status
 
@@ -160,5 +166,13 @@ check-figures-bad:
 # ----------------------------------------------------------------------------
 
 check-own: check-scan check-xprop check-flat-timing check-clock-tree check-figures
+
+# The same checks on the atomic quiesce revision's layouts and RTL
+.PHONY: check-eco-layout check-eco-own
+check-eco-layout: eco-sources
+	$(MAKE) check-own SLICE_DIR=$(BUILD)/mrr_slice_eco TOP_DIR=$(BUILD)/mrr_top_eco \
+	  CHECKS=$(BUILD)/checks_eco RTL_FILES="$(ECO_RTL_FILES)"
+
+check-eco-own: check-eco-layout
 
 check-own-bad: check-scan-bad check-xprop-bad check-flat-timing-bad check-clock-tree-bad check-figures-bad

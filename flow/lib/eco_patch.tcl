@@ -1,0 +1,1137 @@
+# ============================================================================
+# eco_patch.tcl
+# Functional ECO on a signed-off routed level
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/lib/common.tcl
+source $flow_root/flow/lib/scan.tcl
+source $flow_root/flow/lib/checks.tcl
+source $flow_root/flow/lib/reports.tcl
+source $flow_root/flow/lib/clocks.tcl
+
+set eco_step  [expr {[info exists ::env(FLOW_ECO_STEP)] ? $::env(FLOW_ECO_STEP) : "patch"}]
+set eco_base  $::env(FLOW_ECO_BASE)
+set eco_cones [expr {[info exists ::env(FLOW_ECO_CONES)] ? $::env(FLOW_ECO_CONES) : ""}]
+
+# Build folder of each hardened block, as "name folder" pairs
+set eco_block_builds {}
+if {[info exists ::env(FLOW_ECO_BLOCKS)]} {
+  set eco_block_builds $::env(FLOW_ECO_BLOCKS)
+}
+
+# Level settings, which may override the defaults below
+set eco_registers      {}
+set eco_repair_rounds  2
+set eco_setup_margin   5
+set eco_hold_margin    3
+set eco_cell_budget    200
+set eco_place_rows     20
+set eco_inverter       INVx1_ASAP7_75t_R
+set eco_max_wire       25
+set eco_setup_moves    {size buffer vt_swap}
+set eco_clock          clk
+source $flow_root/flow/$flow_level/eco_patch.tcl
+
+# ----------------------------------------------------------------------------
+# Libraries and database
+# ----------------------------------------------------------------------------
+
+proc eco_block_build {block} {
+  foreach {name folder} $::eco_block_builds {
+    if {$name eq $block} {
+      return $folder
+    }
+  }
+  return $::flow_build/../$block
+}
+
+# As flow_read_libraries, with each block's views from its own build folder
+proc eco_read_libraries {} {
+  read_lef $::kit_tech_lef
+  foreach lef $::kit_cell_lefs {
+    read_lef $lef
+  }
+  foreach lef $::kit_macro_lefs {
+    read_lef $lef
+  }
+
+  set corners {slow fast}
+  if {[info exists ::env(FLOW_CORNER)]} {
+    set corners $::env(FLOW_CORNER)
+  }
+  define_corners {*}$corners
+  set ::flow_corners $corners
+  foreach corner $corners {
+    foreach lib [concat [set ::kit_libs_$corner] $::kit_macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+    foreach block $::flow_blocks {
+      read_liberty -corner $corner [eco_block_build $block]/views/${block}_$corner.lib
+    }
+  }
+}
+
+# The database holds the blocks' abstracts of the start. A block's new
+# abstract must be the same but for comments, since the pins are frozen.
+proc eco_check_block_abstracts {} {
+  foreach block $::flow_blocks {
+    set texts {}
+    foreach lef [list $::eco_base/../$block/views/$block.lef [eco_block_build $block]/views/$block.lef] {
+      set in [open $lef]
+      set lines [lsearch -all -inline -not -regexp [split [read $in] "\n"] {^\s*#}]
+      close $in
+      lappend texts [join $lines "\n"]
+    }
+    if {[lindex $texts 0] ne [lindex $texts 1]} {
+      error "the abstract of $block differs from the start's; its pins or outline changed"
+    }
+  }
+}
+
+proc eco_load_db {db} {
+  eco_read_libraries
+  read_db $db
+  flow_read_constraints
+}
+
+proc eco_read_spef {spef} {
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_extract {name} {
+  extract_parasitics -ext_model_file $::kit_rcx_rules
+  write_spef $::flow_build/$name.spef
+  eco_read_spef $::flow_build/$name.spef
+}
+
+# ----------------------------------------------------------------------------
+# Cell snapshots
+# ----------------------------------------------------------------------------
+
+proc eco_is_fill {master} {
+  string match FILLER* [$master getName]
+}
+
+# Name, master and place of every cell but fill
+proc eco_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[eco_is_fill $master]} {
+      continue
+    }
+    dict set snapshot [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+# Cells added, removed, resized and moved against a snapshot
+proc eco_changes {before} {
+  set changes [dict create added {} removed {} resized {} moved {}]
+  set now [eco_snapshot]
+  dict for {name state} $now {
+    if {![dict exists $before $name]} {
+      dict lappend changes added $name
+      continue
+    }
+    lassign [dict get $before $name] master x y orient
+    if {[lindex $state 0] ne $master} {
+      dict lappend changes resized $name
+    }
+    if {[lrange $state 1 end] ne [list $x $y $orient]} {
+      dict lappend changes moved $name
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $now $name]} {
+      dict lappend changes removed $name
+    }
+  }
+  return $changes
+}
+
+# ----------------------------------------------------------------------------
+# Nets and names
+# ----------------------------------------------------------------------------
+
+set eco_touched [dict create]
+
+proc eco_touch {net} {
+  if {$net ne "NULL" && $net ne ""} {
+    dict set ::eco_touched [$net getName] 1
+  }
+}
+
+proc eco_connect {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    eco_touch $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  eco_touch $net
+}
+
+# The database escapes brackets in instance names that are not bus bits
+proc eco_find_inst {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+
+proc eco_find_bterm {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set bterm [$block findBTerm $candidate]
+    if {$bterm ne "NULL"} {
+      return $bterm
+    }
+  }
+  return "NULL"
+}
+
+proc eco_new_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    error "net $name already exists"
+  }
+  set net [odb::dbNet_create $block $name]
+  eco_touch $net
+  return $net
+}
+
+proc eco_new_inst {master_name name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "cell $master_name not in the libraries"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    error "instance $name already exists"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lappend ::eco_new_insts $inst
+  return $inst
+}
+
+proc eco_output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Loads of a net that read it: inputs of cells that drive something
+proc eco_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[eco_output_iterm [$iterm getInst]] eq "NULL"} {
+      continue
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+# A port's net, past the chain of single buffers that follows an input
+proc eco_port_net {bterm} {
+  set net [$bterm getNet]
+  while {1} {
+    set sinks [eco_sinks $net]
+    if {[llength $sinks] != 1} {
+      break
+    }
+    set inst [[lindex $sinks 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set next [[eco_output_iterm $inst] getNet]
+    if {$next eq "NULL" || [$next getBTermCount] > 0} {
+      break
+    }
+    set net $next
+  }
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Cones
+# ----------------------------------------------------------------------------
+
+set eco_new_insts {}
+set eco_old_nets  {}
+set eco_new_flops {}
+
+proc eco_flat_name {name} {
+  regsub -all {[^A-Za-z0-9]+} $name _ flat
+  string trim $flat _
+}
+
+# Net of the routed database that carries a cone input. Register outputs
+# pair by name and pin; where only the other polarity exists, an inverter
+# makes it.
+proc eco_input_net {input} {
+  set kind [dict get $input kind]
+  switch $kind {
+    register {
+      set name [dict get $input cell]
+      set pin  [dict get $input pin]
+      set inst [eco_find_inst $name]
+      if {$inst eq "NULL"} {
+        error "cone input $name/$pin: no such register in the routed database"
+      }
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          set net [eco_new_net eco_[eco_flat_name $name]_$pin]
+          eco_connect $iterm $net
+        }
+        return $net
+      }
+      set other [dict get {Q QN QN Q} $pin]
+      set iterm [$inst findITerm $other]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "cone input $name/$pin: the register has neither $pin nor a driven $other"
+      }
+      set inverter [eco_new_inst $::eco_inverter eco_[eco_flat_name $name]_$pin]
+      set net [eco_new_net eco_[eco_flat_name $name]_$pin]
+      eco_connect [$inverter findITerm A] [$iterm getNet]
+      eco_connect [$inverter findITerm Y] $net
+      return $net
+    }
+    port {
+      set bterm [eco_find_bterm [dict get $input port]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "cone input port [dict get $input port] not in the routed database"
+      }
+      return [eco_port_net $bterm]
+    }
+    constant {
+      set value [dict get $input value]
+      if {$value eq "1"} {
+        lassign $::kit_tie_high master pin
+      } elseif {$value eq "0"} {
+        lassign $::kit_tie_low master pin
+      } else {
+        error "cone input is the constant $value"
+      }
+      set tie [eco_new_inst $master eco_tie_[llength $::eco_new_insts]]
+      set net [eco_new_net eco_tie_net_[llength $::eco_new_insts]]
+      eco_connect [$tie findITerm $pin] $net
+      return $net
+    }
+  }
+  error "cone input of unknown kind $kind"
+}
+
+proc eco_patch_cones {file} {
+  source $file
+  set cones [dict create registers $eco_cone_registers cells $eco_cone_cells \
+    inputs $eco_cone_inputs]
+
+  set block [ord::get_db_block]
+  set nets [dict create]
+
+  # Changed registers that the start lacks enter as scan flops
+  foreach register [dict get $cones registers] {
+    set name [dict get $register name]
+    if {[lsearch -exact $::eco_registers [dict get $register rtl]] < 0} {
+      error "register $name is not among the level's changed registers"
+    }
+    if {[eco_find_inst $name] ne "NULL"} {
+      continue
+    }
+    set plain [[ord::get_db] findMaster [dict get $register type]]
+    set twin [scan_twin $plain]
+    if {$twin eq ""} {
+      error "new register $name is a [dict get $register type], which has no scan twin"
+    }
+    set flop [eco_new_inst [$twin getName] [string map {[ \\[ ] \\]} $name]]
+    lappend ::eco_new_flops $flop
+    puts "eco: new scan flop $name ([$twin getName])"
+  }
+
+  # Inputs first, so that every cone net has its source
+  set unresolved {}
+  foreach input [dict get $cones inputs] {
+    if {[catch {eco_input_net $input} net]} {
+      lappend unresolved $net
+      continue
+    }
+    dict set nets [dict get $input net] $net
+  }
+  if {[llength $unresolved]} {
+    foreach message $unresolved {
+      puts "ERROR: $message"
+    }
+    error "[llength $unresolved] cone inputs do not resolve to nets of the routed database"
+  }
+
+  # Gates of the cones, with nets of their own
+  foreach cell [dict get $cones cells] {
+    set inst [eco_new_inst [dict get $cell type] eco_[eco_flat_name [dict get $cell name]]]
+    dict for {pin id} [dict get $cell pins] {
+      if {![dict exists $nets $id]} {
+        dict set nets $id [eco_new_net eco_net_$id]
+      }
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "cell [dict get $cell type] has no pin $pin"
+      }
+      eco_connect $iterm [dict get $nets $id]
+    }
+  }
+
+  # Data pins of the changed registers
+  foreach register [dict get $cones registers] {
+    set inst [eco_find_inst [dict get $register name]]
+    set id [dict get $register D]
+    if {![dict exists $nets $id]} {
+      error "data input of [dict get $register name] has no source in the cones"
+    }
+    set data [$inst findITerm D]
+    set old [$data getNet]
+    if {$old ne "NULL"} {
+      lappend ::eco_old_nets $old
+    }
+    eco_connect $data [dict get $nets $id]
+  }
+
+  # Outputs that the cones do not read stay open
+  foreach net [$block getNets] {
+    if {[string match eco_net_* [$net getName]] && [llength [eco_sinks $net]] == 0} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  return [llength [dict get $cones cells]]
+}
+
+# ----------------------------------------------------------------------------
+# Sweep
+# ----------------------------------------------------------------------------
+
+# Removes the cells that drove only the old data pins, back through their
+# inputs, and returns their names
+proc eco_sweep {nets} {
+  set block [ord::get_db_block]
+  set removed {}
+  set pending [lmap net $nets { $net getName }]
+  while {[llength $pending]} {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [$net getBTermCount] > 0 || [llength [eco_sinks $net]] > 0} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    if {[$driver findITerm CLK] ne "NULL" || [$driver findITerm GCLK] ne "NULL"} {
+      continue
+    }
+
+    # Every output of the driver must be dead
+    set live 0
+    foreach iterm [$driver getITerms] {
+      set other [$iterm getNet]
+      if {[$iterm isOutputSignal] && $other ne "NULL" && $other ne $net} {
+        if {[$other getBTermCount] > 0 || [llength [eco_sinks $other]] > 0} {
+          set live 1
+        }
+      }
+    }
+    if {$live} {
+      continue
+    }
+
+    set inputs {}
+    set outputs {}
+    foreach iterm [$driver getITerms] {
+      set pin_net [$iterm getNet]
+      if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend inputs [$pin_net getName]
+        eco_touch $pin_net
+      } elseif {$pin_net ne $net} {
+        lappend outputs $pin_net
+      }
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+    foreach output $outputs {
+      if {[$output getITermCount] == 0} {
+        odb::dbNet_destroy $output
+      }
+    }
+
+    # The dead net goes too, with any load that drives nothing (a diode)
+    foreach iterm [$net getITerms] {
+      lappend removed [[$iterm getInst] getName]
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    lappend pending {*}$inputs
+  }
+  return $removed
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Places each new cell at the mean of the placed cells beside it, over a
+# few passes so that chains of new cells settle between their ends. Nets of
+# over 30 pins (clock, scan enable, resets) are left out.
+proc eco_initial_places {insts} {
+  set placed [dict create]
+  for {set pass 0} {$pass < 12} {incr pass} {
+    foreach inst $insts {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getITermCount] > 30} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          if {[lsearch -exact $insts $neighbour] >= 0 && ![dict exists $placed $neighbour]} {
+            continue
+          }
+          if {[$neighbour getPlacementStatus] in {NONE UNPLACED} && ![dict exists $placed $neighbour]} {
+            continue
+          }
+          lassign [eco_centre $neighbour] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+          set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+          incr count
+        }
+      }
+      if {$count == 0} {
+        continue
+      }
+      $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+      $inst setPlacementStatus PLACED
+      dict set placed $inst 1
+    }
+  }
+  foreach inst $insts {
+    if {![dict exists $placed $inst]} {
+      error "new cell [$inst getName] has no placed neighbour"
+    }
+  }
+}
+
+# Free stretches of each row, with every cell but fill and the given ones
+# taken as occupied
+proc eco_row_gaps {skip} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list $row [$box xMin] [$box xMax] {}]
+  }
+  set skipped [dict create]
+  foreach inst $skip {
+    dict set skipped $inst 1
+  }
+  set height [[lindex [$block getRows] 0] getBBox]
+  set height [expr {[$height yMax] - [$height yMin]}]
+  foreach inst [$block getInsts] {
+    if {[dict exists $skipped $inst] || [eco_is_fill [$inst getMaster]]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set y [expr {[$box yMin] - ([$box yMin] % $height)}]} {$y < [$box yMax]} {incr y $height} {
+      if {[dict exists $rows $y]} {
+        set entry [dict get $rows $y]
+        lset entry 3 [concat [lindex $entry 3] [list [list [$box xMin] [$box xMax]]]]
+        dict set rows $y $entry
+      }
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    dict for {y entry} $rows {
+      if {$y + $height > [$box yMin] && $y < [$box yMax]} {
+        lset entry 3 [concat [lindex $entry 3] [list [list [$box xMin] [$box xMax]]]]
+        dict set rows $y $entry
+      }
+    }
+  }
+  return $rows
+}
+
+# Nearest free sites for a cell of the given width around a point, within
+# a number of rows either side; returns {x y orient}
+proc eco_find_site {rows x y width reach} {
+  set best ""
+  set best_cost 0
+  dict for {row_y entry} $rows {
+    lassign $entry row row_min row_max taken
+    set dy [expr {abs($row_y - $y)}]
+    if {$dy > $reach} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set start $row_min
+    foreach span [concat [lsort -integer -index 0 $taken] [list [list $row_max $row_max]]] {
+      lassign $span low high
+      set low [expr {min($low, $row_max)}]
+      if {$low - $start >= $width} {
+        # Inside the gap, as near x as the sites allow
+        set want [expr {max($start, min($x - $width / 2, $low - $width))}]
+        set want [expr {$row_min + (($want - $row_min) / $site) * $site}]
+        if {$want < $start} {
+          incr want $site
+        }
+        if {$want + $width <= $low} {
+          set cost [expr {abs($want + $width / 2 - $x) + $dy}]
+          if {$best eq "" || $cost < $best_cost} {
+            set best [list $want $row_y [$row getOrient]]
+            set best_cost $cost
+          }
+        }
+      }
+      set start [expr {max($start, $high)}]
+    }
+  }
+  return $best
+}
+
+# Whether a cell already stands on free sites of a row
+proc eco_site_free {rows inst} {
+  lassign [$inst getLocation] x y
+  if {![dict exists $rows $y]} {
+    return 0
+  }
+  lassign [dict get $rows $y] row row_min row_max taken
+  set width [[$inst getMaster] getWidth]
+  set site [[$row getSite] getWidth]
+  if {($x - $row_min) % $site != 0 || $x < $row_min || $x + $width > $row_max || [$inst getOrient] ne [$row getOrient]} {
+    return 0
+  }
+  foreach span $taken {
+    lassign $span low high
+    if {$low < $x + $width && $x < $high} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Legal sites for the given cells near where they stand. Fill is removed
+# beforehand, so only cells block them. Then the detailed placer confirms
+# the result with every other cell locked.
+proc eco_legalise {movable} {
+  set block [ord::get_db_block]
+  set height [[lindex [$block getRows] 0] getBBox]
+  set reach [expr {$::eco_place_rows * ([$height yMax] - [$height yMin])}]
+  set rows [eco_row_gaps $movable]
+  foreach inst $movable {
+    set width [[$inst getMaster] getWidth]
+    if {[$inst getPlacementStatus] ni {NONE UNPLACED} && [eco_site_free $rows $inst]} {
+      lassign [$inst getLocation] x y
+      set entry [dict get $rows $y]
+      lset entry 3 [concat [lindex $entry 3] [list [list $x [expr {$x + $width}]]]]
+      dict set rows $y $entry
+      continue
+    }
+    lassign [eco_centre $inst] x y
+    set site [eco_find_site $rows $x $y $width $reach]
+    if {$site eq ""} {
+      error "no free sites within $::eco_place_rows rows of [$inst getName]"
+    }
+    lassign $site site_x site_y orient
+    $inst setOrient $orient
+    $inst setLocation $site_x $site_y
+    $inst setPlacementStatus PLACED
+    set entry [dict get $rows $site_y]
+    lset entry 3 [concat [lindex $entry 3] [list [list $site_x [expr {$site_x + $width}]]]]
+    dict set rows $site_y $entry
+  }
+
+  set locked {}
+  set keep [dict create]
+  foreach inst $movable {
+    dict set keep $inst 1
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $keep $inst]} {
+      continue
+    }
+    set status [$inst getPlacementStatus]
+    if {$status eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $movable {
+    foreach iterm [$inst getITerms] {
+      eco_touch [$iterm getNet]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# New flops: clock leaf, scan enable and chain
+# ----------------------------------------------------------------------------
+
+proc eco_distance {a b} {
+  lassign [eco_centre $a] ax ay
+  lassign [eco_centre $b] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc eco_read_chains {file} {
+  set chains {}
+  set in [open $file]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^chain (\S+) (\S+) (\S+)} $line -> name in_port out_port]} {
+      set flops {}
+    } elseif {[regexp {^end (\S+) (\d+)} $line -> name length]} {
+      if {$length != [llength $flops]} {
+        error "chain $name: record gives $length flops and lists [llength $flops]"
+      }
+      lappend chains [list $name $in_port $out_port $flops]
+    } elseif {[string trim $line] ne ""} {
+      lappend flops [string trim $line]
+    }
+  }
+  close $in
+  return $chains
+}
+
+proc eco_write_chains {file chains} {
+  set out [open $file w]
+  foreach chain $chains {
+    lassign $chain name in_port out_port flops
+    puts $out "chain $name $in_port $out_port"
+    foreach flop $flops {
+      puts $out "  $flop"
+    }
+    puts $out "end $name [llength $flops]"
+  }
+  close $out
+}
+
+# Each new flop takes the clock net of the nearest register on an ungated
+# leaf of the level's clock, and goes into the chain just ahead of the nearest chain flop
+# on that leaf, with its scan enable
+proc eco_join_flops {chains} {
+  set block [ord::get_db_block]
+  foreach flop $::eco_new_flops {
+    set best ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+      if {$inst eq $flop || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set clock [[$inst findITerm CLK] getNet]
+      if {$clock eq "NULL" || [clock_root_net $clock 0] ne $::eco_clock} {
+        continue
+      }
+      set distance [eco_distance $flop $inst]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no register on an ungated clock leaf for [$flop getName]"
+    }
+    set leaf [[$best findITerm CLK] getNet]
+    eco_connect [$flop findITerm CLK] $leaf
+
+    # Chain flop nearest the new one, on the same leaf where there is one
+    set next ""
+    set next_distance 0
+    set next_chain -1
+    set index 0
+    foreach chain $chains {
+      foreach name [lindex $chain 3] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          error "chain flop $name not in the database"
+        }
+        set distance [eco_distance $flop $inst]
+        if {[[$inst findITerm CLK] getNet] ne $leaf} {
+          set distance [expr {$distance + 1000000}]
+        }
+        if {$next eq "" || $distance < $next_distance} {
+          set next $inst
+          set next_distance $distance
+          set next_chain $index
+        }
+      }
+      incr index
+    }
+    set scan_in [[$next findITerm SI] getNet]
+    set output [[$flop findITerm QN] getNet]
+    if {$output eq "NULL"} {
+      set output [eco_new_net eco_[eco_flat_name [$flop getName]]_QN]
+      eco_connect [$flop findITerm QN] $output
+    }
+    eco_connect [$flop findITerm SI] $scan_in
+    eco_connect [$next findITerm SI] $output
+    eco_connect [$flop findITerm SE] [[$next findITerm SE] getNet]
+
+    set chain [lindex $chains $next_chain]
+    set flops [lindex $chain 3]
+    set position [lsearch -exact $flops [$next getName]]
+    lset chain 3 [linsert $flops $position [$flop getName]]
+    lset chains $next_chain $chain
+    puts "eco: [$flop getName] on clock net [$leaf getName], scan ahead of [$next getName]"
+  }
+  return $chains
+}
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+proc eco_slacks {} {
+  list [expr {[sta::worst_slack_cmd max]}] [expr {[sta::worst_slack_cmd min]}]
+}
+
+proc eco_slack_line {label} {
+  lassign [eco_slacks] setup hold
+  format "%-34s %9.1f ps setup %9.1f ps hold" $label [expr {$setup * 1e12}] [expr {$hold * 1e12}]
+}
+
+# Holds every cell and net of the start as it is, so that repair sizes and
+# buffers only what the edit added; returns what it held
+proc eco_hold_start {start} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $::eco_start_nets [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+proc eco_release {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
+# Repair of the ends that the edit left short, within the cell budget. On
+# placement the new nets are also buffered for length. The cells that
+# change are legalised with the others locked, and all that the repair
+# touched is routed again.
+proc eco_repair {start stage} {
+  lassign [eco_slacks] setup hold
+  if {$stage eq "routed" && $setup >= 0 && $hold >= 0} {
+    return 0
+  }
+  set held [eco_hold_start $start]
+  set snapshot [eco_snapshot]
+
+  if {$stage eq "routed"} {
+    global_route -start_incremental
+  } else {
+    repair_design -max_wire_length $::eco_max_wire -slew_margin $::place_slew_margin \
+      -cap_margin $::place_cap_margin
+  }
+  lassign [eco_slacks] setup hold
+  if {$setup < $::eco_setup_margin * 1e-12} {
+    repair_timing -setup -setup_margin $::eco_setup_margin -sequence $::eco_setup_moves
+  }
+  lassign [eco_slacks] setup hold
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent 1
+  }
+  eco_release $held
+
+  set movable {}
+  set changes [eco_changes $snapshot]
+  foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
+    set inst [eco_find_inst $name]
+    if {[lsearch -exact $movable $inst] < 0} {
+      lappend movable $inst
+    }
+    foreach iterm [$inst getITerms] {
+      eco_touch [$iterm getNet]
+    }
+  }
+  puts "eco: repair added [llength [dict get $changes added]], resized [llength [dict get $changes resized]]"
+  if {[llength $movable]} {
+    eco_legalise $movable
+  }
+  if {$stage eq "routed"} {
+    eco_destroy_wires
+    global_route -end_incremental
+  }
+  return [llength $movable]
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+proc eco_route_setup {} {
+  set_routing_layers -signal $::route_signal -clock $::route_clock
+  foreach {layers adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}
+
+# Wires of every net whose pins changed, so that the router draws them anew
+proc eco_destroy_wires {} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name flag} $::eco_touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  set ::eco_touched [dict create]
+  return $count
+}
+
+proc eco_detailed_route {report} {
+  detailed_route -output_drc $report -droute_time_limit $::route_time_limit -verbose 1
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+proc eco_write_report {file changes lines} {
+  set out [open $file w]
+  puts $out "$::flow_level ECO on $::eco_base/final.odb"
+  puts $out ""
+  foreach line $lines {
+    puts $out $line
+  }
+  puts $out ""
+  foreach kind {added removed resized moved} {
+    puts $out [format "%-34s %9d" "cells $kind" [llength [dict get $changes $kind]]]
+  }
+  puts $out [format "%-34s %9d" "cells added and moved" \
+    [expr {[llength [dict get $changes added]] + [llength [dict get $changes moved]]}]]
+  foreach kind {added removed resized moved} {
+    puts $out ""
+    puts $out "$kind"
+    foreach name [lsort [dict get $changes $kind]] {
+      puts $out "  $name"
+    }
+  }
+  close $out
+}
+
+# ----------------------------------------------------------------------------
+# Views of the patched level
+# ----------------------------------------------------------------------------
+
+if {$eco_step eq "views"} {
+  set corner $::env(FLOW_CORNER)
+  set views  $flow_build/views
+  file mkdir $views
+  set ::flow_timing_view 1
+  set ::clock_tree_built 1
+  eco_load_db $flow_build/final.odb
+  eco_read_spef $flow_build/final.spef
+  write_timing_model -corner $corner -library_name ${flow_level}_$corner $views/${flow_level}_$corner.lib
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$flow_level.lef
+  }
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Start: the signed-off database and its parasitics
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+eco_check_block_abstracts
+eco_load_db $eco_base/final.odb
+eco_read_spef $eco_base/final.spef
+
+set block [ord::get_db_block]
+set start [eco_snapshot]
+set eco_start_nets [dict create]
+foreach net [$block getNets] {
+  dict set eco_start_nets [$net getName] 1
+}
+set chains [eco_read_chains $eco_base/scan_chains.txt]
+set lines [list [eco_slack_line "start, extracted"]]
+puts "eco: [lindex $lines end]"
+
+# A level with no cones to copy changes only if its blocks' new views
+# leave it short
+lassign [eco_slacks] setup hold
+set edit [expr {$eco_cones ne "" || $setup < 0 || $hold < 0}]
+
+if {$edit} {
+  remove_fillers
+  eco_route_setup
+  global_route -start_incremental
+
+  # --------------------------------------------------------------------------
+  # Cones of the changed registers
+  # --------------------------------------------------------------------------
+
+  if {$eco_cones ne ""} {
+    set copied [eco_patch_cones $eco_cones]
+    lappend lines [format "%-34s %9d" "cone cells copied" $copied]
+
+    set swept [eco_sweep $eco_old_nets]
+    lappend lines [format "%-34s %9d" "old cone cells swept" [llength $swept]]
+
+    eco_initial_places $eco_new_insts
+    set chains [eco_join_flops $chains]
+    eco_legalise $eco_new_insts
+  }
+
+  # The start's nets keep their extracted parasitics and the new ones are
+  # estimated from placement, so the edit is repaired before it is routed
+  lappend lines [eco_slack_line "edit, placed"]
+  puts "eco: [lindex $lines end]"
+  eco_repair $start placed
+  lappend lines [eco_slack_line "repair, placed"]
+  puts "eco: [lindex $lines end]"
+
+  lappend lines [format "%-34s %9d" "routed nets redrawn" [eco_destroy_wires]]
+  global_route -end_incremental
+
+  # --------------------------------------------------------------------------
+  # Route, then repair on extracted wires
+  # --------------------------------------------------------------------------
+
+  eco_detailed_route $flow_report/eco_patch_drc.rpt
+  eco_extract eco_patch
+  lappend lines [eco_slack_line "routed, extracted"]
+  puts "eco: [lindex $lines end]"
+
+  for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+    if {![eco_repair $start routed]} {
+      break
+    }
+    eco_detailed_route $flow_report/eco_patch_drc_$round.rpt
+    eco_extract eco_patch
+    lappend lines [eco_slack_line "repair round $round, extracted"]
+    puts "eco: [lindex $lines end]"
+  }
+
+  filler_placement $kit_fill_cells
+  global_connect
+}
+eco_write_chains $flow_build/scan_chains.txt $chains
+check_placement
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+write_db      $flow_build/final.odb
+write_def     $flow_build/final.def
+write_verilog $flow_build/final.v
+write_verilog -include_pwr_gnd $flow_build/final_pg.v
+write_sdc     $flow_build/final.sdc
+
+# GDS of the kit cells and of each block from its own run
+set flow_gds_cells $kit_cell_gds
+foreach block_name $flow_blocks {
+  lappend flow_gds_cells [eco_block_build $block_name]/final.gds
+}
+flow_hook write_gds
+
+# ----------------------------------------------------------------------------
+# Checks, parasitics and reports
+# ----------------------------------------------------------------------------
+
+set changes [eco_changes $start]
+set size [expr {[llength [dict get $changes added]] + [llength [dict get $changes moved]]}]
+
+estimate_parasitics -placement
+set failures [flow_checks $flow_report/final_checks.rpt 1]
+
+eco_extract final
+lappend lines [eco_slack_line "final, extracted"]
+clock_report $flow_report/final_clock.rpt
+flow_reports final
+eco_write_report $flow_report/eco_patch.rpt $changes $lines
+
+# Netlist for the equivalence check, without the stitched scan outputs,
+# which the RTL ties low
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    $bterm disconnect
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog $flow_build/final_equiv.v
+
+if {$size > $eco_cell_budget} {
+  puts "ERROR: the ECO adds or moves $size cells, over the budget of $eco_cell_budget"
+  exit 1
+}
+if {$failures > 0} {
+  puts "ERROR: $failures checks failed, see $flow_report/final_checks.rpt"
+  exit 1
+}

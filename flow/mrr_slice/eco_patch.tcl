@@ -1,0 +1,26 @@
+# ============================================================================
+# eco_patch.tcl
+# Lookup slice settings of the atomic quiesce ECO
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Changed registers
+# ----------------------------------------------------------------------------
+
+# Registers whose next state the revision changes, by RTL name: the new
+# control bit, and every register that admission updates. The cone helper
+# reads this file in plain Tcl, so it holds settings only.
+set eco_registers {
+  u_update.atomic_quiesce
+  u_admit.read_ptr
+  u_admit.count
+  u_admit.credits
+  u_admit.adm_valid
+}
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+
+# Cells added or moved at most
+set eco_cell_budget 200
