@@ -191,6 +191,16 @@ admit-equiv:
 admit-compare:
 	SIM_TOOL=$(SIM_TOOL) tests/admit_compare/run.sh
 
+# The admit loop's paths on each revision's slice as its sign-off timed them
+.PHONY: admit-loop
+admit-loop:
+	mkdir -p $(BUILD)/admit_loop
+	for run in mrr_slice mrr_slice_eco; do \
+	  ADMIT_RUN=$(OUT)/$$run ADMIT_REPORT=$(BUILD)/admit_loop/$$run.rpt \
+	    openroad -no_splash -exit scripts/admit_loop_signoff.tcl > $(BUILD)/admit_loop/$$run.log 2>&1 || exit 1; \
+	  grep '^ADMIT_LOOP' $(BUILD)/admit_loop/$$run.log || exit 1; \
+	done
+
 # Constraints and taps of each level before routing, on its placed layout
 ci-early: slice-place top-place
 	$(SIGNOFF) run signoff/mrr_slice.toml --early $(BUILD)/mrr_slice/3_place.def --out $(OUT)/ci_slice_early
