@@ -101,6 +101,9 @@ BLOCKS_mrr_top  := mrr_slice
 CLOCKS_mrr_slice := clk
 CLOCKS_mrr_top   := clk reg_clk
 
+# The top streams the slice's layout into its own
+GDS_INPUTS_mrr_top := $(BUILD)/mrr_slice/final.def
+
 $(eval $(call level_rules,mrr_slice))
 $(eval $(call level_rules,mrr_top))
 
@@ -123,8 +126,6 @@ endef
 $(eval $(call view_rules,mrr_slice))
 $(eval $(call view_rules,mrr_top))
 
-# The top streams the slice's layout into its own
-GDS_INPUTS_mrr_top := $(BUILD)/mrr_slice/final.def
 
 # ----------------------------------------------------------------------------
 # Targets by level

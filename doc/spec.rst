@@ -695,10 +695,10 @@ queue from reset under every input sequence.
 11.3 ECO limits
 ---------------
 
-The ECO is a script on the signed-off databases, with the RTL change as a
-patch in ``eco/`` that the build applies to a copy. At most 200 cells a slice
+The ECO is a script on the base revision's routed databases, with the RTL
+change as a patch in ``eco/`` that the build applies to a copy. At most 200 cells a slice
 and 50 in the top may be added or moved. The floorplan, pins, macros and clock
 tree stay frozen, and the new flops join existing clock leaves and scan
 chains. Both revisions are shipped, so that the memory-model review can choose
-either, and both are signed off at both levels, the ECO with its own
+either, and both must pass sign-off at both levels, the ECO with its own
 configurations and the same limits.

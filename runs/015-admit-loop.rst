@@ -64,7 +64,9 @@ which shares less of the tree with the capture clock than the read pointer
 does, so less clock pessimism is removed. The read pointer lost 64 ps of slack, since
 its next state now also depends on the hold term through the copied cone,
 and keeps +287.6 ps. The new control flop ``u_update.atomic_quiesce`` takes
-its clock 318.1 ps after the slice's clock pin at SS with the late derate.
+its clock 292.6 ps after the slice's clock pin at SS (318.1 ps with the 5%
+late derate), against a mean of 276.2 ps and a range of 265.3 to 303.3 ps
+over the slice's registers.
 Flat over the die its insertion stays inside the window of 494.4 to
 585.5 ps (``make check-eco-layout``).
 

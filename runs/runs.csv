@@ -25,3 +25,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 012,a664d0a,mrr_slice,signoff,142.2,0.0,11.2,0,0,11762.6,20555,make signoff from a clean clone: SIGNOFF PASS; own checks pass; 2859 s for both levels and the own checks
 012,a664d0a,mrr_top,signoff,40.9,0.0,12.2,0,0,74110.3,22968,make signoff from a clean clone: SIGNOFF PASS
 013,e66eba0,mrr_top,signoff,58.3,0.0,5.8,0,0,74110.3,19603,routed hold margin just below 0: 3365 fewer cells; timing layout decks and logic groups pass; IR 1.62%
+014,619135f,mrr_slice,signoff,142.2,0.0,11.2,0,0,11762.6,20555,make signoff from a clean clone: SIGNOFF OPEN; open only mutants (tool row); 26 checks pass
+014,619135f,mrr_top,signoff,58.3,0.0,5.8,0,0,74110.3,19603,SIGNOFF OPEN; open mutants (tool row) and levels (slice open); IR 1.62%
+014,619135f,mrr_slice_eco,signoff,139.4,0.0,11.2,0,0,11762.6,20620,SIGNOFF OPEN; open only mutants (tool row); ECO 108 cells added 43 removed 0 moved
+014,619135f,mrr_top_eco,signoff,52.8,0.0,5.7,0,0,74110.3,19603,SIGNOFF OPEN; open mutants (tool row) and levels; layout of the base top; 0 cells changed
+015,619135f,mrr_slice,signoff,197.8,,,,,,,admit loop at sign-off: credit count from the read pointer
+015,619135f,mrr_slice_eco,signoff,212.7,,,,,,,admit loop at sign-off: credit count from an entry's operation bit

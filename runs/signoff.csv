@@ -1,5 +1,5 @@
 name,figure,value
-mrr_slice,bench_cycles,156338
+mrr_slice,bench_cycles,156009
 mrr_slice,bench_latency_cycles,9
 mrr_slice,bench_lookups_per_cycle,4
 mrr_slice,cell_area_um2,3055.31
@@ -10,7 +10,7 @@ mrr_slice,exceptions,4
 mrr_slice,hold_slack_ns,0.011193
 mrr_slice,max_delays_ns,0.941
 mrr_slice,period_ns,0.941
-mrr_slice,power_mw,45.7674
+mrr_slice,power_mw,45.7912
 mrr_slice,setup_slack_ns,0.142182
 mrr_slice,synth_cells,14662
 mrr_slice,timed_endpoints,17545
@@ -32,22 +32,22 @@ mrr_slice_eco,setup_slack_ns,0.139425
 mrr_slice_eco,synth_cells,14670
 mrr_slice_eco,timed_endpoints,17550
 mrr_slice_eco,wire_length_um,153562
-mrr_top,bench_cycles,156338
+mrr_top,bench_cycles,156009
 mrr_top,bench_latency_cycles,9
 mrr_top,bench_lookups_per_cycle,4
-mrr_top,cell_area_um2,3193.94
+mrr_top,cell_area_um2,2932.33
 mrr_top,core_area_um2,74110.3
 mrr_top,die_area_um2,75351.8
 mrr_top,excepted_endpoints,354
 mrr_top,exceptions,14
-mrr_top,hold_slack_ns,0.012173
+mrr_top,hold_slack_ns,0.005836
 mrr_top,max_delays_ns,0.941
 mrr_top,period_ns,0.941
-mrr_top,power_mw,222.838
-mrr_top,setup_slack_ns,0.040916
+mrr_top,power_mw,222.889
+mrr_top,setup_slack_ns,0.058287
 mrr_top,synth_cells,10984
 mrr_top,timed_endpoints,16753
-mrr_top,wire_length_um,223153
+mrr_top,wire_length_um,220410
 mrr_top_eco,bench_cycles,156009
 mrr_top_eco,bench_latency_cycles,9
 mrr_top_eco,bench_lookups_per_cycle,4

@@ -13,51 +13,85 @@ the slow corner, with 29 SRAMs.
 
 ## Status
 
-Both levels are signed off: the sign-off command gave `SIGNOFF PASS` for
-`mrr_slice` and for `mrr_top` in run 009 in `runs/`, on the RTL frozen at
-commit 15b75e2 and the layouts of run 006. The figures below come from runs
-007 and 009 unless a row names another run; the layouts and timing did not
-change between them. `signoff/pending` is empty.
+**The design is not signed off.** One `make signoff` from a clean clone of
+commit 619135f (run 014 in `runs/`) rebuilt both revisions at both levels to
+GDS and gave `SIGNOFF OPEN` for all four: `mrr_slice`, `mrr_top`,
+`mrr_slice_eco` and `mrr_top_eco`. Every check passed but one, which stands
+in `signoff/pending` with a reason that starts with `tool:`. The sign-off
+command's mutant check simulates a flattened netlist in which the update
+port's merge lane select is written as a part-select starting below bit 0,
+and its simulator (Verilator 5.046) reads that select as if it started at
+bit 0, so every table-loaded run fails with no mutant on. The same netlist
+passes every run in the team simulator, and the RTL passes in both. The
+tops' `levels` check is open only because their slices are open. The
+project's own census of 121 update-port mutants stands in
+(`make check-update-mutants`, 111 caught, 69 of 79 in control logic), and
+the mutant bars were met with the update port left out before it was drawn
+(runs 009 and 012).
 
-Closed: the whole RTL at full size (1,024 slots, 29 SRAMs), the testbench
-against the reference model, both levels routed to GDS with no router or DRC
-marker, timing at every corner in both modes, the clock window and skew,
-static IR drop, the floorplan targets, scan, and the cycle-exact admit-loop
-restructuring with its proof. Open: the atomic quiesce ECO, which is not
-started, and a run of `make signoff` as one command from a clean checkout,
-whose stages and sign-off runs were run separately on the same commits.
+Release 1.0 is the two revisions that run 014 built from commit 619135f,
+with that row pending. Later commits add records, documentation, the admit
+loop report and a make dependency of the top's GDS stream, and change no
+layout. `signoff run --release` was not run, since its bars allow nothing
+open. CI (`.ci/run` on a clean clone of commit 7c39461 with an empty `HOME`)
+passed in 710 s.
+
+Closed: both revisions at full size, routed to GDS with no router or DRC
+marker; timing at every corner in both modes; the insertion window and skew
+flat over the die; static IR drop; the floorplan and utilisation band; scan;
+the admit loop's cycle-exact restructuring with its proof; the atomic quiesce
+ECO as a scripted stage on the signed-off databases (108 cells added and 0
+moved in a slice, none at the top); and hand-off views of both revisions.
+Open: the mutant check above, at all four configurations.
+
+The RTL is frozen at commit 15b75e2. The atomic quiesce revision is the
+patch `eco/rtl.patch` on it.
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-measured result.
+measured result of both revisions. Figures come from run 014 unless a row
+names another run or check.
 
-| Target | Specification | Measured | Run or check |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0625 GHz (941 ps), 28 ps setup uncertainty, 5% OCV | setup slack +142.2 ps slice, +40.9 ps top | 007, sign-off `slack` |
-| Hold | 10 ps uncertainty, every corner | +11.2 ps slice, +12.2 ps top (FF) | 007, sign-off `slack` |
-| Register-port clock | 200 MHz, asynchronous | every crossing bounded and listed | 007, sign-off `crossings`, `constrained` |
-| Scan shift | 100 MHz | setup +473.7 ps, hold +37.2 ps at the top; 5 chains shift through | 007; `make check-scan` (run 006) |
-| Port budgets | 425 ps in, 375 ps out; 2.5 ns register port | met from the mean clock arrival | 007, sign-off `sdc`, `slack` |
-| Insertion delay | at most 590 ps to every flop and SRAM | 493.9 to 585.4 ps at SS, flat over the die | 007, `make check-clock-tree` |
-| Skew | at most 100 ps | 91.5 ps SS, 41.5 ps FF, 59.1 ps TT, flat | 007, `make check-clock-tree` |
-| SLVT share | at most 35% of cells | 0% at both levels | 007, `make check-figures` |
-| Outline | about 2:1 | 377.1 x 199.8 um, 1.89:1 | 006, `make check-floorplan` in CI |
-| Die area at RTL freeze | slice at most 12,520 um2, top at most 76,100 um2 | 12,399.8 um2 slice, 75,351.8 um2 top | 009, sign-off `goals` |
-| Slice utilisation | 52% | 51.7% routed | 007, `make check-figures` |
-| Channels | at most 10 um | 6.2 um | 007, `make check-figures` |
-| Pins | sides and places of the plan | all in place | 007, `make check-floorplan` |
-| Layers | slice M1 to M6, top M1 to M7 | met | 007, sign-off `routing` |
-| Static IR drop | 3% a rail, 1% slice and 2% top, SRAMs at 4 mW | 0.43% slice, 1.62% top | 009 slice, 007 top, sign-off `ir` |
-| Throughput | 4.25 G lookups/s | 4.000 lookups a cycle, 4.25 G/s | 007, `FIGURE lookups_per_cycle` |
-| Latency | at most 12 cycles | 9 cycles | 007, `FIGURE latency_cycles` |
-| Cells | about 25,000 a slice, 14,000 top | 20,555 a slice, 22,968 top (placed, with buffers) | 007, sign-off `placement` |
-| Mutants | 26 of 30, 14 of 20 in control logic | slice 28 and 17, top 29 and 19 | 009, sign-off `mutants` |
-| Admit loop | closed by cycle-exact restructuring | worst loop endpoint +99.1 ps to +124.2 ps at placement; proved equal | 003, `make admit-equiv`, `make admit-compare` |
+| Target | Specification | Base revision | Atomic quiesce revision | Run or check |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.0625 GHz (941 ps), 28 ps setup uncertainty, 5% OCV | setup +142.2 ps slice, +58.3 ps top | +139.4 ps slice, +52.8 ps top | sign-off `slack` |
+| Hold | 10 ps uncertainty, every corner | +11.2 ps slice, +5.8 ps top (FF) | +11.2 ps slice, +5.7 ps top | sign-off `slack` |
+| Register-port clock | 200 MHz, asynchronous | every crossing bounded and listed | same | sign-off `crossings`, `constrained` |
+| Scan shift | 100 MHz | setup +480.2 ps, hold +5.8 ps at the top; 5 chains shift | same layout at the top; 5 chains shift, 3,895 flops a slice | sign-off `slack`; `make check-scan`, `make check-eco-layout` |
+| Port budgets | 425 ps in, 375 ps out; 2.5 ns register port | met from the mean clock arrival | met | sign-off `sdc`, `slack` |
+| Insertion delay | at most 590 ps to every flop and SRAM | 493.9 to 585.4 ps at SS, flat | 494.4 to 585.5 ps at SS, flat | `make check-clock-tree`, `make check-eco-layout` |
+| Skew | at most 100 ps | 91.5 ps SS, 41.5 ps FF, 59.1 ps TT, flat | 91.1 ps SS, 41.4 ps FF, 58.9 ps TT | as above |
+| SLVT share | at most 35% of cells | 0% at both levels | 0% | `make check-figures` |
+| Outline | about 2:1 | 377.1 x 199.8 um, 1.89:1 | same, frozen | `make check-floorplan` in CI |
+| Die area at RTL freeze | slice at most 12,520 um2, top at most 76,100 um2 | 12,399.8 and 75,351.8 um2 | same | sign-off `goals` |
+| Slice utilisation | 52%, band 49.5 to 52.5% routed | 51.7% | 51.8% | `make check-figures` |
+| Channels | at most 10 um | 6.2 um | 6.2 um | `make check-figures` |
+| Pins | sides and places of the plan | all in place | frozen | `make check-floorplan`; ECO `[frozen]` |
+| Layers | slice M1 to M6, top M1 to M7 | met | met | sign-off `routing` |
+| Static IR drop | 3% a rail, 1% slice and 2% top, SRAMs at 4 mW | 0.43% slice, 1.62% top | 0.43% slice, 1.62% top | sign-off `ir` |
+| Throughput | 4.25 G lookups/s | 4.000 lookups a cycle | 4.000 lookups a cycle | `FIGURE lookups_per_cycle` |
+| Latency | at most 12 cycles | 9 cycles | 9 cycles | `FIGURE latency_cycles` |
+| Cells | about 20,600 a slice and 19,600 top (corrected plan) | 20,555 a slice, 19,603 top | 20,620 a slice, 19,603 top | sign-off `placement` |
+| ECO size | at most 200 cells a slice, 50 top, added or moved | | 108 added, 0 moved (slice); 0 (top) | sign-off `frozen`, `goals` |
+| Mutants | 26 of 30, 14 of 20 in control logic | open (`tool:` row); stand-in 111 of 121 in the update port | open; stand-in as base, and 10 of 10 in the new term | `make check-update-mutants`, `make eco-mutants` |
+| Coverage | 90% lines and branches | 99.4% and 98.7% (top) | 99.4% and 98.7% | sign-off `coverage` |
+| Admit loop | one cycle, closed by restructuring | +197.8 ps at sign-off (+124.2 ps placed, run 003) | +212.7 ps at sign-off | `make admit-loop`, run 015 |
+| Equality with the bit clear | responses cycle for cycle | | proved and traced equal | `make eco-admit-equiv`, `make eco-admit-compare` |
 
-The SRAM figures rest on the kit's typical-only views and are estimates.
-The top's cell count includes the clock tree, the hold buffers at its SRAM
-inputs and the port buffers, which the estimate did not count.
+The SRAM figures rest on the kit's typical-only views and are estimates. The
+cell counts include the clock tree, hold cells at the SRAM and slice inputs,
+repair and port buffers (run 010).
+
+## Hand-off
+
+`make handoff` writes the views of both revisions under `build/handoff/`:
+`mrr_top` and `mrr_slice` for the base revision, `mrr_top_eco` and
+`mrr_slice_eco` for the atomic quiesce revision. Each folder holds the GDS,
+the LEF, Liberty at the slow, fast and typical corners, the routed netlist,
+the SPEF (one extraction serves every corner, since the kit has one set of RC
+rules), and an SDC for each mode (`_func.sdc`, `_shift.sdc`). The top's GDS
+contains its slices. `doc/integration.rst` gives the integration notes.
 
 ## Use
 
@@ -65,12 +99,14 @@ The repository builds from its own checkout and the installed tools.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench and mutant checks, the slice through global placement with its equivalence check, the early sign-off of both placed levels, and the floorplan check |
-| `make slice-final top-final` | Both levels from RTL to routed database and GDS |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each level, and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff/` |
-| `make check-own` | The project's own checks: scan shift, four-state reset, flat timing, clock window and level figures |
-| `make admit-equiv` | The proof that the restructured admit queue equals the plain one cycle for cycle |
+| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks of both revisions, the slice through global placement with its equivalence check, the early sign-off of both placed levels, and the floorplan checks with their bad inputs |
+| `make slice-final top-final` | Both levels of the base revision from RTL to routed database and GDS |
+| `make slice-eco-final top-eco-final` | The atomic quiesce ECO on the base databases, from `eco/rtl.patch` |
+| `make signoff` | Both revisions of every level from a clean checkout to GDS, the sign-off command on all four configurations, and the project's own checks |
+| `make handoff` | The hand-off views of both revisions under `build/handoff/` |
+| `make check-own`, `make check-eco-layout` | Scan shift, four-state reset, flat timing, clock window and level figures, on each revision |
+| `make admit-equiv`, `make eco-admit-equiv` | Proofs that the restructured admit queue equals the plain one, and the patched one with the bit clear the base one |
+| `make admit-loop` | The admit loop's paths on both revisions' slices, as their sign-off timed them |
 
 `build/` should be a link to a scratch folder. Every stage is redone when
 the content of its inputs changes.
@@ -88,6 +124,7 @@ runs are listed in [tools/README.rst](tools/README.rst).
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | Own simulation models of both SRAM macros |
+| `eco/` | The atomic quiesce change: RTL and testbench patches, their make rules and mutant list |
 | `model/`, `tb/` | Reference model and self-checking top-level testbench |
 | `constraints/` | SDC of each level for the `func` and `shift` modes |
 | `flow/` | Tcl flow library and each level's settings, floorplan, clock and ECO scripts |
