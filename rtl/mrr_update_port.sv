@@ -198,8 +198,14 @@ module mrr_update_port
   assign node_read      = rmw_valid[RMW_READ];
   assign node_read_addr = rmw_node[RMW_READ];
 
-  // Merge the new key into the word read from its SRAM
+  // Merge the new key into the word read from its SRAM. Each lane is
+  // written at a constant slice, selected by a compare with the lane, which
+  // leaves synthesis a plain select for each lane and no variable-index
+  // part-select.
+  localparam int MERGE_LANES = 256 / PAGE_W;
+
   logic         merge_clk;
+  logic [255:0] merge_read;
   logic [255:0] merge_word;
 
   mrr_clock_gate u_merge_gate (
@@ -209,9 +215,12 @@ module mrr_update_port
     .gated_clk (merge_clk)
   );
 
-  always_comb begin
-    merge_word = rmw_upper[RMW_MERGE] ? node_data_b : node_data_a;
-    merge_word[PAGE_W*rmw_lane[RMW_MERGE] +: PAGE_W] = rmw_key[RMW_MERGE];
+  assign merge_read = rmw_upper[RMW_MERGE] ? node_data_b : node_data_a;
+
+  for (genvar lane = 0; lane < MERGE_LANES; lane++) begin : g_merge_lane
+    assign merge_word[PAGE_W*lane +: PAGE_W] =
+      (rmw_lane[RMW_MERGE] == 3'(lane)) ? rmw_key[RMW_MERGE]
+                                        : merge_read[PAGE_W*lane +: PAGE_W];
   end
 
   always_ff @(posedge merge_clk) begin
