@@ -110,3 +110,40 @@ define run_equiv_in
 	  $(EQUIV_TOOL) --config job.yaml > ../logs/equiv.log 2>&1; \
 	  status=$$?; tail -5 ../logs/equiv.log; exit $$status
 endef
+
+# ----------------------------------------------------------------------------
+# Equivalence of two RTL versions of one module
+# ----------------------------------------------------------------------------
+
+# The equivalence tool reads RTL only as the golden design, so each version
+# is proved against one netlist synthesised from the candidate RTL.
+# $(1) work folder, $(2) module, $(3) golden RTL files, $(4) candidate RTL
+# files; one command, whose status is the tool's
+RTL_PAIR_LIBS := $(foreach group,AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz \
+                   OA_RVT_SS_nldm_211120.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib, \
+                   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))
+
+define run_rtl_pair_equiv
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH_TOOL) --top $(2) $(addprefix --lib ,$(RTL_PAIR_LIBS)) --threads $(THREADS) \
+	  --dont-use 'DFFHQx4*' --same-polarity -o $(1)/in/net.v $(4) > $(1)/synth.log 2>&1 \
+	  || (tail -20 $(1)/synth.log; exit 1)
+	$(SYNTH_TOOL) ref --top $(2) $(addprefix --lib ,$(RTL_PAIR_LIBS)) \
+	  -o $(1)/in/golden.v --findings $(1)/in/findings.txt $(3) > $(1)/ref.log 2>&1 \
+	  || (tail -20 $(1)/ref.log; exit 1)
+	{ printf "input_paths:\n"; \
+	  printf "  - ['in/golden.v', 'in/golden.v.boxes']\n"; \
+	  printf "  - ['in/net.v', 'in/golden.v.boxes']\n"; \
+	  printf "verilog_design1_top: '%s'\n" $(2); \
+	  printf "verilog_design2_top: '%s'\n" $(2); \
+	  printf "liberty_files: [%s]\n" "$$(printf "'%s'\n" $(RTL_PAIR_LIBS) | paste -sd, -)"; \
+	  printf "mode: replace\n"; \
+	  printf "golden_x: free\n"; \
+	  printf "coarse_cells: true\n"; \
+	  printf "clock: ['clk']\n"; \
+	  printf "budget_wall_s: 600\n"; \
+	  printf "threads: %s\n" $(THREADS); \
+	  printf "report_json: 'report.json'\n"; } > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; tail -1 equiv.log; exit $$status
+endef
