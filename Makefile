@@ -13,7 +13,6 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/floorplan_cases.mk
 include scripts/bench_cases.mk
-include scripts/mutant_cases.mk
 include eco/eco.mk
 include flow/eco.mk
 
@@ -270,7 +269,7 @@ handoff: $(HANDOFF)/mrr_slice/mrr_slice.gds $(HANDOFF)/mrr_top/mrr_top.gds eco-h
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    ?= check-floorplan check-own check-own-bad admit-equiv admit-compare \
-                 check-bench-bad check-update-mutants check-update-mutants-bad \
+                 check-bench-bad update-port-equiv update-port-equiv-bad \
                  check-eco-own eco-admit-equiv eco-admit-compare top-eco-frozen \
                  top-eco-frozen-bad slice-eco-bad
 TOP_LOCK      := flock $(OUT)/.top.lock

@@ -176,3 +176,38 @@ check-eco-layout: eco-sources
 check-eco-own: check-eco-layout
 
 check-own-bad: check-scan-bad check-xprop-bad check-flat-timing-bad check-clock-tree-bad check-figures-bad
+
+# ----------------------------------------------------------------------------
+# Update port: release 1.0 against the constant-slice merge
+# ----------------------------------------------------------------------------
+
+.PHONY: update-port-equiv update-port-equiv-bad update-port-off-by-one
+
+PORT_EQUIV := $(BUILD)/update_port_equiv
+PORT_DEPS  := rtl/mrr_pkg.sv rtl/mrr_clock_gate.sv
+
+# $(1) folder under $(PORT_EQUIV), $(2) patch of the current module
+define port_copy
+	rm -rf $(PORT_EQUIV)/$(1) && mkdir -p $(PORT_EQUIV)/$(1)/rtl
+	cp rtl/mrr_update_port.sv $(PORT_EQUIV)/$(1)/rtl/
+	patch -d $(PORT_EQUIV)/$(1) -p1 --batch --fuzz=0 --no-backup-if-mismatch \
+	  -i $(CURDIR)/$(2) > $(PORT_EQUIV)/$(1).patch.log
+endef
+
+# Release 1.0 and the current module, each against one netlist of the
+# current module, so that the two RTL versions are equal
+update-port-equiv:
+	$(call port_copy,release_1_0,tests/cases/update_port_release_1_0.patch)
+	$(call run_rtl_pair_equiv,$(PORT_EQUIV)/released,mrr_update_port,$(PORT_DEPS) $(PORT_EQUIV)/release_1_0/rtl/mrr_update_port.sv,$(PORT_DEPS) rtl/mrr_update_port.sv)
+	$(call run_rtl_pair_equiv,$(PORT_EQUIV)/current,mrr_update_port,$(PORT_DEPS) rtl/mrr_update_port.sv,$(PORT_DEPS) rtl/mrr_update_port.sv)
+
+# A merge that writes the key one lane up must differ from release 1.0
+update-port-off-by-one:
+	$(call port_copy,release_1_0,tests/cases/update_port_release_1_0.patch)
+	$(call port_copy,off_by_one,tests/cases/update_port_lane_off_by_one.patch)
+	$(call run_rtl_pair_equiv,$(PORT_EQUIV)/bad,mrr_update_port,$(PORT_DEPS) $(PORT_EQUIV)/release_1_0/rtl/mrr_update_port.sv,$(PORT_DEPS) $(PORT_EQUIV)/off_by_one/rtl/mrr_update_port.sv)
+
+update-port-equiv-bad:
+	mkdir -p $(PORT_EQUIV)
+	! $(MAKE) --no-print-directory update-port-off-by-one > $(PORT_EQUIV)/bad.log 2>&1
+	grep -E 'NOT-EQUIVALENT \(exit 1\)' $(PORT_EQUIV)/bad.log
