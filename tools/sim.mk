@@ -16,7 +16,3 @@ SIM_GATE := -nospecify
 
 # A file of library cells, none of them a top
 SIM_LIBRARY := -v
-
-# One thread for the build too, for checks that start several runs side
-# by side
-SIM_SERIAL_BUILD := --build-threads 1
