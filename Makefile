@@ -110,11 +110,18 @@ $(eval $(call level_rules,mrr_top))
 # Views of a routed level
 # ----------------------------------------------------------------------------
 
-# One session a corner, or the fast view takes the slow clock-to-output
+# One session a corner, or the fast view takes the slow clock-to-output.
+# The stamp covers the database, parasitics and constraints that the views
+# read, and the blocks' own views for the top.
 # $(1) level
 define view_rules
 
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.def flow/lib/views.tcl
+$(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/final.def $(VIEWS_$(1)) FORCE
+	$$(call stamp,$$< $(addprefix $(BUILD)/$(1)/,final.odb final.spef) constraints/$(1).sdc \
+	  $(FLOW_COMMON) flow/lib/views.tcl flow/$(1)/setup.tcl $(VIEWS_$(1)) \
+	  $(foreach block,$(BLOCKS_$(1)),$(foreach corner,slow fast typical,$(BUILD)/$(block)/views/$(block)_$(corner).lib)))
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.sum
 	mkdir -p $(BUILD)/$(1)/views
 	FLOW_CORNER=slow $(call run_layout_step,$(1),views,views_slow)
 	FLOW_CORNER=fast $(call run_layout_step,$(1),views,views_fast)
@@ -262,21 +269,22 @@ handoff: $(HANDOFF)/mrr_slice/mrr_slice.gds $(HANDOFF)/mrr_top/mrr_top.gds eco-h
 
 # Every level of both revisions from a clean checkout to GDS, then the
 # sign-off of each, each slice before its top since the top needs the
-# slice's verdict, then the project's own checks. The two tops take the
-# lock in turn, since one top run takes most of the machine's memory.
-# OWN_CHECKS names make targets run after the sign-off; SIGNOFF_FLAGS may
-# add --record or --release.
+# slice's verdict, then the project's own checks. The four sign-off runs take
+# one lock in turn, since each runs the testbench's runs side by side and
+# their summed time (the sign-off asks for under 40 s) grows with the load.
+# Layouts build beside a running sign-off. OWN_CHECKS names make targets run
+# after the sign-off; SIGNOFF_FLAGS may add --record or --release.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    ?= check-floorplan check-own check-own-bad admit-equiv admit-compare \
                  check-bench-bad update-port-equiv update-port-equiv-bad \
                  check-eco-own eco-admit-equiv eco-admit-compare top-eco-frozen \
-                 top-eco-frozen-bad slice-eco-bad
-TOP_LOCK      := flock $(OUT)/.top.lock
+                 top-eco-frozen-bad slice-eco-bad check-eco-frozen-list check-eco-frozen-list-bad
+SIGNOFF_LOCK  := flock $(OUT)/.signoff.lock
 
 .PHONY: signoff signoff-levels signoff-slice signoff-top signoff-slice-eco signoff-top-eco own-checks
 
-# Two jobs, so that each revision's slice runs beside the other's; a failed
+# Two jobs, so that layouts build while a level is signed off; a failed
 # level stops only what depends on it, and the own checks run in any case
 signoff:
 	status=0; \
@@ -286,19 +294,21 @@ signoff:
 
 signoff-levels: signoff-slice signoff-top signoff-slice-eco signoff-top-eco
 
+# $(1) configuration
+signoff_level = mkdir -p $(OUT) && \
+	$(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(OUT)/$(1)
+
 signoff-slice: slice-final slice-views
-	$(SIGNOFF) run signoff/mrr_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(OUT)/mrr_slice
+	$(call signoff_level,mrr_slice)
 
 signoff-top: signoff-slice top-final top-views
-	mkdir -p $(OUT)
-	$(TOP_LOCK) $(SIGNOFF) run signoff/mrr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(OUT)/mrr_top
+	$(call signoff_level,mrr_top)
 
 signoff-slice-eco: eco-sources slice-eco-final slice-eco-views
-	$(SIGNOFF) run signoff/mrr_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(OUT)/mrr_slice_eco
+	$(call signoff_level,mrr_slice_eco)
 
 signoff-top-eco: signoff-slice-eco top-eco-final top-eco-views
-	mkdir -p $(OUT)
-	$(TOP_LOCK) $(SIGNOFF) run signoff/mrr_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(OUT)/mrr_top_eco
+	$(call signoff_level,mrr_top_eco)
 
 own-checks:
 	status=0; for check in $(OWN_CHECKS); do \
@@ -317,6 +327,16 @@ doc/img/mrr_top.png: $(BUILD)/mrr_top/final.def flow/lib/picture.tcl
 	FLOW_LEVEL=mrr_top FLOW_BUILD=$(CURDIR)/$(BUILD)/mrr_top FLOW_ROOT=$(CURDIR) FLOW_STAGE=final \
 	  FLOW_PICTURE=$(CURDIR)/$@ FLOW_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit -log $(BUILD)/mrr_top/logs/readme_picture.log flow/lib/picture.tcl > /dev/null 2>&1
+
+# The specification's picture of the routed slice with its hold cells
+doc/img/mrr_slice.png: $(BUILD)/mrr_slice/final.def flow/lib/picture.tcl
+	mkdir -p doc/img
+	FLOW_LEVEL=mrr_slice FLOW_BUILD=$(CURDIR)/$(BUILD)/mrr_slice FLOW_ROOT=$(CURDIR) FLOW_STAGE=final \
+	  FLOW_PICTURE=$(CURDIR)/$@ FLOW_RESOLUTION=0.15 FLOW_HOLD_CELLS=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_settings -no_splash -exit flow/lib/picture.tcl \
+	  > $(BUILD)/mrr_slice/logs/spec_picture.log 2>&1 \
+	  || (tail -5 $(BUILD)/mrr_slice/logs/spec_picture.log; exit 1)
+	grep '^picture:' $(BUILD)/mrr_slice/logs/spec_picture.log
 
 clean:
 	rm -rf $(BUILD)/mrr_slice $(BUILD)/mrr_top $(HANDOFF)

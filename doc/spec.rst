@@ -24,9 +24,12 @@ specification". This document describes how it is built. Figures marked as
 estimates rest on the kit's typical-only SRAM views. Measured figures are kept
 in the run records under ``runs/`` and in the README.
 
-The RTL of the base revision is frozen at commit 15b75e2. A later change
-to it cites the sign-off report, review finding or failing test that needs
-it.
+The RTL of the base revision is frozen at commit a5f17a5. That commit
+writes the update port's merge lane select as a write of each lane at a
+constant slice, since the variable-index form could not be simulated by the
+sign-off's mutant check (design review, finding R3-4). It gives the same
+netlist as the freeze before it, commit 15b75e2. A later change to the RTL
+cites the sign-off report, review finding or failing test that needs it.
 
 The following table gives the fixed names of the design.
 
@@ -414,6 +417,20 @@ A band about 6 um wide in front of each pin edge is held to a low placement
 density, so that the hold cells of section 10.2 can be placed beside the pins.
 The base revision also leaves placement room beside the admit logic for the
 ECO of section 11.
+
+The following figure shows the routed slice with north at the top. The SRAMs
+are drawn with their instance names, the slice's pins are the red markers on
+the north and south edges, and the hold cells are highlighted in magenta.
+Wires, fill and all other cells are hidden. Hold cells stand in front of
+every SRAM pin edge, most densely at the node SRAMs, and are also spread
+through the logic. The picture is drawn from the slice's final DEF by
+``make doc/img/mrr_slice.png``, which finds the hold cells by the names that
+the hold repair and the scripted ECO give them.
+
+.. figure:: img/mrr_slice.png
+   :width: 50%
+
+   Routed slice with its SRAMs, pins and hold cells
 
 8.3 Top
 -------

@@ -14,6 +14,7 @@ ECO_FLOW   = flow/lib/eco_patch.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/l
 
 .PHONY: slice-eco-synth slice-eco-cones slice-eco-final slice-eco-views slice-eco-equiv
 .PHONY: top-eco-final top-eco-views top-eco-frozen top-eco-frozen-bad eco-handoff slice-eco-bad
+.PHONY: check-eco-frozen-list check-eco-frozen-list-bad
 
 # ----------------------------------------------------------------------------
 # Slice: synthesis of the patched RTL and the cones to copy
@@ -69,10 +70,17 @@ $(TOP_ECO)/final.def: $(TOP_ECO)/patch.sum
 # Views, one session a corner
 # ----------------------------------------------------------------------------
 
-# $(1) level, $(2) folder, $(3) start folder, $(4) blocks as "name folder"
+# The stamp covers the database, parasitics and constraints that the views
+# read, and the blocks' timing views
+# $(1) level, $(2) folder, $(3) start folder, $(4) blocks as "name folder",
+# $(5) blocks' timing views
 define eco_view_rules
 
-$(BUILD)/$(2)/views/$(1).lef: $(BUILD)/$(2)/final.def flow/lib/eco_patch.tcl
+$(BUILD)/$(2)/views.sum: $(BUILD)/$(2)/final.def FORCE
+	$$(call stamp,$$< $(addprefix $(BUILD)/$(2)/,final.odb final.spef) constraints/$(1).sdc \
+	  $(ECO_FLOW) flow/$(1)/setup.tcl flow/$(1)/eco_patch.tcl $(5))
+
+$(BUILD)/$(2)/views/$(1).lef: $(BUILD)/$(2)/views.sum
 	mkdir -p $(BUILD)/$(2)/views
 	for corner in slow fast typical; do \
 	  FLOW_ECO_STEP=views FLOW_CORNER=$$$$corner FLOW_ECO_BASE=$(CURDIR)/$(BUILD)/$(3) FLOW_ECO_BLOCKS="$(4)" \
@@ -81,8 +89,8 @@ $(BUILD)/$(2)/views/$(1).lef: $(BUILD)/$(2)/final.def flow/lib/eco_patch.tcl
 
 endef
 
-$(eval $(call eco_view_rules,mrr_slice,mrr_slice_eco,mrr_slice,))
-$(eval $(call eco_view_rules,mrr_top,mrr_top_eco,mrr_top,mrr_slice $(CURDIR)/$(SLICE_ECO)))
+$(eval $(call eco_view_rules,mrr_slice,mrr_slice_eco,mrr_slice,,))
+$(eval $(call eco_view_rules,mrr_top,mrr_top_eco,mrr_top,mrr_slice $(CURDIR)/$(SLICE_ECO),$(filter %.lib,$(TOP_ECO_BLOCKS))))
 
 # ----------------------------------------------------------------------------
 # Equivalence of the patched slice against its RTL
@@ -115,6 +123,26 @@ top-eco-frozen: $(TOP_ECO)/final.def
 top-eco-frozen-bad: $(TOP_ECO)/final.def
 	! ( $(call eco_same_layout,tests/cases/figures_top_wide.def,$(TOP_ECO)/logs/frozen_bad.log) )
 	grep -q '^FROZEN FAIL' $(TOP_ECO)/logs/frozen_bad.log
+
+# ----------------------------------------------------------------------------
+# Frozen exceptions of the slice
+# ----------------------------------------------------------------------------
+
+# The stage lists the cells it removed, resized or moved and the registers
+# it added. The except list of the sign-off configuration must name exactly
+# those, and a stale copy of it must be caught.
+FROZEN_LIST       := $(SLICE_ECO)/reports/frozen_except.txt
+FROZEN_LIST_CHECK := python3 scripts/eco_frozen_list.py
+
+check-eco-frozen-list: $(SLICE_ECO)/final.def
+	$(FROZEN_LIST_CHECK) signoff/mrr_slice_eco.toml $(FROZEN_LIST)
+
+check-eco-frozen-list-bad: $(SLICE_ECO)/final.def
+	mkdir -p $(SLICE_ECO)/logs
+	$(FROZEN_LIST_CHECK) tests/cases/frozen_except_stale.toml $(FROZEN_LIST) \
+	  > $(SLICE_ECO)/logs/frozen_list_bad.log 2>&1; \
+	  status=$$?; cat $(SLICE_ECO)/logs/frozen_list_bad.log; test $$status -eq 1
+	grep -q '^FROZEN LIST FAIL' $(SLICE_ECO)/logs/frozen_list_bad.log
 
 # ----------------------------------------------------------------------------
 # The stage on a bad input

@@ -984,6 +984,24 @@ proc eco_write_report {file changes lines} {
   close $out
 }
 
+# Cells that the frozen layout check must pass over, one a line: start
+# cells removed, resized or moved, and added registers, since a new flop
+# joins a leaf of the clock tree
+proc eco_write_frozen_list {file changes} {
+  set names [concat [dict get $changes removed] [dict get $changes resized] [dict get $changes moved]]
+  foreach name [dict get $changes added] {
+    set cell [sta::find_liberty_cell [[[eco_find_inst $name] getMaster] getName]]
+    if {$cell ne "NULL" && [get_property $cell is_sequential]} {
+      lappend names $name
+    }
+  }
+  set out [open $file w]
+  foreach name [lsort -unique $names] {
+    puts $out $name
+  }
+  close $out
+}
+
 # ----------------------------------------------------------------------------
 # Views of the patched level
 # ----------------------------------------------------------------------------
@@ -1116,6 +1134,7 @@ lappend lines [eco_slack_line "final, extracted"]
 clock_report $flow_report/final_clock.rpt
 flow_reports final
 eco_write_report $flow_report/eco_patch.rpt $changes $lines
+eco_write_frozen_list $flow_report/frozen_except.txt $changes
 
 # Netlist for the equivalence check, without the stitched scan outputs,
 # which the RTL ties low

@@ -22,4 +22,47 @@ set picture    [expr {[info exists ::env(FLOW_PICTURE)] ? $::env(FLOW_PICTURE) :
 set resolution [expr {[info exists ::env(FLOW_RESOLUTION)] ? $::env(FLOW_RESOLUTION) : 0.1}]
 read_def $flow_build/$stage.def
 
-save_image -resolution $resolution $picture
+# FLOW_HOLD_CELLS=1 draws the macros, the pins and the hold cells alone,
+# with the wires, fill and other cells hidden. The highlight needs the
+# gui, so openroad must run with -gui for it.
+if {![info exists ::env(FLOW_HOLD_CELLS)] || !$::env(FLOW_HOLD_CELLS)} {
+  save_image -resolution $resolution $picture
+  exit
+}
+if {![gui::enabled]} {
+  error "the hold cell picture needs openroad -gui"
+}
+
+# Hold cells by the names that the hold repair and the scripted ECO give
+set block [ord::get_db_block]
+set hold_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(hold[0-9]|eco_hold)} [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 3
+    incr hold_cells
+  }
+}
+if {$hold_cells == 0} {
+  error "no hold cells in $flow_build/$stage.def"
+}
+puts "picture: $hold_cells hold cells highlighted"
+
+foreach control {
+  "Shape Types/Routing/*"
+  "Shape Types/Special Routing/*"
+  "Nets/Power"
+  "Nets/Ground"
+  "Instances/StdCells/*"
+  "Instances/Physical/*"
+  "Misc/Instances/Pins"
+} {
+  gui::set_display_controls $control visible false
+}
+
+# The die and a margin for the pin markers
+set dbu    [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set margin 3.0
+set area   [list [expr {[$die xMin] / double($dbu) - $margin}] [expr {[$die yMin] / double($dbu) - $margin}] \
+                 [expr {[$die xMax] / double($dbu) + $margin}] [expr {[$die yMax] / double($dbu) + $margin}]]
+save_image -resolution $resolution -area $area $picture
