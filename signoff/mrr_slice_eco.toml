@@ -140,8 +140,10 @@ modes     = ["func"]
 output_ns = [0.0, 0.4705]
 load_ff   = 10
 
+# Scan ports take 40% of the period at each end
 [[timing.port]]
 name      = "scan_*"
+modes     = ["func"]
 input_ns  = [0.0, 0.3764]
 output_ns = [0.0, 0.3764]
 driver    = "BUFx2_ASAP7_75t_R"
