@@ -179,7 +179,7 @@ OUT     := $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-early ci-floorplan check-floorplan admit-equiv admit-compare
 
-ci: ci-function admit-equiv admit-compare ci-gpl ci-early ci-floorplan
+ci: ci-function admit-equiv admit-compare update-port-equiv update-port-equiv-bad ci-gpl ci-early ci-floorplan
 
 # Sources alone: lock, design rules, the testbench, its mutants and its
 # coverage. The slice is tested where it stands in the top, so its own
