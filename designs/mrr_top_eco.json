@@ -67,7 +67,8 @@
       "+test=resets",
       "+test=admit",
       "+test=quiesce",
-      "+test=quiesce_resets"
+      "+test=quiesce_resets",
+      "+test=quiesce_lookups"
     ]
   },
   "spec": "doc/spec.rst",

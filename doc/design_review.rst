@@ -255,21 +255,23 @@ testbench.
        accesses), ``make check-bench-ready-early``; the slice mutant of the
        reset synchroniser caught.
    * - R3-4
-     - ``mrr_update_port``, where the ECO keeps its bit, had no mutants. With
-       it drawn, every table-loaded run of the sign-off's mutant simulation
-       failed with no mutant on. The flattened netlist holds the merge's lane
-       select as a part-select of the 32-bit key that starts below bit 0
-       (at -32 times the lane), and the mutant simulator reads it as if it
-       started at bit 0, so keys for lanes 1 to 7 merge as zero. The same
-       netlist passes every run in the team simulator, and the RTL passes in
-       both.
+     - ``mrr_update_port`` had no sign-off mutants. With it drawn, every
+       table-loaded run of the sign-off's mutant simulation failed with no
+       mutant on. Synthesis wrote the merge's variable lane write
+       (``word[32*lane +: 32] = key``) as a part-select of the key that
+       starts at -32 times the lane, and the mutant simulator (Verilator
+       5.046) read it as if it started at bit 0, so keys for lanes 1 to 7
+       merged as zero. A 12-line module with that write gave the same fault,
+       while Icarus and the team simulator gave the standard result; written
+       as a write of each lane at a constant slice, the module gave no such
+       select and the simulators agreed.
      - Medium
-     - A fault of the sign-off command's tools, not of the design, so the
-       module is drawn and the mutant check stands in the pending list with
-       a 'tool:' reason. A census of 121 text mutants of the update port in
-       the team simulator stands in for it.
-     - ``make check-update-mutants``: 111 of 121 caught, 69 of 79 in control
-       logic; ``make check-update-mutants-bad`` fails on two bad lists.
+     - The merge writes each of the eight lanes at a constant slice,
+       selected by a compare with the lane. Synthesis gives the same netlist
+       as before, and the module is proved equal to that of release 1.0. The
+       update port is drawn by the sign-off's mutant check.
+     - ``make update-port-equiv``, ``make update-port-equiv-bad`` (lane off by
+       one); sign-off ``mutants``.
    * - R3-5
      - The floorplan check passed any slice utilisation up to 52%, so a
        slice filled to 25.6% or one twice too large passed.
@@ -296,8 +298,10 @@ testbench.
      - Low
      - The interface specification, section 4.3, states the exception, since
        each queue answers in order.
-     - ``+test=quiesce`` keeps reads and writes on ports without atomics at
-       their pace. The wait behind an atomic is not tested on its own.
+     - ``+test=quiesce_lookups``, with lookups enabled: a read behind a held
+       atomic waits for the release and is answered in the cycle after the
+       atomic, from the new table. ``+test=quiesce`` keeps reads and writes on
+       ports without atomics at their pace.
    * - E-2
      - The sign-off's mutant draw landed on none of the new lines, and the
        update port, which keeps the new bit, carries no sign-off mutants

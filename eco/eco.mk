@@ -50,6 +50,20 @@ $(ECO_TIED)/src.done: $(ECO_BUILD)/src.done tests/cases/eco_quiesce_tied.patch
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Bad input: the atomic term of the hold registered
+# ----------------------------------------------------------------------------
+
+ECO_HOLD_WRONG := $(ECO_BUILD)/hold_wrong
+
+$(ECO_HOLD_WRONG)/src.done: $(ECO_BUILD)/src.done tests/cases/eco_hold_term_wrong.patch
+	rm -rf $(ECO_HOLD_WRONG) && mkdir -p $(ECO_HOLD_WRONG)
+	cp -r $(ECO_SRC)/rtl $(ECO_HOLD_WRONG)/rtl
+	patch -d $(ECO_HOLD_WRONG) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	  -i $(CURDIR)/tests/cases/eco_hold_term_wrong.patch > $(ECO_HOLD_WRONG)/patch.log 2>&1 \
+	  || (cat $(ECO_HOLD_WRONG)/patch.log; exit 1)
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Testbench of the patched sources in the simulator
 # ----------------------------------------------------------------------------
 
@@ -76,13 +90,20 @@ eco-bench: $(ECO_BUILD)/src.done
 	done; exit $$status
 
 # The quiesce runs must fail on the base RTL, which never holds an atomic
-# outside the range, and on the tied copy, which holds it with the bit clear
-eco-bench-bad: $(ECO_BUILD)/src.done $(ECO_TIED)/src.done
+# outside the range, and on the tied copy, which holds it with the bit clear.
+# The lookups run must fail on the base RTL and on the copy whose registered
+# hold lets the atomic at the queue head pass as the range arrives.
+eco-bench-bad: $(ECO_BUILD)/src.done $(ECO_TIED)/src.done $(ECO_HOLD_WRONG)/src.done
 	mkdir -p $(ECO_BUILD)/bench_bad
 	$(call eco_sim,$(ECO_BUILD)/bench_bad/base.log,$(RTL_FILES),quiesce) || true
 	grep -E '^BENCH FAIL .*answered atomics outside the range' $(ECO_BUILD)/bench_bad/base.log
 	$(call eco_sim,$(ECO_BUILD)/bench_bad/tied.log,$(patsubst rtl/%,$(ECO_TIED)/rtl/%,$(RTL_FILES)),quiesce) || true
 	grep -E '^BENCH FAIL .*stalled' $(ECO_BUILD)/bench_bad/tied.log
+	$(call eco_sim,$(ECO_BUILD)/bench_bad/base_lookups.log,$(RTL_FILES),quiesce_lookups) || true
+	grep -E '^BENCH FAIL quiesce_lookups: .*answered atomics outside the range' $(ECO_BUILD)/bench_bad/base_lookups.log
+	$(call eco_sim,$(ECO_BUILD)/bench_bad/hold_wrong.log,$(patsubst rtl/%,$(ECO_HOLD_WRONG)/rtl/%,$(RTL_FILES)),quiesce_lookups) || true
+	grep -E '^BENCH FAIL quiesce_lookups: .*let an atomic outside the range pass after the range arrived' \
+	  $(ECO_BUILD)/bench_bad/hold_wrong.log
 
 # ----------------------------------------------------------------------------
 # Equality with the bit clear
@@ -111,7 +132,7 @@ eco-admit-equiv: $(ECO_BUILD)/src.done
 ECO_MUTANT_SIM := $(strip $(call run_sim,mrr_tb,{log},{sources} $(ECO_BENCH) +test={run} +period_ns=0.941))
 
 ECO_MUTANTS = python3 eco/mutants.py --rtl $(ECO_SRC)/rtl --files "$(ECO_RTL_FILES)" \
-  --simulate '$(ECO_MUTANT_SIM)' --runs "quiesce quiesce_resets" --jobs 4
+  --simulate '$(ECO_MUTANT_SIM)' --runs "quiesce quiesce_resets quiesce_lookups" --jobs 4
 
 .PHONY: eco-mutants eco-mutants-bad
 

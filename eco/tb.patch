@@ -11,7 +11,7 @@ diff -u a/tb/mrr_tb.sv b/tb/mrr_tb.sv
  
      case (credit_mode[i])
        CREDIT_HOLD:
-@@ -2979,6 +2980,286 @@
+@@ -2979,6 +2980,560 @@
    endtask
  
  
@@ -19,8 +19,13 @@ diff -u a/tb/mrr_tb.sv b/tb/mrr_tb.sv
 +  // Atomic quiesce
 +  // ==========================================================================
 +
-+  // Operation fed to each port, or -1
++  // Operation fed to each port, FEED_CYCLE for the port's cycle of four
++  // operations, or -1
++  localparam int FEED_CYCLE = 4;
++
 +  int          feed_op[PORTS];
++  logic [1:0]  feed_cycle[PORTS][4];
++  int          feed_next[PORTS];
 +  int          sentinel_port;
 +  int          atomic_port;
 +  int          quiesce_batches;
@@ -29,16 +34,23 @@ diff -u a/tb/mrr_tb.sv b/tb/mrr_tb.sv
 +
 +  function automatic lookup_t feed_lookup(int i);
 +    lookup_t item;
-+    item    = random_lookup(i);
-+    item.op = 2'(feed_op[i]);
++    item = random_lookup(i);
++    if (feed_op[i] == FEED_CYCLE) begin
++      item.op      = feed_cycle[i][feed_next[i]];
++      feed_next[i] = (feed_next[i] + 1) % 4;
++    end else begin
++      item.op = 2'(feed_op[i]);
++    end
 +    return item;
 +  endfunction
 +
 +  // Keeps two lookups of the port's operation waiting, so the port runs at
 +  // full rate and each lookup has the operation of its role
 +  initial begin : quiesce_feed
-+    for (int i = 0; i < PORTS; i++)
-+      feed_op[i] = -1;
++    for (int i = 0; i < PORTS; i++) begin
++      feed_op[i]   = -1;
++      feed_next[i] = 0;
++    end
 +    forever begin
 +      @(posedge clk);
 +      for (int i = 0; i < PORTS; i++)
@@ -295,10 +307,272 @@ diff -u a/tb/mrr_tb.sv b/tb/mrr_tb.sv
 +  endtask
 +
 +
++  // ==========================================================================
++  // Atomic quiesce with lookups enabled
++  // ==========================================================================
++
++  // The top sixteen slots hold eight apertures outside the range and above
++  // them the eight apertures of the region that every batch rewrites. The
++  // slots below are unused.
++  localparam int          OUTSIDE_FIRST = CAPACITY - 16;
++  localparam int          REGION_FIRST  = CAPACITY - 8;
++  localparam logic [31:0] REGION_BASE   = 32'h4000_0000;
++  localparam logic [31:0] OUTSIDE_BASE  = 32'h2000_0000;
++
++  int mixed_port;
++  int releases_checked;
++
++  function automatic logic [31:0] region_aperture(int k);
++    return REGION_BASE + 32'(256 * k);
++  endfunction
++
++  // State A grants every operation and state B never an atomic, with owners
++  // of their own, so a lookup with the aperture's tenant is answered
++  // differently by the two
++  function automatic logic [63:0] region_record(int k, bit state_b);
++    if (state_b)
++      return make_record(1, (k % 2 == 0) ? 3'b011 : 3'b001, tenants[k], 12'h200 + 12'(k),
++                         region_aperture(k) + 32'hFF);
++    return make_record(1, 3'b111, tenants[k], 12'h100 + 12'(k), region_aperture(k) + 32'hFF);
++  endfunction
++
++  function automatic void layout_quiesce();
++    logic [31:0] base;
++    logic [2:0]  permission;
++    for (int s = 0; s < OUTSIDE_FIRST; s++) begin
++      layout_base[s]   = '0;
++      layout_record[s] = '0;
++    end
++    for (int k = 0; k < 8; k++) begin
++      base       = OUTSIDE_BASE + 32'(k) * 32'h0010_0000;
++      permission = (k % 2 == 1) ? 3'b011 : (k % 4 == 0) ? 3'b111 : 3'b101;
++      layout_base[OUTSIDE_FIRST + k]   = base;
++      layout_record[OUTSIDE_FIRST + k] = make_record(1, permission, tenants[k], 12'h300 + 12'(k),
++                                                     base + 32'h000F_FFFF);
++      layout_base[REGION_FIRST + k]    = region_aperture(k);
++      layout_record[REGION_FIRST + k]  = region_record(k, 0);
++    end
++  endfunction
++
++  // Entries 0 to 7 hold state A and entries 8 to 15 state B, so COMMIT 16
++  // leaves the region in B and COMMIT 8 in A
++  task automatic stage_lookup_region();
++    for (int k = 0; k < 8; k++) begin
++      stage_entry(k, REGION_FIRST + k, region_aperture(k), region_record(k, 0));
++      stage_entry(8 + k, REGION_FIRST + k, region_aperture(k), region_record(k, 1));
++    end
++    region_low  = REGION_BASE;
++    region_high = region_aperture(7) + 32'hFF;
++    set_range(region_low, region_high);
++  endtask
++
++  // Roles rotate over the ports from batch to batch: atomics inside the
++  // range (the sentinel), atomics outside it, an atomic ahead of three reads
++  // and writes outside it, and reads and writes outside it
++  task automatic lookup_traffic(int batch);
++    int role;
++    sentinel_port = batch % PORTS;
++    atomic_port   = (batch + 1) % PORTS;
++    mixed_port    = (batch + 2) % PORTS;
++    for (int i = 0; i < PORTS; i++) begin
++      role            = (i - batch % PORTS + PORTS) % PORTS;
++      traffic[i]      = TRAFFIC_OFF;
++      credit_mode[i]  = CREDIT_FIXED;
++      credit_delay[i] = FULL_RATE_DELAY;
++      avoid[i]        = 0;
++      if (role == 0) begin
++        focus_region(i, 100);
++        aim_count[i] = 0;
++        feed_op[i]   = int'(OP_ATOMIC);
++        steady[i]    = 0;
++      end else begin
++        focus_percent[i] = 0;
++        aim_first[i]     = OUTSIDE_FIRST;
++        aim_count[i]     = 8;
++        if (role == 1)
++          feed_op[i] = int'(OP_ATOMIC);
++        else
++          feed_op[i] = FEED_CYCLE;
++        if (role == 2)
++          feed_cycle[i] = '{OP_ATOMIC, OP_READ, OP_WRITE, OP_READ};
++        else
++          feed_cycle[i] = '{OP_READ, OP_WRITE, OP_READ, OP_WRITE};
++        steady_from[i] = cycle;
++        steady[i]      = 1;
++      end
++    end
++  endtask
++
++  function automatic void mark_new_only(int i);
++    foreach (pending[i][k]) begin
++      pending[i][k].new_only       = 1;
++      pending[i][k].new_generation = model.generation;
++    end
++  endfunction
++
++  // One batch under the traffic above. With ATOMIC_QUIESCE at 1 the atomic
++  // and mixed ports stop once an atomic reaches their queue heads, and the
++  // release admits the held heads of all three waiting ports in one cycle.
++  // With the bit at 0 only the sentinel port waits.
++  task automatic lookup_batch(int batch, bit expect_hold, bit stop_feeds);
++    int     count;
++    int     waited;
++    int     moving;
++    int     held[$];
++    bit     written;
++    bit     seen;
++    longint marked  [PORTS];
++    longint released[PORTS];
++    longint behind;
++    longint atomic_before;
++    longint mixed_before;
++
++    count = (batch % 2 == 0) ? STAGE_ENTRIES : STAGE_ENTRIES / 2;
++    lookup_traffic(batch);
++    wait_cycles(20);
++    seen = 0;
++    fork
++      begin
++        commit_start(count, written);
++        if (!written)
++          fail("quiesce batch rejected");
++      end
++      begin
++        // The model has taken the COMMIT by the next edge
++        wait_cycles(1);
++        if (model.holds_atomics() != expect_hold)
++          fail("bench batch runs with the wrong ATOMIC_QUIESCE value");
++        steady_from[atomic_port] = cycle;
++        steady_from[mixed_port]  = cycle;
++        steady[atomic_port]      = !expect_hold;
++        steady[mixed_port]       = !expect_hold;
++
++        for (int c = 0; c < 2000 && !seen; c++) begin
++          wait_cycles(1);
++          if (pending[sentinel_port].size() > 0 && quiet_since(sentinel_port) > MAX_LATENCY)
++            seen = 1;
++        end
++        if (!seen)
++          fail("no hold seen on the sentinel port");
++        wait_cycles(RANGE_SKEW);
++        quiesce_batches++;
++
++        held.push_back(sentinel_port);
++        if (expect_hold) begin
++          // Lookups ahead of the mixed port's atomic may still be on their
++          // way out
++          waited = 0;
++          while (quiet_since(atomic_port) <= MAX_LATENCY || quiet_since(mixed_port) <= MAX_LATENCY) begin
++            wait_cycles(1);
++            if (++waited > MAX_LATENCY) begin
++              moving = (quiet_since(atomic_port) <= MAX_LATENCY) ? atomic_port : mixed_port;
++              fail($sformatf("port %0d answered atomics outside the range while a batch was pending with ATOMIC_QUIESCE at 1",
++                             moving));
++            end
++          end
++
++          // Both ports ran at full rate, so the range that stopped the
++          // sentinel port stopped the atomic port in the same cycle
++          if (last_response[atomic_port] > last_response[sentinel_port])
++            fail($sformatf("port %0d let an atomic outside the range pass after the range arrived (last answer in cycle %0d, the sentinel port's in cycle %0d)",
++                           atomic_port, last_response[atomic_port], last_response[sentinel_port]));
++          if (pending[mixed_port].size() < 2)
++            fail($sformatf("bench left no read or write behind the atomic on port %0d", mixed_port));
++          if (pending[mixed_port][0].op != OP_ATOMIC)
++            fail($sformatf("port %0d held a lookup of op %0d outside the range with no atomic ahead of it",
++                           mixed_port, pending[mixed_port][0].op));
++          held.push_back(atomic_port);
++          held.push_back(mixed_port);
++          atomic_holds++;
++        end
++        foreach (held[k]) begin
++          mark_new_only(held[k]);
++          marked[held[k]]   = responses[held[k]];
++          released[held[k]] = -1;
++        end
++        if (stop_feeds)
++          for (int i = 0; i < PORTS; i++)
++            feed_op[i] = -1;
++        atomic_before = responses[atomic_port];
++        mixed_before  = responses[mixed_port];
++
++        // Lookups that arrive behind the held heads are answered from the
++        // new table too
++        behind = -1;
++        waited = 0;
++        while (released[sentinel_port] < 0 ||
++               (expect_hold && (released[atomic_port] < 0 || released[mixed_port] < 0 || behind < 0))) begin
++          wait_cycles(1);
++          foreach (held[k]) begin
++            if (released[held[k]] < 0 && responses[held[k]] > marked[held[k]]) begin
++              released[held[k]] = cycle;
++              mark_new_only(held[k]);
++            end
++          end
++          if (expect_hold && behind < 0 && responses[mixed_port] > marked[mixed_port] + 1)
++            behind = cycle;
++          if (++waited > 4000)
++            fail("lookups still held after the batch");
++        end
++
++        // Admission to response takes a fixed number of cycles, so heads
++        // admitted in one cycle are answered in one cycle
++        if (expect_hold) begin
++          foreach (held[k])
++            if (released[held[k]] != released[sentinel_port])
++              fail($sformatf("port %0d atomic held outside the range answered in cycle %0d, the lookups held inside it in cycle %0d",
++                             held[k], released[held[k]], released[sentinel_port]));
++          if (behind != released[mixed_port] + 1)
++            fail($sformatf("port %0d read or write behind the held atomic answered %0d cycles after it",
++                           mixed_port, behind - released[mixed_port]));
++          releases_checked++;
++        end else begin
++          if (responses[atomic_port] == atomic_before || responses[mixed_port] == mixed_before)
++            fail($sformatf("ports %0d and %0d held atomics outside the range with ATOMIC_QUIESCE at 0",
++                           atomic_port, mixed_port));
++        end
++      end
++    join
++    settle();
++    steady_from[atomic_port] = cycle;
++    steady_from[mixed_port]  = cycle;
++    steady[atomic_port]      = 1;
++    steady[mixed_port]       = 1;
++  endtask
++
++  task automatic test_quiesce_lookups();
++    start();
++    layout_quiesce();
++    load_layout();
++    stage_lookup_region();
++    set_control(2'b11);
++
++    // ATOMIC_QUIESCE at 1, every port in every role
++    for (int batch = 0; batch < PORTS; batch++)
++      lookup_batch(batch, 1, 0);
++
++    // Cleared between batches, then set again
++    set_control(2'b01);
++    lookup_batch(PORTS, 0, 0);
++    lookup_batch(PORTS + 1, 0, 0);
++    set_control(2'b11);
++
++    // The feeds stop once the heads are held, so the newest log entries are
++    // the denials of the held lookups
++    lookup_batch(PORTS + 2, 1, 1);
++    quiet_feeds();
++    check_log(16);
++    $display("quiesce batches %0d, with atomics held %0d, releases in one cycle %0d",
++             quiesce_batches, atomic_holds, releases_checked);
++    if (releases_checked != PORTS + 1)
++      fail("a release with atomics held went unchecked");
++  endtask
++
++
    // --------------------------------------------------------------------------
    // Main
    // --------------------------------------------------------------------------
-@@ -3042,6 +3323,7 @@
+@@ -3042,6 +3597,7 @@
      trace = $test$plusargs("trace");
      rng   = new(seed);
      model = new();
@@ -306,12 +580,13 @@ diff -u a/tb/mrr_tb.sv b/tb/mrr_tb.sv
      for (int t = 0; t < 8; t++)
        tenants[t] = 10'(rng.word());
  
-@@ -3053,6 +3335,8 @@
+@@ -3053,6 +3609,9 @@
        "regport":  test_regport();
        "log":      test_log();
        "resets":   test_resets();
 +      "quiesce":  test_quiesce();
 +      "quiesce_resets": test_quiesce_resets();
++      "quiesce_lookups": test_quiesce_lookups();
        "admit":    test_admit();
        default:    fail("unknown test");
      endcase
