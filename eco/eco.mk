@@ -36,32 +36,28 @@ $(ECO_BUILD)/src.done: $(ECO_BUILD)/src.sum
 	touch $@
 
 # ----------------------------------------------------------------------------
-# Bad input: the quiesce input tied to 1
+# Bad inputs: the quiesce input tied to 1, and the atomic term of the hold
+# registered
 # ----------------------------------------------------------------------------
 
-ECO_TIED := $(ECO_BUILD)/tied
-
-$(ECO_TIED)/src.done: $(ECO_BUILD)/src.done tests/cases/eco_quiesce_tied.patch
-	rm -rf $(ECO_TIED) && mkdir -p $(ECO_TIED)
-	cp -r $(ECO_SRC)/rtl $(ECO_TIED)/rtl
-	patch -d $(ECO_TIED) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
-	  -i $(CURDIR)/tests/cases/eco_quiesce_tied.patch > $(ECO_TIED)/patch.log 2>&1 \
-	  || (cat $(ECO_TIED)/patch.log; exit 1)
-	touch $@
-
-# ----------------------------------------------------------------------------
-# Bad input: the atomic term of the hold registered
-# ----------------------------------------------------------------------------
-
+ECO_TIED       := $(ECO_BUILD)/tied
 ECO_HOLD_WRONG := $(ECO_BUILD)/hold_wrong
 
-$(ECO_HOLD_WRONG)/src.done: $(ECO_BUILD)/src.done tests/cases/eco_hold_term_wrong.patch
-	rm -rf $(ECO_HOLD_WRONG) && mkdir -p $(ECO_HOLD_WRONG)
-	cp -r $(ECO_SRC)/rtl $(ECO_HOLD_WRONG)/rtl
-	patch -d $(ECO_HOLD_WRONG) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
-	  -i $(CURDIR)/tests/cases/eco_hold_term_wrong.patch > $(ECO_HOLD_WRONG)/patch.log 2>&1 \
-	  || (cat $(ECO_HOLD_WRONG)/patch.log; exit 1)
-	touch $@
+# $(1) folder, $(2) patch of the patched RTL
+define eco_bad_copy
+
+$(1)/src.done: $(ECO_BUILD)/src.done $(2)
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r $(ECO_SRC)/rtl $(1)/rtl
+	patch -d $(1) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	  -i $(CURDIR)/$(2) > $(1)/patch.log 2>&1 \
+	  || (cat $(1)/patch.log; exit 1)
+	touch $$@
+
+endef
+
+$(eval $(call eco_bad_copy,$(ECO_TIED),tests/cases/eco_quiesce_tied.patch))
+$(eval $(call eco_bad_copy,$(ECO_HOLD_WRONG),tests/cases/eco_hold_term_wrong.patch))
 
 # ----------------------------------------------------------------------------
 # Testbench of the patched sources in the simulator
