@@ -269,34 +269,39 @@ handoff: $(HANDOFF)/mrr_slice/mrr_slice.gds $(HANDOFF)/mrr_top/mrr_top.gds eco-h
 
 # Every level of both revisions from a clean checkout to GDS, then the
 # sign-off of each, each slice before its top since the top needs the
-# slice's verdict, then the project's own checks. The four sign-off runs take
-# one lock in turn, since each runs the testbench's runs side by side and
-# their summed time (the sign-off asks for under 40 s) grows with the load.
-# Layouts build beside a running sign-off. OWN_CHECKS names make targets run
-# after the sign-off; SIGNOFF_FLAGS may add --record or --release.
+# slice's verdict, then the project's own checks. The layouts are built
+# first, two at a time, and the four sign-off runs then follow one another
+# with nothing beside them, since each runs the testbench's runs side by
+# side and their summed time (the sign-off asks for under 40 s) grows with
+# the load. OWN_CHECKS names make targets run after the sign-off;
+# SIGNOFF_FLAGS may add --record or --release.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    ?= check-floorplan check-own check-own-bad admit-equiv admit-compare \
                  check-bench-bad update-port-equiv update-port-equiv-bad \
                  check-eco-own eco-admit-equiv eco-admit-compare top-eco-frozen \
                  top-eco-frozen-bad slice-eco-bad check-eco-frozen-list check-eco-frozen-list-bad
-SIGNOFF_LOCK  := flock $(OUT)/.signoff.lock
 
-.PHONY: signoff signoff-levels signoff-slice signoff-top signoff-slice-eco signoff-top-eco own-checks
+.PHONY: signoff signoff-layouts signoff-levels signoff-slice signoff-top signoff-slice-eco signoff-top-eco
+.PHONY: own-checks
 
-# Two jobs, so that layouts build while a level is signed off; a failed
-# level stops only what depends on it, and the own checks run in any case
+# A failed level stops only what depends on it, and the own checks run in
+# any case
 signoff:
 	status=0; \
-	$(MAKE) -k -j 2 signoff-levels || status=1; \
+	$(MAKE) -j 2 signoff-layouts || status=1; \
+	$(MAKE) -k signoff-levels || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+signoff-layouts: slice-final slice-views top-final top-views \
+                 eco-sources slice-eco-final slice-eco-views top-eco-final top-eco-views
 
 signoff-levels: signoff-slice signoff-top signoff-slice-eco signoff-top-eco
 
 # $(1) configuration
 signoff_level = mkdir -p $(OUT) && \
-	$(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(OUT)/$(1)
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(OUT)/$(1)
 
 signoff-slice: slice-final slice-views
 	$(call signoff_level,mrr_slice)
