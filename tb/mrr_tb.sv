@@ -1993,6 +1993,96 @@ module mrr_tb;
     set_range(table_state.base[first], table_state.base[first + 3] + 32'd300);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Pages at every bit of the range edges
+  // --------------------------------------------------------------------------
+
+  // Both edges of the outer range have many bits set, and the inner range is
+  // its complement below bit 31, so over the two ranges every bit of each
+  // edge is seen at 0 and at 1. Bit 30 places the inner range within the
+  // outer one. The counts of set bits give each range 32 pages inside, one
+  // for each base and limit of a full batch.
+  localparam logic [31:0] EDGE_BASE  = 32'h3A5F_6E9B;
+  localparam logic [31:0] EDGE_LIMIT = 32'hF5DB_6EB5;
+
+  bit edge_tested[logic [31:0]];
+
+  // At each bit: below the limit where it is set, with every lower bit set,
+  // and above the base where it is clear, with every lower bit clear. At the
+  // other value of the bit the same pattern gives the page just outside.
+  // Pages inside that an earlier range took are left out (the two ranges
+  // share both pages at bit 31).
+  function automatic void edge_pages(logic [31:0] base, logic [31:0] limit,
+                                     ref logic [31:0] in_pages[$], ref logic [31:0] out_pages[$]);
+    logic [31:0] lower;
+    logic [31:0] upper;
+    logic [31:0] pages[2];
+    in_pages.delete();
+    out_pages.delete();
+    for (int i = 0; i < 32; i++) begin
+      lower    = (32'd1 << i) - 32'd1;
+      upper    = ~(lower | (32'd1 << i));
+      pages[0] = (limit & upper) | (limit[i] ? lower : (32'd1 << i));
+      pages[1] = (base & upper) | (base[i] ? lower : (32'd1 << i));
+      foreach (pages[k]) begin
+        if (pages[k] < base || pages[k] > limit) begin
+          out_pages.push_back(pages[k]);
+        end else if (!edge_tested.exists(pages[k])) begin
+          in_pages.push_back(pages[k]);
+          edge_tested[pages[k]] = 1;
+        end
+      end
+    end
+    in_pages.sort();
+    out_pages.sort();
+  endfunction
+
+  // Pages taken in pairs, the lower one as the base and the upper one as the
+  // limit, so the bases rise over the top slots and the table stays in order
+  task automatic stage_edge_pages(logic [31:0] pages[$]);
+    int last;
+    last = pages.size() - 1;
+    if (last < 0 || last >= 2 * STAGE_ENTRIES)
+      fail($sformatf("bench edge range has %0d pages inside", pages.size()));
+    for (int e = 0; e < STAGE_ENTRIES; e++)
+      stage_entry(e, CAPACITY - STAGE_ENTRIES + e, pages[(2 * e < last) ? 2 * e : last],
+                  make_record(1, 3'b111, tenants[2], 12'h0B5, pages[(2 * e + 1 < last) ? 2 * e + 1 : last]));
+  endtask
+
+  // Each page outside goes into one field of entry 1, after entry 0 with its
+  // pages inside: the limit while the base is still inside, then the base,
+  // which is checked first. The fields take every other page, so each sees
+  // pages below the base and above the limit.
+  task automatic walk_outside(logic [31:0] pages[$]);
+    logic [2:0] cause;
+    bit         written;
+    for (int field = 0; field < 2; field++) begin
+      cause = (field == 0) ? CAUSE_LIMIT : CAUSE_BASE;
+      for (int k = field; k < pages.size(); k += 2) begin
+        reg_write(A_STAGE + 16'h10 + ((field == 0) ? 16'h8 : 16'h4), pages[k]);
+        commit_start(STAGE_ENTRIES, written);
+        if (written || model.cause != cause || model.entry != 4'd1)
+          fail($sformatf("bench edge page 0x%08h predicted cause %0d entry %0d", pages[k], model.cause, model.entry));
+        settle();
+      end
+    end
+  endtask
+
+  // The first batch checks the range's limit with its base lowered to
+  // old_low, which must cover the old records. The second batch checks the
+  // first one's limits again as old limits.
+  task automatic range_edges(logic [31:0] base, logic [31:0] limit, logic [31:0] old_low);
+    logic [31:0] in_pages[$];
+    logic [31:0] out_pages[$];
+    edge_pages(base, limit, in_pages, out_pages);
+    stage_edge_pages(in_pages);
+    set_range(old_low, limit);
+    expect_written(STAGE_ENTRIES);
+    set_range(base, limit);
+    expect_written(STAGE_ENTRIES);
+    walk_outside(out_pages);
+  endtask
+
   task automatic test_rejects();
     mrr_state    table_state;
     int          first;
@@ -2077,6 +2167,18 @@ module mrr_tb;
     expect_written(1);
     check_master(slot);
     probe_pages('{32'h0000_004F, 32'h0000_0050, 32'h0000_0060});
+
+    // Pages at every bit of both edges, in the top slots. The old records
+    // there lie below both ranges, and the inner range goes first, so its
+    // limits then pass as old limits of the outer one.
+    range_edges(EDGE_BASE ^ 32'h7FFF_FFFF, EDGE_LIMIT ^ 32'h7FFF_FFFF, 32'h0);
+    range_edges(EDGE_BASE, EDGE_LIMIT, EDGE_BASE);
+    slots.delete();
+    for (int s = CAPACITY - STAGE_ENTRIES; s < CAPACITY; s++) begin
+      check_master(s);
+      slots.push_back(s);
+    end
+    probe_slots(slots);
     check_log(16);
   endtask
 
