@@ -14,7 +14,8 @@ changes, and against its budgets. Each finding below was shown by a failing
 case and changed the plan. The findings R2-1 to R2-3 come from a second
 reading of the plan, and R3-1 to R3-6 from a review of the signed-off
 layouts and their tests before the ECO. The findings E-1 to E-3 come from the
-same review of the atomic quiesce change.
+same review of the atomic quiesce change, and R4-1 and R4-2 from the
+sign-off of release 1.1.
 
 1 Findings
 ==========
@@ -291,6 +292,25 @@ testbench.
        placed cells with setup +58.3 ps and hold +5.8 ps at sign-off. The
        planned sizes are corrected in the specification, section 10.2.
      - Runs 010 and 013, ``make cell-classes``.
+   * - R4-1
+     - With the update engine drawn, the sign-off's mutant check at the top
+       left one survivor: bit 22 of the range limit stuck at 0 in the
+       difference term of its compare cell. The batch checks were tested
+       only with pages one past each edge, which such a fault does not
+       reach.
+     - Medium
+     - None in the design. The testbench checks batch bases, limits and old
+       limits one bit inside and outside both edges, at every bit.
+     - ``+test=rejects``; sign-off ``mutants`` at the top, 20 of 20 in
+       control logic.
+   * - R4-2
+     - The testbench's runs took 42 s together in the slice's sign-off of
+       run 014, with the two slices signed off side by side, against the
+       40 s that the sign-off asks for.
+     - Low
+     - ``make signoff`` builds every layout first and then runs the four
+       sign-off configurations one after another, with nothing beside them.
+     - Sign-off ``bench`` (``rtl_simulation_s``).
    * - E-1
      - With ``ATOMIC_QUIESCE`` at 1, a read outside the range queued behind
        a held atomic waits for the whole batch, about 120 cycles for 16
@@ -303,9 +323,9 @@ testbench.
        atomic, from the new table. ``+test=quiesce`` keeps reads and writes on
        ports without atomics at their pace.
    * - E-2
-     - The sign-off's mutant draw landed on none of the new lines, and the
-       update port, which keeps the new bit, carries no sign-off mutants
-       (R3-4).
+     - The sign-off's mutant draw landed on none of the new lines. Since
+       R3-4 it draws the update port, which keeps the new bit, but still
+       none of the bit's own lines.
      - Medium
      - Ten hand mutants of the hold term and the flop, run through the ECO
        bench.
