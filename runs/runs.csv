@@ -31,3 +31,11 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 014,619135f,mrr_top_eco,signoff,52.8,0.0,5.7,0,0,74110.3,19603,SIGNOFF OPEN; open mutants (tool row) and levels; layout of the base top; 0 cells changed
 015,619135f,mrr_slice,signoff,197.8,,,,,,,admit loop at sign-off: credit count from the read pointer
 015,619135f,mrr_slice_eco,signoff,212.7,,,,,,,admit loop at sign-off: credit count from an entry's operation bit
+016,2cbebcc,mrr_slice,signoff,142.2,0.0,11.2,0,0,11762.6,20555,make signoff from a clean clone: SIGNOFF PASS; mutants 30/30 and 20/20; testbench runs 52.2 s
+016,2cbebcc,mrr_top,signoff,58.3,0.0,5.8,0,0,74110.3,19603,SIGNOFF PASS; mutants 30/30 and 20/20; testbench runs 51.1 s
+016,2cbebcc,mrr_slice_eco,signoff,139.4,0.0,11.2,0,0,11762.6,20620,SIGNOFF PASS; frozen except list written by the ECO stage; testbench runs 54.3 s
+016,2cbebcc,mrr_top_eco,signoff,52.8,0.0,5.7,0,0,74110.3,19603,SIGNOFF PASS; layout of the base top with the ECO slice; testbench runs 62.3 s (beside release runs)
+017,2cbebcc,mrr_slice,release,142.2,0.0,11.2,0,0,11762.6,20555,signoff run --release: SIGNOFF PASS; record compared
+017,2cbebcc,mrr_top,release,58.3,0.0,5.8,0,0,74110.3,19603,signoff run --release: SIGNOFF PASS
+017,2cbebcc,mrr_slice_eco,release,139.4,0.0,11.2,0,0,11762.6,20620,signoff run --release: SIGNOFF PASS
+017,2cbebcc,mrr_top_eco,release,52.8,0.0,5.7,0,0,74110.3,19603,signoff run --release: SIGNOFF PASS

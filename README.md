@@ -13,45 +13,46 @@ the slow corner, with 29 SRAMs.
 
 ## Status
 
-**The design is not signed off.** One `make signoff` from a clean clone of
-commit 619135f (run 014 in `runs/`) rebuilt both revisions at both levels to
-GDS and gave `SIGNOFF OPEN` for all four: `mrr_slice`, `mrr_top`,
-`mrr_slice_eco` and `mrr_top_eco`. Every check passed but one, which stands
-in `signoff/pending` with a reason that starts with `tool:`. The sign-off
-command's mutant check simulates a flattened netlist in which the update
-port's merge lane select is written as a part-select starting below bit 0,
-and its simulator (Verilator 5.046) reads that select as if it started at
-bit 0, so every table-loaded run fails with no mutant on. The same netlist
-passes every run in the team simulator, and the RTL passes in both. The
-tops' `levels` check is open only because their slices are open. The
-project's own census of 121 update-port mutants stands in
-(`make check-update-mutants`, 111 caught, 69 of 79 in control logic), and
-the mutant bars were met with the update port left out before it was drawn
-(runs 009 and 012).
+**Release 1.1 is signed off.** It is both revisions at both levels as
+built from commit 2cbebcc. One `make signoff` from a clean clone of that
+commit (run 016 in `runs/`) rebuilt both revisions at both levels to GDS and
+gave `SIGNOFF PASS` for all four configurations: `mrr_slice`, `mrr_top`,
+`mrr_slice_eco` and `mrr_top_eco`, and every own check passed.
+`signoff run --release` then gave `SIGNOFF PASS` on each configuration from
+a clone of the same commit beside the locked limits (run 017). Later
+commits add only the run records and documentation.
 
-Release 1.0 is the two revisions that run 014 built from commit 619135f,
-with that row pending. Later commits add records, documentation, the admit
-loop report and a make dependency of the top's GDS stream, and change no
-layout. `signoff run --release` was not run, since its bars allow nothing
-open. CI (`.ci/run` on a clean clone of commit 7c39461 with an empty `HOME`)
-passed in 710 s.
+Release 1.0 (run 014, commit 619135f) was not signed off. The sign-off
+command's mutant check could not simulate the update port: synthesis wrote
+its merge lane select as a part-select starting below bit 0, which the
+check's simulator read as if it started at bit 0, so the check stood open
+with a `tool:` row at all four configurations. Release 1.1 writes that
+select as a write of each lane at a constant slice (commit a5f17a5), proved
+equal to the release 1.0 module (`make update-port-equiv`). Synthesis gives
+the same netlists, so both revisions' layouts are byte for byte those of
+release 1.0 (design review, finding R3-4).
 
 Closed: both revisions at full size, routed to GDS with no router or DRC
 marker; timing at every corner in both modes; the insertion window and skew
 flat over the die; static IR drop; the floorplan and utilisation band; scan;
-the admit loop's cycle-exact restructuring with its proof; the atomic quiesce
+the mutant, coverage and gate-level checks with the update port drawn; the
+admit loop's cycle-exact restructuring with its proof; the atomic quiesce
 ECO as a scripted stage on the signed-off databases (108 cells added and 0
-moved in a slice, none at the top); and hand-off views of both revisions.
-Open: the mutant check above, at all four configurations.
+moved in a slice, none at the top), with the slice's frozen exceptions
+written by the stage and checked against its configuration; and hand-off
+views of both revisions. Open: the testbench's runs take 51 to 62 s
+together inside a sign-off run, against the 40 s that the sign-off asks
+for (a note, not a failed check; run 016).
 
-The RTL is frozen at commit 15b75e2. The atomic quiesce revision is the
+The RTL is frozen at commit a5f17a5. The atomic quiesce revision is the
 patch `eco/rtl.patch` on it.
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-measured result of both revisions. Figures come from run 014 unless a row
-names another run or check.
+measured result of both revisions. Figures come from run 016, whose layouts
+and sign-off figures equal those of run 014, unless a row names another run
+or check.
 
 | Target | Specification | Base revision | Atomic quiesce revision | Run or check |
 |---|---|---|---|---|
@@ -74,7 +75,8 @@ names another run or check.
 | Latency | at most 12 cycles | 9 cycles | 9 cycles | `FIGURE latency_cycles` |
 | Cells | about 20,600 a slice and 19,600 top (corrected plan) | 20,555 a slice, 19,603 top | 20,620 a slice, 19,603 top | sign-off `placement` |
 | ECO size | at most 200 cells a slice, 50 top, added or moved | | 108 added, 0 moved (slice); 0 (top) | sign-off `frozen`, `goals` |
-| Mutants | 26 of 30, 14 of 20 in control logic | open (`tool:` row); stand-in 111 of 121 in the update port | open; stand-in as base, and 10 of 10 in the new term | `make check-update-mutants`, `make eco-mutants` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 at both levels | 30 of 30, 20 of 20 at both levels, and 10 of 10 hand mutants of the new term | sign-off `mutants`, `make eco-mutants` |
+| Testbench time | all runs under 40 s together (sign-off guide) | 52.2 s slice, 51.1 s top, inside the sign-off run | 54.3 s slice, 62.3 s top | sign-off `bench`; open |
 | Coverage | 90% lines and branches | 99.4% and 98.7% (top) | 99.4% and 98.7% | sign-off `coverage` |
 | Admit loop | one cycle, closed by restructuring | +197.8 ps at sign-off (+124.2 ps placed, run 003) | +212.7 ps at sign-off | `make admit-loop`, run 015 |
 | Equality with the bit clear | responses cycle for cycle | | proved and traced equal | `make eco-admit-equiv`, `make eco-admit-compare` |
@@ -99,10 +101,10 @@ The repository builds from its own checkout and the installed tools.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks of both revisions, the slice through global placement with its equivalence check, the early sign-off of both placed levels, and the floorplan checks with their bad inputs |
+| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks of both revisions, the update port's proof against release 1.0, the slice through global placement with its equivalence check, the early sign-off of both placed levels, and the floorplan checks with their bad inputs |
 | `make slice-final top-final` | Both levels of the base revision from RTL to routed database and GDS |
 | `make slice-eco-final top-eco-final` | The atomic quiesce ECO on the base databases, from `eco/rtl.patch` |
-| `make signoff` | Both revisions of every level from a clean checkout to GDS, the sign-off command on all four configurations, and the project's own checks |
+| `make signoff` | Both revisions of every level from a clean checkout to GDS, then the sign-off command on the four configurations one after another, and the project's own checks |
 | `make handoff` | The hand-off views of both revisions under `build/handoff/` |
 | `make check-own`, `make check-eco-layout` | Scan shift, four-state reset, flat timing, clock window and level figures, on each revision |
 | `make admit-equiv`, `make eco-admit-equiv` | Proofs that the restructured admit queue equals the plain one, and the patched one with the bit clear the base one |
@@ -129,7 +131,7 @@ runs are listed in [tools/README.rst](tools/README.rst).
 | `constraints/` | SDC of each level for the `func` and `shift` modes |
 | `flow/` | Tcl flow library and each level's settings, floorplan, clock and ECO scripts |
 | `tools/` | Everything that names the team's tools |
-| `signoff/` | Sign-off configurations, locked limits and the pending list |
+| `signoff/` | Sign-off configurations and locked limits |
 | `scripts/` | The project's own checks |
 | `tests/` | Proofs, own testbenches and test inputs (`tests/cases/`) |
 | `doc/` | Specification, interface, design review and integration notes |
