@@ -41,7 +41,7 @@ FLOW_COMMON := flow/lib/kit.tcl flow/lib/common.tcl tools/layout_hooks.tcl
 define level_rules
 
 $(BUILD)/$(1)/synth.sum: $(VIEWS_$(1)) FORCE
-	$$(call stamp,$(RTL_FILES) constraints/$(1).sdc tools/synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl $(VIEWS_$(1)))
+	$$(call stamp,$(RTL_FILES) constraints/$(1).sdc tools/synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl $(VIEWS_$(1)) $(VIEW_LIBS_$(1)))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	$$(call run_synth,$(1))
@@ -65,7 +65,7 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.sum
 	$$(call run_layout,$(1),place)
 
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/3_place.odb FORCE
-	$$(call stamp,$$< constraints/$(1).sdc $(FLOW_COMMON) flow/lib/cts.tcl flow/lib/clocks.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
+	$$(call stamp,$$< constraints/$(1).sdc $(FLOW_COMMON) flow/lib/cts.tcl flow/lib/clocks.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/lib/reports.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.sum
 	$$(call run_layout,$(1),cts)
@@ -96,6 +96,8 @@ endef
 
 VIEWS_mrr_slice :=
 VIEWS_mrr_top   := $(BUILD)/mrr_slice/views/mrr_slice.lef
+# Synthesis of the top reads the slice's slow view, written with its LEF
+VIEW_LIBS_mrr_top := $(BUILD)/mrr_slice/views/mrr_slice_slow.lib
 BLOCKS_mrr_top  := mrr_slice
 CLOCKS_mrr_slice := clk
 CLOCKS_mrr_top   := clk reg_clk
@@ -273,9 +275,10 @@ handoff: $(HANDOFF)/mrr_slice/mrr_slice.gds $(HANDOFF)/mrr_top/mrr_top.gds eco-h
 # first, two at a time, and the four sign-off runs then follow one another
 # with nothing beside them, since each runs the testbench's runs side by
 # side and their summed time (the sign-off asks for under 40 s) grows with
-# the load. OWN_CHECKS names make targets run after the sign-off;
+# the load. Each run takes four jobs, where eight left the runs at 52 to
+# 62 s in run 016. OWN_CHECKS names make targets run after the sign-off;
 # SIGNOFF_FLAGS may add --record or --release.
-SIGNOFF_JOBS  ?= 8
+SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    ?= check-floorplan check-own check-own-bad admit-equiv admit-compare \
                  check-bench-bad update-port-equiv update-port-equiv-bad \

@@ -111,9 +111,13 @@ if {$mode eq "func"} {
 set update_in [get_ports {upd_valid upd_cmd* upd_index* upd_data* upd_reserve}]
 set log_out   [get_ports {log_valid log_data*}]
 
+# The bus is launched by the engine's flops, whose clock-to-output and wire
+# bring it to a slice pin at least 29 ps after the slice's mean clock
+# arrival at FF (run 016, flat). The hold budget takes 15 of them.
 set inner_budget [expr {0.5 * $period}]
+set update_hold  15
 set_input_delay  {*}$outside -max $inner_budget $update_in
-set_input_delay  {*}$outside -min 0             $update_in
+set_input_delay  {*}$outside -min $update_hold  $update_in
 set_output_delay {*}$outside -max $inner_budget $log_out
 set_output_delay {*}$outside -min 0             $log_out
 

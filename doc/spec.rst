@@ -376,19 +376,26 @@ North strip           about 63 tall         Top logic and five SRAMs
 
 The implemented outline follows the same plan with the measured areas. The
 slice is as tall as its taller SRAM column allows, and its width follows from
-its routed cell area at 52%, with a growth of 1.25 from the synthesised
+its routed cell area at 52%, with a growth of 1.10 from the synthesised
 netlist to the routed slice. The following table gives the implemented sizes
-of run 006 in ``runs/``.
+of release 1.2 (run 018 in ``runs/``) beside those of release 1.1 (run 016).
 
-====================  ====================
-Region                Size (um)
-====================  ====================
-Die                   377.1 x 199.8 (1.89:1)
-Slice                 88.8 x 139.6
-Channel               6.2
-South strip           8.0
-North strip           44.0, below a 6.0 gap
-====================  ====================
+====================  ======================  ======================
+Region                Release 1.2 (um)        Release 1.1 (um)
+====================  ======================  ======================
+Die                   365.0 x 199.8 (1.83:1)  377.1 x 199.8 (1.89:1)
+Slice                 83.6 x 139.6            88.8 x 139.6
+Channel               9.1                     6.2
+South strip           8.0                     8.0
+North strip           44.0, below a 6.0 gap   44.0, below a 6.0 gap
+====================  ======================  ======================
+
+Release 1.2 took the hold cells and repair buffers out at their causes
+(section 10.2), so the slice became 5.2 um narrower. The die's height is set
+by the slice's SRAM column and the top's SRAMs, so a narrower row of slices
+lowers the aspect ratio. With the 6 um least channel of release 1.1 the die
+would be 1.78:1. The least channel is therefore 9 um, which keeps the die
+above 1.8:1 and within the 10 um channel limit.
 
 8.2 Slice
 ---------
@@ -505,6 +512,13 @@ buffer and the clock offset between the slice's pin and the die's mean arrival
 included, and flat timing across the hierarchy checks them. The skew counts
 every flop and SRAM of the die, so it is measured flat.
 
+The hold budgets of the slice's inputs are 0 ps from the mean clock arrival,
+except the update bus. Its flops in the top's engine bring it to a slice pin
+at least 29 ps after the slice's mean arrival at FF (release 1.1, flat), so
+its hold budget is 15 ps. The requests arrive from the top's ports up to 8 ps
+before that mean, so their budget stays at 0 and their hold cells stay in the
+slice.
+
 10 Budgets
 ==========
 
@@ -570,17 +584,19 @@ of about 42 um between them.
 
 **Utilisation band.** The outline is rounded up to the site width (0.054 um)
 and the row height (0.27 um), which lowers the routed utilisation by up to
-0.3 points. It is sized for a growth of 1.25 from the synthesised and
-scan-swapped area to the routed cells, while the growth measured about 1.20
-at the first clock tree (run 004) and 1.246 in run 009. The routed slice can
-therefore lie up to 2.1 points below 52% (52 x 0.05 / 1.25). The ECO of
+0.3 points. Release 1.2 sizes it for a growth of 1.10 from the synthesised
+and scan-swapped area (2,482.9 um2) to the routed cells, and run 018 measured
+1.09 (2,709.1 um2). Releases up to 1.1 used 1.25, when hold cells and repair
+buffers made up a fifth of the routed slice. A growth 0.05 off the setting
+moves the routed slice by up to 2.4 points (52 x 0.05 / 1.10). The ECO of
 section 11 adds at most 200 cells a slice, about 30 um2 or 0.5 points at the
 average cell of 0.15 um2. The routed slice is held to 49.5% to 52.5%.
 
-The placed slice has no clock tree, hold cells or routed repair yet, and
-these added 7.5 points in run 009 (44.2% placed, 51.7% routed). The placed
-slice is therefore held to 42.0% to 45.0%. The floorplan check applies the
-placed band to a layout without signal wires and the routed band otherwise.
+The placed slice has no clock tree, hold cells or routed repair yet. These
+added 1.8 points in run 018 (50.1% placed, 52.0% routed), against 7.5 points
+in run 009, so the placed slice is held to 47.7% to 50.7%. The floorplan
+check applies the placed band to a layout without signal wires and the
+routed band otherwise.
 
 **Die and aspect.** The width is the row of slices with its channels and a
 margin of about 6 um at each side, 4 x 92 + 3 x 10 + 2 x 6 = 410 um. Half of
@@ -613,36 +629,39 @@ gives at least 16 / (10 + D), for example 0.89 lookups a cycle at D = 8.
 
 **Hold cells at the SRAM inputs.** At the fast corner an SRAM input needs
 55 ps of hold (estimate, derated) plus 10 ps of uncertainty and a few tens of
-picoseconds of local skew, against about 33 ps of flop clock-to-output. A hold
-buffer gives about 12 ps at FF, so about five are needed on each input pin.
-A slice has 824 SRAM input pins (2 x 264 and 4 x 74), which gives about
-4,100 hold cells and about 4 points of utilisation. A node SRAM needs about
-96 um2 of hold cells along its 46.8 um pin edge, which a 6 um band holds at
-about a third of its area.
+picoseconds of local skew, against about 33 ps of flop clock-to-output. With
+the SRAM clocked with its flops, a hold buffer gives about 12 ps at FF, so
+about five are needed on each of a slice's 824 SRAM input pins (2 x 264 and
+4 x 74). Releases up to 1.1 placed 2,181 such cells a slice. From release
+1.2 each SRAM has a clock buffer of its own, fed three levels above the
+leaves and sized to arrive 32 ps (SS, placement estimate) ahead of the
+slice's mean flop, so that the SRAM captures before the launching flop's
+data changes. The lead is what the die's insertion window leaves beside the
+spread of the flops. The top's SRAMs run 20 ps ahead of the top's registers
+in the same way. Run 018 places 170 hold cells at the SRAM inputs of a slice
+and 32 at the top's. The 6 um band in front of each pin edge stays, for the
+ECO and for the repair of a later revision.
 
-**Cell counts.** At ``FANOUT`` 8, its largest allowed value, a slice places
-20,555 cells, so the first cut of 25,000 cannot be reached and the plan takes
-about 20,600. Of its 4,344 hold cells, 2,181 serve the SRAM inputs (2.6 a
-pin), 1,577 the scan shift paths and 586 flops fed from the ports. The top
-placed 22,968 cells in run 009 against the 14,000 of the first cut. Over its
-10,984 synthesised cells it added 5,882 hold cells, 5,198 repair buffers, 437
-clock tree and delay cells and 410 port buffers (run 010). Global routing
-added 3,445 of the hold cells, most of them on the denial log's queue
-entries, where the router padded endpoints that met hold narrowly by a share
-of the whole instance area, slices included. The top's routed hold margin is
-therefore set just below zero, and the top places 19,603 cells. The
-remaining growth is hold repair at the SRAM and slice inputs, timing repair
-and port buffers, which the first cut did not count. No logic is added or
-removed to meet a count. The following table gives the first cut, the placed
-cells and the corrected plan.
+**Cell counts.** At ``FANOUT`` 8, its largest allowed value, a slice placed
+20,555 cells up to release 1.1, so the first cut of 25,000 could not be
+reached. Of its 4,344 hold cells, 2,181 served the SRAM inputs, 1,577 the
+scan shift paths and 586 flops fed from the ports, and the top's 19,603
+cells held 2,518 hold cells and 5,197 repair buffers. Release 1.2 removes
+them at their causes. The SRAMs clock ahead of their flops (above), each
+scan chain is ordered after the clock tree so that neighbours share a clock
+leaf, hold repair may use the kit's delay cells, the update bus's hold
+budget follows the launch that the flat timing shows (section 9), and the
+router's cures against crosstalk, which no limit asks for, are off. No
+logic is added or removed to meet a count. The following table gives the
+first cut, the placed cells of both releases and the corrected plan.
 
-======  =============  ===============  =================  ===============
-Level   First cut      Placed, run 009  Placed, run 013    Corrected plan
-======  =============  ===============  =================  ===============
-Slice   25,000         20,555           20,555             20,600
-Top     14,000         22,968           19,603             19,600
-Design  114,000        105,188          101,823            102,000
-======  =============  ===============  =================  ===============
+======  =============  ===============  ===============  ===============
+Level   First cut      Release 1.1      Release 1.2      Corrected plan
+======  =============  ===============  ===============  ===============
+Slice   25,000         20,555           16,627           16,700
+Top     14,000         19,603           13,375           13,400
+Design  114,000        101,823          79,883           80,200
+======  =============  ===============  ===============  ===============
 
 **IR drop.** The 3% a rail is 18.9 mV at 0.63 V, and is shared 1% (6.3 mV) in
 a slice and 2% (12.6 mV) in the top, since the drops of the two levels add.

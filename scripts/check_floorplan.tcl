@@ -21,9 +21,9 @@ source $setup
 
 set target_util          0.52
 # Routed slice, and the placed slice, which lacks the clock tree, hold
-# cells and routed repair (7.5 points in run 009)
+# cells and routed repair (1.8 points in run 018, 7.5 in run 009)
 set target_util_routed   {0.495 0.525}
-set target_util_placed   {0.420 0.450}
+set target_util_placed   {0.477 0.507}
 set target_top_layer     [dict get {mrr_slice M6 mrr_top M7} $level]
 set target_channel_um    10.0
 set target_aspect        {1.8 2.2}

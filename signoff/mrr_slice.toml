@@ -137,130 +137,428 @@ driver = "BUFx2_ASAP7_75t_R"
 # ----------------------------------------------------------------------------
 
 # The slice is fed only where the top's M7 straps cross its M6 supply pins.
-# The M7 pitch (10.56 um) divides the slice pitch in the row (95.04 um), so
+# The M7 pitch (10.304 um) divides the slice pitch in the row (92.736 um), so
 # the same points, in slice coordinates, hold for every copy, and the drop
 # along M6 between them is counted here. The lists below are written by
 # flow/lib/feeds.tcl from the top's floorplan, into the top's reports.
 [power]
 sources.VDD = [
-  ["M6", 2.648, 1.977], ["M6", 2.648, 7.377], ["M6", 2.648, 12.777], ["M6", 2.648, 18.177],
-  ["M6", 2.648, 23.577], ["M6", 2.648, 28.977], ["M6", 2.648, 34.377], ["M6", 2.648, 39.777],
-  ["M6", 2.648, 45.177], ["M6", 2.648, 50.577], ["M6", 2.648, 55.977], ["M6", 2.648, 61.377],
-  ["M6", 2.648, 66.777], ["M6", 2.648, 72.177], ["M6", 2.648, 77.577], ["M6", 2.648, 82.977],
-  ["M6", 2.648, 88.377], ["M6", 2.648, 93.777], ["M6", 2.648, 99.177], ["M6", 2.648, 104.577],
-  ["M6", 2.648, 109.977], ["M6", 2.648, 115.377], ["M6", 2.648, 120.777], ["M6", 2.648, 126.177],
-  ["M6", 2.648, 131.577], ["M6", 2.648, 136.977], ["M6", 13.208, 1.977], ["M6", 13.208, 7.377],
-  ["M6", 13.208, 12.777], ["M6", 13.208, 18.177], ["M6", 13.208, 23.577], ["M6", 13.208, 28.977],
-  ["M6", 13.208, 34.377], ["M6", 13.208, 39.777], ["M6", 13.208, 45.177], ["M6", 13.208, 50.577],
-  ["M6", 13.208, 55.977], ["M6", 13.208, 61.377], ["M6", 13.208, 66.777], ["M6", 13.208, 72.177],
-  ["M6", 13.208, 77.577], ["M6", 13.208, 82.977], ["M6", 13.208, 88.377], ["M6", 13.208, 93.777],
-  ["M6", 13.208, 99.177], ["M6", 13.208, 104.577], ["M6", 13.208, 109.977], ["M6", 13.208, 115.377],
-  ["M6", 13.208, 120.777], ["M6", 13.208, 126.177], ["M6", 13.208, 131.577], ["M6", 13.208, 136.977],
-  ["M6", 23.768, 1.977], ["M6", 23.768, 7.377], ["M6", 23.768, 12.777], ["M6", 23.768, 18.177],
-  ["M6", 23.768, 23.577], ["M6", 23.768, 28.977], ["M6", 23.768, 34.377], ["M6", 23.768, 39.777],
-  ["M6", 23.768, 45.177], ["M6", 23.768, 50.577], ["M6", 23.768, 55.977], ["M6", 23.768, 61.377],
-  ["M6", 23.768, 66.777], ["M6", 23.768, 72.177], ["M6", 23.768, 77.577], ["M6", 23.768, 82.977],
-  ["M6", 23.768, 88.377], ["M6", 23.768, 93.777], ["M6", 23.768, 99.177], ["M6", 23.768, 104.577],
-  ["M6", 23.768, 109.977], ["M6", 23.768, 115.377], ["M6", 23.768, 120.777], ["M6", 23.768, 126.177],
-  ["M6", 23.768, 131.577], ["M6", 23.768, 136.977], ["M6", 34.328, 1.977], ["M6", 34.328, 7.377],
-  ["M6", 34.328, 12.777], ["M6", 34.328, 18.177], ["M6", 34.328, 23.577], ["M6", 34.328, 28.977],
-  ["M6", 34.328, 34.377], ["M6", 34.328, 39.777], ["M6", 34.328, 45.177], ["M6", 34.328, 50.577],
-  ["M6", 34.328, 55.977], ["M6", 34.328, 61.377], ["M6", 34.328, 66.777], ["M6", 34.328, 72.177],
-  ["M6", 34.328, 77.577], ["M6", 34.328, 82.977], ["M6", 34.328, 88.377], ["M6", 34.328, 93.777],
-  ["M6", 34.328, 99.177], ["M6", 34.328, 104.577], ["M6", 34.328, 109.977], ["M6", 34.328, 115.377],
-  ["M6", 34.328, 120.777], ["M6", 34.328, 126.177], ["M6", 34.328, 131.577], ["M6", 34.328, 136.977],
-  ["M6", 44.888, 1.977], ["M6", 44.888, 7.377], ["M6", 44.888, 12.777], ["M6", 44.888, 18.177],
-  ["M6", 44.888, 23.577], ["M6", 44.888, 28.977], ["M6", 44.888, 34.377], ["M6", 44.888, 39.777],
-  ["M6", 44.888, 45.177], ["M6", 44.888, 50.577], ["M6", 44.888, 55.977], ["M6", 44.888, 61.377],
-  ["M6", 44.888, 66.777], ["M6", 44.888, 72.177], ["M6", 44.888, 77.577], ["M6", 44.888, 82.977],
-  ["M6", 44.888, 88.377], ["M6", 44.888, 93.777], ["M6", 44.888, 99.177], ["M6", 44.888, 104.577],
-  ["M6", 44.888, 109.977], ["M6", 44.888, 115.377], ["M6", 44.888, 120.777], ["M6", 44.888, 126.177],
-  ["M6", 44.888, 131.577], ["M6", 44.888, 136.977], ["M6", 55.448, 1.977], ["M6", 55.448, 7.377],
-  ["M6", 55.448, 12.777], ["M6", 55.448, 18.177], ["M6", 55.448, 23.577], ["M6", 55.448, 28.977],
-  ["M6", 55.448, 34.377], ["M6", 55.448, 39.777], ["M6", 55.448, 45.177], ["M6", 55.448, 50.577],
-  ["M6", 55.448, 55.977], ["M6", 55.448, 61.377], ["M6", 55.448, 66.777], ["M6", 55.448, 72.177],
-  ["M6", 55.448, 77.577], ["M6", 55.448, 82.977], ["M6", 55.448, 88.377], ["M6", 55.448, 93.777],
-  ["M6", 55.448, 99.177], ["M6", 55.448, 104.577], ["M6", 55.448, 109.977], ["M6", 55.448, 115.377],
-  ["M6", 55.448, 120.777], ["M6", 55.448, 126.177], ["M6", 55.448, 131.577], ["M6", 55.448, 136.977],
-  ["M6", 66.008, 1.977], ["M6", 66.008, 7.377], ["M6", 66.008, 12.777], ["M6", 66.008, 18.177],
-  ["M6", 66.008, 23.577], ["M6", 66.008, 28.977], ["M6", 66.008, 34.377], ["M6", 66.008, 39.777],
-  ["M6", 66.008, 45.177], ["M6", 66.008, 50.577], ["M6", 66.008, 55.977], ["M6", 66.008, 61.377],
-  ["M6", 66.008, 66.777], ["M6", 66.008, 72.177], ["M6", 66.008, 77.577], ["M6", 66.008, 82.977],
-  ["M6", 66.008, 88.377], ["M6", 66.008, 93.777], ["M6", 66.008, 99.177], ["M6", 66.008, 104.577],
-  ["M6", 66.008, 109.977], ["M6", 66.008, 115.377], ["M6", 66.008, 120.777], ["M6", 66.008, 126.177],
-  ["M6", 66.008, 131.577], ["M6", 66.008, 136.977], ["M6", 76.568, 1.977], ["M6", 76.568, 7.377],
-  ["M6", 76.568, 12.777], ["M6", 76.568, 18.177], ["M6", 76.568, 23.577], ["M6", 76.568, 28.977],
-  ["M6", 76.568, 34.377], ["M6", 76.568, 39.777], ["M6", 76.568, 45.177], ["M6", 76.568, 50.577],
-  ["M6", 76.568, 55.977], ["M6", 76.568, 61.377], ["M6", 76.568, 66.777], ["M6", 76.568, 72.177],
-  ["M6", 76.568, 77.577], ["M6", 76.568, 82.977], ["M6", 76.568, 88.377], ["M6", 76.568, 93.777],
-  ["M6", 76.568, 99.177], ["M6", 76.568, 104.577], ["M6", 76.568, 109.977], ["M6", 76.568, 115.377],
-  ["M6", 76.568, 120.777], ["M6", 76.568, 126.177], ["M6", 76.568, 131.577], ["M6", 76.568, 136.977],
-  ["M6", 87.128, 1.977], ["M6", 87.128, 7.377], ["M6", 87.128, 12.777], ["M6", 87.128, 18.177],
-  ["M6", 87.128, 23.577], ["M6", 87.128, 28.977], ["M6", 87.128, 34.377], ["M6", 87.128, 39.777],
-  ["M6", 87.128, 45.177], ["M6", 87.128, 50.577], ["M6", 87.128, 55.977], ["M6", 87.128, 61.377],
-  ["M6", 87.128, 66.777], ["M6", 87.128, 72.177], ["M6", 87.128, 77.577], ["M6", 87.128, 82.977],
-  ["M6", 87.128, 88.377], ["M6", 87.128, 93.777], ["M6", 87.128, 99.177], ["M6", 87.128, 104.577],
-  ["M6", 87.128, 109.977], ["M6", 87.128, 115.377], ["M6", 87.128, 120.777], ["M6", 87.128, 126.177],
-  ["M6", 87.128, 131.577], ["M6", 87.128, 136.977]
+  ["M6", 2.648, 1.977],
+  ["M6", 2.648, 7.377],
+  ["M6", 2.648, 12.777],
+  ["M6", 2.648, 18.177],
+  ["M6", 2.648, 23.577],
+  ["M6", 2.648, 28.977],
+  ["M6", 2.648, 34.377],
+  ["M6", 2.648, 39.777],
+  ["M6", 2.648, 45.177],
+  ["M6", 2.648, 50.577],
+  ["M6", 2.648, 55.977],
+  ["M6", 2.648, 61.377],
+  ["M6", 2.648, 66.777],
+  ["M6", 2.648, 72.177],
+  ["M6", 2.648, 77.577],
+  ["M6", 2.648, 82.977],
+  ["M6", 2.648, 88.377],
+  ["M6", 2.648, 93.777],
+  ["M6", 2.648, 99.177],
+  ["M6", 2.648, 104.577],
+  ["M6", 2.648, 109.977],
+  ["M6", 2.648, 115.377],
+  ["M6", 2.648, 120.777],
+  ["M6", 2.648, 126.177],
+  ["M6", 2.648, 131.577],
+  ["M6", 2.648, 136.977],
+  ["M6", 12.952, 1.977],
+  ["M6", 12.952, 7.377],
+  ["M6", 12.952, 12.777],
+  ["M6", 12.952, 18.177],
+  ["M6", 12.952, 23.577],
+  ["M6", 12.952, 28.977],
+  ["M6", 12.952, 34.377],
+  ["M6", 12.952, 39.777],
+  ["M6", 12.952, 45.177],
+  ["M6", 12.952, 50.577],
+  ["M6", 12.952, 55.977],
+  ["M6", 12.952, 61.377],
+  ["M6", 12.952, 66.777],
+  ["M6", 12.952, 72.177],
+  ["M6", 12.952, 77.577],
+  ["M6", 12.952, 82.977],
+  ["M6", 12.952, 88.377],
+  ["M6", 12.952, 93.777],
+  ["M6", 12.952, 99.177],
+  ["M6", 12.952, 104.577],
+  ["M6", 12.952, 109.977],
+  ["M6", 12.952, 115.377],
+  ["M6", 12.952, 120.777],
+  ["M6", 12.952, 126.177],
+  ["M6", 12.952, 131.577],
+  ["M6", 12.952, 136.977],
+  ["M6", 23.256, 1.977],
+  ["M6", 23.256, 7.377],
+  ["M6", 23.256, 12.777],
+  ["M6", 23.256, 18.177],
+  ["M6", 23.256, 23.577],
+  ["M6", 23.256, 28.977],
+  ["M6", 23.256, 34.377],
+  ["M6", 23.256, 39.777],
+  ["M6", 23.256, 45.177],
+  ["M6", 23.256, 50.577],
+  ["M6", 23.256, 55.977],
+  ["M6", 23.256, 61.377],
+  ["M6", 23.256, 66.777],
+  ["M6", 23.256, 72.177],
+  ["M6", 23.256, 77.577],
+  ["M6", 23.256, 82.977],
+  ["M6", 23.256, 88.377],
+  ["M6", 23.256, 93.777],
+  ["M6", 23.256, 99.177],
+  ["M6", 23.256, 104.577],
+  ["M6", 23.256, 109.977],
+  ["M6", 23.256, 115.377],
+  ["M6", 23.256, 120.777],
+  ["M6", 23.256, 126.177],
+  ["M6", 23.256, 131.577],
+  ["M6", 23.256, 136.977],
+  ["M6", 33.560, 1.977],
+  ["M6", 33.560, 7.377],
+  ["M6", 33.560, 12.777],
+  ["M6", 33.560, 18.177],
+  ["M6", 33.560, 23.577],
+  ["M6", 33.560, 28.977],
+  ["M6", 33.560, 34.377],
+  ["M6", 33.560, 39.777],
+  ["M6", 33.560, 45.177],
+  ["M6", 33.560, 50.577],
+  ["M6", 33.560, 55.977],
+  ["M6", 33.560, 61.377],
+  ["M6", 33.560, 66.777],
+  ["M6", 33.560, 72.177],
+  ["M6", 33.560, 77.577],
+  ["M6", 33.560, 82.977],
+  ["M6", 33.560, 88.377],
+  ["M6", 33.560, 93.777],
+  ["M6", 33.560, 99.177],
+  ["M6", 33.560, 104.577],
+  ["M6", 33.560, 109.977],
+  ["M6", 33.560, 115.377],
+  ["M6", 33.560, 120.777],
+  ["M6", 33.560, 126.177],
+  ["M6", 33.560, 131.577],
+  ["M6", 33.560, 136.977],
+  ["M6", 43.864, 1.977],
+  ["M6", 43.864, 7.377],
+  ["M6", 43.864, 12.777],
+  ["M6", 43.864, 18.177],
+  ["M6", 43.864, 23.577],
+  ["M6", 43.864, 28.977],
+  ["M6", 43.864, 34.377],
+  ["M6", 43.864, 39.777],
+  ["M6", 43.864, 45.177],
+  ["M6", 43.864, 50.577],
+  ["M6", 43.864, 55.977],
+  ["M6", 43.864, 61.377],
+  ["M6", 43.864, 66.777],
+  ["M6", 43.864, 72.177],
+  ["M6", 43.864, 77.577],
+  ["M6", 43.864, 82.977],
+  ["M6", 43.864, 88.377],
+  ["M6", 43.864, 93.777],
+  ["M6", 43.864, 99.177],
+  ["M6", 43.864, 104.577],
+  ["M6", 43.864, 109.977],
+  ["M6", 43.864, 115.377],
+  ["M6", 43.864, 120.777],
+  ["M6", 43.864, 126.177],
+  ["M6", 43.864, 131.577],
+  ["M6", 43.864, 136.977],
+  ["M6", 54.168, 1.977],
+  ["M6", 54.168, 7.377],
+  ["M6", 54.168, 12.777],
+  ["M6", 54.168, 18.177],
+  ["M6", 54.168, 23.577],
+  ["M6", 54.168, 28.977],
+  ["M6", 54.168, 34.377],
+  ["M6", 54.168, 39.777],
+  ["M6", 54.168, 45.177],
+  ["M6", 54.168, 50.577],
+  ["M6", 54.168, 55.977],
+  ["M6", 54.168, 61.377],
+  ["M6", 54.168, 66.777],
+  ["M6", 54.168, 72.177],
+  ["M6", 54.168, 77.577],
+  ["M6", 54.168, 82.977],
+  ["M6", 54.168, 88.377],
+  ["M6", 54.168, 93.777],
+  ["M6", 54.168, 99.177],
+  ["M6", 54.168, 104.577],
+  ["M6", 54.168, 109.977],
+  ["M6", 54.168, 115.377],
+  ["M6", 54.168, 120.777],
+  ["M6", 54.168, 126.177],
+  ["M6", 54.168, 131.577],
+  ["M6", 54.168, 136.977],
+  ["M6", 64.472, 1.977],
+  ["M6", 64.472, 7.377],
+  ["M6", 64.472, 12.777],
+  ["M6", 64.472, 18.177],
+  ["M6", 64.472, 23.577],
+  ["M6", 64.472, 28.977],
+  ["M6", 64.472, 34.377],
+  ["M6", 64.472, 39.777],
+  ["M6", 64.472, 45.177],
+  ["M6", 64.472, 50.577],
+  ["M6", 64.472, 55.977],
+  ["M6", 64.472, 61.377],
+  ["M6", 64.472, 66.777],
+  ["M6", 64.472, 72.177],
+  ["M6", 64.472, 77.577],
+  ["M6", 64.472, 82.977],
+  ["M6", 64.472, 88.377],
+  ["M6", 64.472, 93.777],
+  ["M6", 64.472, 99.177],
+  ["M6", 64.472, 104.577],
+  ["M6", 64.472, 109.977],
+  ["M6", 64.472, 115.377],
+  ["M6", 64.472, 120.777],
+  ["M6", 64.472, 126.177],
+  ["M6", 64.472, 131.577],
+  ["M6", 64.472, 136.977],
+  ["M6", 74.776, 1.977],
+  ["M6", 74.776, 7.377],
+  ["M6", 74.776, 12.777],
+  ["M6", 74.776, 18.177],
+  ["M6", 74.776, 23.577],
+  ["M6", 74.776, 28.977],
+  ["M6", 74.776, 34.377],
+  ["M6", 74.776, 39.777],
+  ["M6", 74.776, 45.177],
+  ["M6", 74.776, 50.577],
+  ["M6", 74.776, 55.977],
+  ["M6", 74.776, 61.377],
+  ["M6", 74.776, 66.777],
+  ["M6", 74.776, 72.177],
+  ["M6", 74.776, 77.577],
+  ["M6", 74.776, 82.977],
+  ["M6", 74.776, 88.377],
+  ["M6", 74.776, 93.777],
+  ["M6", 74.776, 99.177],
+  ["M6", 74.776, 104.577],
+  ["M6", 74.776, 109.977],
+  ["M6", 74.776, 115.377],
+  ["M6", 74.776, 120.777],
+  ["M6", 74.776, 126.177],
+  ["M6", 74.776, 131.577],
+  ["M6", 74.776, 136.977]
 ]
 sources.VSS = [
-  ["M6", 1.976, 1.593], ["M6", 1.976, 6.993], ["M6", 1.976, 12.393], ["M6", 1.976, 17.793],
-  ["M6", 1.976, 23.193], ["M6", 1.976, 28.593], ["M6", 1.976, 33.993], ["M6", 1.976, 39.393],
-  ["M6", 1.976, 44.793], ["M6", 1.976, 50.193], ["M6", 1.976, 55.593], ["M6", 1.976, 60.993],
-  ["M6", 1.976, 66.393], ["M6", 1.976, 71.793], ["M6", 1.976, 77.193], ["M6", 1.976, 82.593],
-  ["M6", 1.976, 87.993], ["M6", 1.976, 93.393], ["M6", 1.976, 98.793], ["M6", 1.976, 104.193],
-  ["M6", 1.976, 109.593], ["M6", 1.976, 114.993], ["M6", 1.976, 120.393], ["M6", 1.976, 125.793],
-  ["M6", 1.976, 131.193], ["M6", 1.976, 136.593], ["M6", 12.536, 1.593], ["M6", 12.536, 6.993],
-  ["M6", 12.536, 12.393], ["M6", 12.536, 17.793], ["M6", 12.536, 23.193], ["M6", 12.536, 28.593],
-  ["M6", 12.536, 33.993], ["M6", 12.536, 39.393], ["M6", 12.536, 44.793], ["M6", 12.536, 50.193],
-  ["M6", 12.536, 55.593], ["M6", 12.536, 60.993], ["M6", 12.536, 66.393], ["M6", 12.536, 71.793],
-  ["M6", 12.536, 77.193], ["M6", 12.536, 82.593], ["M6", 12.536, 87.993], ["M6", 12.536, 93.393],
-  ["M6", 12.536, 98.793], ["M6", 12.536, 104.193], ["M6", 12.536, 109.593], ["M6", 12.536, 114.993],
-  ["M6", 12.536, 120.393], ["M6", 12.536, 125.793], ["M6", 12.536, 131.193], ["M6", 12.536, 136.593],
-  ["M6", 23.096, 1.593], ["M6", 23.096, 6.993], ["M6", 23.096, 12.393], ["M6", 23.096, 17.793],
-  ["M6", 23.096, 23.193], ["M6", 23.096, 28.593], ["M6", 23.096, 33.993], ["M6", 23.096, 39.393],
-  ["M6", 23.096, 44.793], ["M6", 23.096, 50.193], ["M6", 23.096, 55.593], ["M6", 23.096, 60.993],
-  ["M6", 23.096, 66.393], ["M6", 23.096, 71.793], ["M6", 23.096, 77.193], ["M6", 23.096, 82.593],
-  ["M6", 23.096, 87.993], ["M6", 23.096, 93.393], ["M6", 23.096, 98.793], ["M6", 23.096, 104.193],
-  ["M6", 23.096, 109.593], ["M6", 23.096, 114.993], ["M6", 23.096, 120.393], ["M6", 23.096, 125.793],
-  ["M6", 23.096, 131.193], ["M6", 23.096, 136.593], ["M6", 33.656, 1.593], ["M6", 33.656, 6.993],
-  ["M6", 33.656, 12.393], ["M6", 33.656, 17.793], ["M6", 33.656, 23.193], ["M6", 33.656, 28.593],
-  ["M6", 33.656, 33.993], ["M6", 33.656, 39.393], ["M6", 33.656, 44.793], ["M6", 33.656, 50.193],
-  ["M6", 33.656, 55.593], ["M6", 33.656, 60.993], ["M6", 33.656, 66.393], ["M6", 33.656, 71.793],
-  ["M6", 33.656, 77.193], ["M6", 33.656, 82.593], ["M6", 33.656, 87.993], ["M6", 33.656, 93.393],
-  ["M6", 33.656, 98.793], ["M6", 33.656, 104.193], ["M6", 33.656, 109.593], ["M6", 33.656, 114.993],
-  ["M6", 33.656, 120.393], ["M6", 33.656, 125.793], ["M6", 33.656, 131.193], ["M6", 33.656, 136.593],
-  ["M6", 44.216, 1.593], ["M6", 44.216, 6.993], ["M6", 44.216, 12.393], ["M6", 44.216, 17.793],
-  ["M6", 44.216, 23.193], ["M6", 44.216, 28.593], ["M6", 44.216, 33.993], ["M6", 44.216, 39.393],
-  ["M6", 44.216, 44.793], ["M6", 44.216, 50.193], ["M6", 44.216, 55.593], ["M6", 44.216, 60.993],
-  ["M6", 44.216, 66.393], ["M6", 44.216, 71.793], ["M6", 44.216, 77.193], ["M6", 44.216, 82.593],
-  ["M6", 44.216, 87.993], ["M6", 44.216, 93.393], ["M6", 44.216, 98.793], ["M6", 44.216, 104.193],
-  ["M6", 44.216, 109.593], ["M6", 44.216, 114.993], ["M6", 44.216, 120.393], ["M6", 44.216, 125.793],
-  ["M6", 44.216, 131.193], ["M6", 44.216, 136.593], ["M6", 54.776, 1.593], ["M6", 54.776, 6.993],
-  ["M6", 54.776, 12.393], ["M6", 54.776, 17.793], ["M6", 54.776, 23.193], ["M6", 54.776, 28.593],
-  ["M6", 54.776, 33.993], ["M6", 54.776, 39.393], ["M6", 54.776, 44.793], ["M6", 54.776, 50.193],
-  ["M6", 54.776, 55.593], ["M6", 54.776, 60.993], ["M6", 54.776, 66.393], ["M6", 54.776, 71.793],
-  ["M6", 54.776, 77.193], ["M6", 54.776, 82.593], ["M6", 54.776, 87.993], ["M6", 54.776, 93.393],
-  ["M6", 54.776, 98.793], ["M6", 54.776, 104.193], ["M6", 54.776, 109.593], ["M6", 54.776, 114.993],
-  ["M6", 54.776, 120.393], ["M6", 54.776, 125.793], ["M6", 54.776, 131.193], ["M6", 54.776, 136.593],
-  ["M6", 65.336, 1.593], ["M6", 65.336, 6.993], ["M6", 65.336, 12.393], ["M6", 65.336, 17.793],
-  ["M6", 65.336, 23.193], ["M6", 65.336, 28.593], ["M6", 65.336, 33.993], ["M6", 65.336, 39.393],
-  ["M6", 65.336, 44.793], ["M6", 65.336, 50.193], ["M6", 65.336, 55.593], ["M6", 65.336, 60.993],
-  ["M6", 65.336, 66.393], ["M6", 65.336, 71.793], ["M6", 65.336, 77.193], ["M6", 65.336, 82.593],
-  ["M6", 65.336, 87.993], ["M6", 65.336, 93.393], ["M6", 65.336, 98.793], ["M6", 65.336, 104.193],
-  ["M6", 65.336, 109.593], ["M6", 65.336, 114.993], ["M6", 65.336, 120.393], ["M6", 65.336, 125.793],
-  ["M6", 65.336, 131.193], ["M6", 65.336, 136.593], ["M6", 75.896, 1.593], ["M6", 75.896, 6.993],
-  ["M6", 75.896, 12.393], ["M6", 75.896, 17.793], ["M6", 75.896, 23.193], ["M6", 75.896, 28.593],
-  ["M6", 75.896, 33.993], ["M6", 75.896, 39.393], ["M6", 75.896, 44.793], ["M6", 75.896, 50.193],
-  ["M6", 75.896, 55.593], ["M6", 75.896, 60.993], ["M6", 75.896, 66.393], ["M6", 75.896, 71.793],
-  ["M6", 75.896, 77.193], ["M6", 75.896, 82.593], ["M6", 75.896, 87.993], ["M6", 75.896, 93.393],
-  ["M6", 75.896, 98.793], ["M6", 75.896, 104.193], ["M6", 75.896, 109.593], ["M6", 75.896, 114.993],
-  ["M6", 75.896, 120.393], ["M6", 75.896, 125.793], ["M6", 75.896, 131.193], ["M6", 75.896, 136.593],
-  ["M6", 86.456, 1.593], ["M6", 86.456, 6.993], ["M6", 86.456, 12.393], ["M6", 86.456, 17.793],
-  ["M6", 86.456, 23.193], ["M6", 86.456, 28.593], ["M6", 86.456, 33.993], ["M6", 86.456, 39.393],
-  ["M6", 86.456, 44.793], ["M6", 86.456, 50.193], ["M6", 86.456, 55.593], ["M6", 86.456, 60.993],
-  ["M6", 86.456, 66.393], ["M6", 86.456, 71.793], ["M6", 86.456, 77.193], ["M6", 86.456, 82.593],
-  ["M6", 86.456, 87.993], ["M6", 86.456, 93.393], ["M6", 86.456, 98.793], ["M6", 86.456, 104.193],
-  ["M6", 86.456, 109.593], ["M6", 86.456, 114.993], ["M6", 86.456, 120.393], ["M6", 86.456, 125.793],
-  ["M6", 86.456, 131.193], ["M6", 86.456, 136.593]
+  ["M6", 1.976, 1.593],
+  ["M6", 1.976, 6.993],
+  ["M6", 1.976, 12.393],
+  ["M6", 1.976, 17.793],
+  ["M6", 1.976, 23.193],
+  ["M6", 1.976, 28.593],
+  ["M6", 1.976, 33.993],
+  ["M6", 1.976, 39.393],
+  ["M6", 1.976, 44.793],
+  ["M6", 1.976, 50.193],
+  ["M6", 1.976, 55.593],
+  ["M6", 1.976, 60.993],
+  ["M6", 1.976, 66.393],
+  ["M6", 1.976, 71.793],
+  ["M6", 1.976, 77.193],
+  ["M6", 1.976, 82.593],
+  ["M6", 1.976, 87.993],
+  ["M6", 1.976, 93.393],
+  ["M6", 1.976, 98.793],
+  ["M6", 1.976, 104.193],
+  ["M6", 1.976, 109.593],
+  ["M6", 1.976, 114.993],
+  ["M6", 1.976, 120.393],
+  ["M6", 1.976, 125.793],
+  ["M6", 1.976, 131.193],
+  ["M6", 1.976, 136.593],
+  ["M6", 12.280, 1.593],
+  ["M6", 12.280, 6.993],
+  ["M6", 12.280, 12.393],
+  ["M6", 12.280, 17.793],
+  ["M6", 12.280, 23.193],
+  ["M6", 12.280, 28.593],
+  ["M6", 12.280, 33.993],
+  ["M6", 12.280, 39.393],
+  ["M6", 12.280, 44.793],
+  ["M6", 12.280, 50.193],
+  ["M6", 12.280, 55.593],
+  ["M6", 12.280, 60.993],
+  ["M6", 12.280, 66.393],
+  ["M6", 12.280, 71.793],
+  ["M6", 12.280, 77.193],
+  ["M6", 12.280, 82.593],
+  ["M6", 12.280, 87.993],
+  ["M6", 12.280, 93.393],
+  ["M6", 12.280, 98.793],
+  ["M6", 12.280, 104.193],
+  ["M6", 12.280, 109.593],
+  ["M6", 12.280, 114.993],
+  ["M6", 12.280, 120.393],
+  ["M6", 12.280, 125.793],
+  ["M6", 12.280, 131.193],
+  ["M6", 12.280, 136.593],
+  ["M6", 22.584, 1.593],
+  ["M6", 22.584, 6.993],
+  ["M6", 22.584, 12.393],
+  ["M6", 22.584, 17.793],
+  ["M6", 22.584, 23.193],
+  ["M6", 22.584, 28.593],
+  ["M6", 22.584, 33.993],
+  ["M6", 22.584, 39.393],
+  ["M6", 22.584, 44.793],
+  ["M6", 22.584, 50.193],
+  ["M6", 22.584, 55.593],
+  ["M6", 22.584, 60.993],
+  ["M6", 22.584, 66.393],
+  ["M6", 22.584, 71.793],
+  ["M6", 22.584, 77.193],
+  ["M6", 22.584, 82.593],
+  ["M6", 22.584, 87.993],
+  ["M6", 22.584, 93.393],
+  ["M6", 22.584, 98.793],
+  ["M6", 22.584, 104.193],
+  ["M6", 22.584, 109.593],
+  ["M6", 22.584, 114.993],
+  ["M6", 22.584, 120.393],
+  ["M6", 22.584, 125.793],
+  ["M6", 22.584, 131.193],
+  ["M6", 22.584, 136.593],
+  ["M6", 32.888, 1.593],
+  ["M6", 32.888, 6.993],
+  ["M6", 32.888, 12.393],
+  ["M6", 32.888, 17.793],
+  ["M6", 32.888, 23.193],
+  ["M6", 32.888, 28.593],
+  ["M6", 32.888, 33.993],
+  ["M6", 32.888, 39.393],
+  ["M6", 32.888, 44.793],
+  ["M6", 32.888, 50.193],
+  ["M6", 32.888, 55.593],
+  ["M6", 32.888, 60.993],
+  ["M6", 32.888, 66.393],
+  ["M6", 32.888, 71.793],
+  ["M6", 32.888, 77.193],
+  ["M6", 32.888, 82.593],
+  ["M6", 32.888, 87.993],
+  ["M6", 32.888, 93.393],
+  ["M6", 32.888, 98.793],
+  ["M6", 32.888, 104.193],
+  ["M6", 32.888, 109.593],
+  ["M6", 32.888, 114.993],
+  ["M6", 32.888, 120.393],
+  ["M6", 32.888, 125.793],
+  ["M6", 32.888, 131.193],
+  ["M6", 32.888, 136.593],
+  ["M6", 43.192, 1.593],
+  ["M6", 43.192, 6.993],
+  ["M6", 43.192, 12.393],
+  ["M6", 43.192, 17.793],
+  ["M6", 43.192, 23.193],
+  ["M6", 43.192, 28.593],
+  ["M6", 43.192, 33.993],
+  ["M6", 43.192, 39.393],
+  ["M6", 43.192, 44.793],
+  ["M6", 43.192, 50.193],
+  ["M6", 43.192, 55.593],
+  ["M6", 43.192, 60.993],
+  ["M6", 43.192, 66.393],
+  ["M6", 43.192, 71.793],
+  ["M6", 43.192, 77.193],
+  ["M6", 43.192, 82.593],
+  ["M6", 43.192, 87.993],
+  ["M6", 43.192, 93.393],
+  ["M6", 43.192, 98.793],
+  ["M6", 43.192, 104.193],
+  ["M6", 43.192, 109.593],
+  ["M6", 43.192, 114.993],
+  ["M6", 43.192, 120.393],
+  ["M6", 43.192, 125.793],
+  ["M6", 43.192, 131.193],
+  ["M6", 43.192, 136.593],
+  ["M6", 53.496, 1.593],
+  ["M6", 53.496, 6.993],
+  ["M6", 53.496, 12.393],
+  ["M6", 53.496, 17.793],
+  ["M6", 53.496, 23.193],
+  ["M6", 53.496, 28.593],
+  ["M6", 53.496, 33.993],
+  ["M6", 53.496, 39.393],
+  ["M6", 53.496, 44.793],
+  ["M6", 53.496, 50.193],
+  ["M6", 53.496, 55.593],
+  ["M6", 53.496, 60.993],
+  ["M6", 53.496, 66.393],
+  ["M6", 53.496, 71.793],
+  ["M6", 53.496, 77.193],
+  ["M6", 53.496, 82.593],
+  ["M6", 53.496, 87.993],
+  ["M6", 53.496, 93.393],
+  ["M6", 53.496, 98.793],
+  ["M6", 53.496, 104.193],
+  ["M6", 53.496, 109.593],
+  ["M6", 53.496, 114.993],
+  ["M6", 53.496, 120.393],
+  ["M6", 53.496, 125.793],
+  ["M6", 53.496, 131.193],
+  ["M6", 53.496, 136.593],
+  ["M6", 63.800, 1.593],
+  ["M6", 63.800, 6.993],
+  ["M6", 63.800, 12.393],
+  ["M6", 63.800, 17.793],
+  ["M6", 63.800, 23.193],
+  ["M6", 63.800, 28.593],
+  ["M6", 63.800, 33.993],
+  ["M6", 63.800, 39.393],
+  ["M6", 63.800, 44.793],
+  ["M6", 63.800, 50.193],
+  ["M6", 63.800, 55.593],
+  ["M6", 63.800, 60.993],
+  ["M6", 63.800, 66.393],
+  ["M6", 63.800, 71.793],
+  ["M6", 63.800, 77.193],
+  ["M6", 63.800, 82.593],
+  ["M6", 63.800, 87.993],
+  ["M6", 63.800, 93.393],
+  ["M6", 63.800, 98.793],
+  ["M6", 63.800, 104.193],
+  ["M6", 63.800, 109.593],
+  ["M6", 63.800, 114.993],
+  ["M6", 63.800, 120.393],
+  ["M6", 63.800, 125.793],
+  ["M6", 63.800, 131.193],
+  ["M6", 63.800, 136.593],
+  ["M6", 74.104, 1.593],
+  ["M6", 74.104, 6.993],
+  ["M6", 74.104, 12.393],
+  ["M6", 74.104, 17.793],
+  ["M6", 74.104, 23.193],
+  ["M6", 74.104, 28.593],
+  ["M6", 74.104, 33.993],
+  ["M6", 74.104, 39.393],
+  ["M6", 74.104, 44.793],
+  ["M6", 74.104, 50.193],
+  ["M6", 74.104, 55.593],
+  ["M6", 74.104, 60.993],
+  ["M6", 74.104, 66.393],
+  ["M6", 74.104, 71.793],
+  ["M6", 74.104, 77.193],
+  ["M6", 74.104, 82.593],
+  ["M6", 74.104, 87.993],
+  ["M6", 74.104, 93.393],
+  ["M6", 74.104, 98.793],
+  ["M6", 74.104, 104.193],
+  ["M6", 74.104, 109.593],
+  ["M6", 74.104, 114.993],
+  ["M6", 74.104, 120.393],
+  ["M6", 74.104, 125.793],
+  ["M6", 74.104, 131.193],
+  ["M6", 74.104, 136.593]
 ]

@@ -135,104 +135,375 @@ load_ff = 10
 # they cross its M7 straps.
 [power]
 sources.VDD = [
-  ["M7", 3.752, 10.000], ["M7", 3.752, 50.000], ["M7", 3.752, 90.000], ["M7", 3.752, 130.000],
-  ["M7", 3.752, 170.000], ["M7", 14.312, 10.000], ["M7", 14.312, 50.000], ["M7", 14.312, 90.000],
-  ["M7", 14.312, 130.000], ["M7", 14.312, 170.000], ["M7", 24.872, 10.000], ["M7", 24.872, 50.000],
-  ["M7", 24.872, 90.000], ["M7", 24.872, 130.000], ["M7", 24.872, 170.000], ["M7", 35.432, 10.000],
-  ["M7", 35.432, 50.000], ["M7", 35.432, 90.000], ["M7", 35.432, 130.000], ["M7", 35.432, 170.000],
-  ["M7", 45.992, 10.000], ["M7", 45.992, 50.000], ["M7", 45.992, 90.000], ["M7", 45.992, 130.000],
-  ["M7", 45.992, 170.000], ["M7", 56.552, 10.000], ["M7", 56.552, 50.000], ["M7", 56.552, 90.000],
-  ["M7", 56.552, 130.000], ["M7", 56.552, 170.000], ["M7", 67.112, 10.000], ["M7", 67.112, 50.000],
-  ["M7", 67.112, 90.000], ["M7", 67.112, 130.000], ["M7", 67.112, 170.000], ["M7", 77.672, 10.000],
-  ["M7", 77.672, 50.000], ["M7", 77.672, 90.000], ["M7", 77.672, 130.000], ["M7", 77.672, 170.000],
-  ["M7", 88.232, 10.000], ["M7", 88.232, 50.000], ["M7", 88.232, 90.000], ["M7", 88.232, 130.000],
-  ["M7", 88.232, 170.000], ["M7", 92.688, 10.000], ["M7", 92.688, 50.000], ["M7", 92.688, 90.000],
-  ["M7", 92.688, 130.000], ["M7", 98.792, 10.000], ["M7", 98.792, 50.000], ["M7", 98.792, 90.000],
-  ["M7", 98.792, 130.000], ["M7", 98.792, 170.000], ["M7", 109.352, 10.000], ["M7", 109.352, 50.000],
-  ["M7", 109.352, 90.000], ["M7", 109.352, 130.000], ["M7", 109.352, 170.000], ["M7", 119.912, 10.000],
-  ["M7", 119.912, 50.000], ["M7", 119.912, 90.000], ["M7", 119.912, 130.000], ["M7", 119.912, 170.000],
-  ["M7", 130.472, 10.000], ["M7", 130.472, 50.000], ["M7", 130.472, 90.000], ["M7", 130.472, 130.000],
-  ["M7", 130.472, 170.000], ["M7", 141.032, 10.000], ["M7", 141.032, 50.000], ["M7", 141.032, 90.000],
-  ["M7", 141.032, 130.000], ["M7", 141.032, 170.000], ["M7", 151.592, 10.000], ["M7", 151.592, 50.000],
-  ["M7", 151.592, 90.000], ["M7", 151.592, 130.000], ["M7", 151.592, 170.000], ["M7", 162.152, 10.000],
-  ["M7", 162.152, 50.000], ["M7", 162.152, 90.000], ["M7", 162.152, 130.000], ["M7", 162.152, 170.000],
-  ["M7", 172.712, 10.000], ["M7", 172.712, 50.000], ["M7", 172.712, 90.000], ["M7", 172.712, 130.000],
-  ["M7", 172.712, 170.000], ["M7", 183.272, 10.000], ["M7", 183.272, 50.000], ["M7", 183.272, 90.000],
-  ["M7", 183.272, 130.000], ["M7", 183.272, 170.000], ["M7", 187.728, 10.000], ["M7", 187.728, 50.000],
-  ["M7", 187.728, 90.000], ["M7", 187.728, 130.000], ["M7", 193.832, 10.000], ["M7", 193.832, 50.000],
-  ["M7", 193.832, 90.000], ["M7", 193.832, 130.000], ["M7", 193.832, 170.000], ["M7", 204.392, 10.000],
-  ["M7", 204.392, 50.000], ["M7", 204.392, 90.000], ["M7", 204.392, 130.000], ["M7", 204.392, 170.000],
-  ["M7", 214.952, 10.000], ["M7", 214.952, 50.000], ["M7", 214.952, 90.000], ["M7", 214.952, 130.000],
-  ["M7", 214.952, 170.000], ["M7", 225.512, 10.000], ["M7", 225.512, 50.000], ["M7", 225.512, 90.000],
-  ["M7", 225.512, 130.000], ["M7", 225.512, 170.000], ["M7", 236.072, 10.000], ["M7", 236.072, 50.000],
-  ["M7", 236.072, 90.000], ["M7", 236.072, 130.000], ["M7", 236.072, 170.000], ["M7", 246.632, 10.000],
-  ["M7", 246.632, 50.000], ["M7", 246.632, 90.000], ["M7", 246.632, 130.000], ["M7", 246.632, 170.000],
-  ["M7", 257.192, 10.000], ["M7", 257.192, 50.000], ["M7", 257.192, 90.000], ["M7", 257.192, 130.000],
-  ["M7", 257.192, 170.000], ["M7", 267.752, 10.000], ["M7", 267.752, 50.000], ["M7", 267.752, 90.000],
-  ["M7", 267.752, 130.000], ["M7", 267.752, 170.000], ["M7", 278.312, 10.000], ["M7", 278.312, 50.000],
-  ["M7", 278.312, 90.000], ["M7", 278.312, 130.000], ["M7", 278.312, 170.000], ["M7", 282.768, 10.000],
-  ["M7", 282.768, 50.000], ["M7", 282.768, 90.000], ["M7", 282.768, 130.000], ["M7", 288.872, 10.000],
-  ["M7", 288.872, 50.000], ["M7", 288.872, 90.000], ["M7", 288.872, 130.000], ["M7", 288.872, 170.000],
-  ["M7", 299.432, 10.000], ["M7", 299.432, 50.000], ["M7", 299.432, 90.000], ["M7", 299.432, 130.000],
-  ["M7", 299.432, 170.000], ["M7", 309.992, 10.000], ["M7", 309.992, 50.000], ["M7", 309.992, 90.000],
-  ["M7", 309.992, 130.000], ["M7", 309.992, 170.000], ["M7", 320.552, 10.000], ["M7", 320.552, 50.000],
-  ["M7", 320.552, 90.000], ["M7", 320.552, 130.000], ["M7", 320.552, 170.000], ["M7", 331.112, 10.000],
-  ["M7", 331.112, 50.000], ["M7", 331.112, 90.000], ["M7", 331.112, 130.000], ["M7", 331.112, 170.000],
-  ["M7", 341.672, 10.000], ["M7", 341.672, 50.000], ["M7", 341.672, 90.000], ["M7", 341.672, 130.000],
-  ["M7", 341.672, 170.000], ["M7", 352.232, 10.000], ["M7", 352.232, 50.000], ["M7", 352.232, 90.000],
-  ["M7", 352.232, 130.000], ["M7", 352.232, 170.000], ["M7", 362.792, 10.000], ["M7", 362.792, 50.000],
-  ["M7", 362.792, 90.000], ["M7", 362.792, 130.000], ["M7", 362.792, 170.000], ["M7", 373.352, 10.000],
-  ["M7", 373.352, 50.000], ["M7", 373.352, 90.000], ["M7", 373.352, 130.000], ["M7", 373.352, 170.000]
+  ["M7", 3.752, 10.000],
+  ["M7", 3.752, 50.000],
+  ["M7", 3.752, 90.000],
+  ["M7", 3.752, 130.000],
+  ["M7", 3.752, 170.000],
+  ["M7", 14.056, 10.000],
+  ["M7", 14.056, 50.000],
+  ["M7", 14.056, 90.000],
+  ["M7", 14.056, 130.000],
+  ["M7", 14.056, 170.000],
+  ["M7", 24.360, 10.000],
+  ["M7", 24.360, 50.000],
+  ["M7", 24.360, 90.000],
+  ["M7", 24.360, 130.000],
+  ["M7", 24.360, 170.000],
+  ["M7", 34.664, 10.000],
+  ["M7", 34.664, 50.000],
+  ["M7", 34.664, 90.000],
+  ["M7", 34.664, 130.000],
+  ["M7", 34.664, 170.000],
+  ["M7", 44.968, 10.000],
+  ["M7", 44.968, 50.000],
+  ["M7", 44.968, 90.000],
+  ["M7", 44.968, 130.000],
+  ["M7", 44.968, 170.000],
+  ["M7", 55.272, 10.000],
+  ["M7", 55.272, 50.000],
+  ["M7", 55.272, 90.000],
+  ["M7", 55.272, 130.000],
+  ["M7", 55.272, 170.000],
+  ["M7", 65.576, 10.000],
+  ["M7", 65.576, 50.000],
+  ["M7", 65.576, 90.000],
+  ["M7", 65.576, 130.000],
+  ["M7", 65.576, 170.000],
+  ["M7", 75.880, 10.000],
+  ["M7", 75.880, 50.000],
+  ["M7", 75.880, 90.000],
+  ["M7", 75.880, 130.000],
+  ["M7", 75.880, 170.000],
+  ["M7", 86.184, 10.000],
+  ["M7", 86.184, 50.000],
+  ["M7", 86.184, 90.000],
+  ["M7", 86.184, 130.000],
+  ["M7", 86.184, 170.000],
+  ["M7", 96.488, 10.000],
+  ["M7", 96.488, 50.000],
+  ["M7", 96.488, 90.000],
+  ["M7", 96.488, 130.000],
+  ["M7", 96.488, 170.000],
+  ["M7", 106.792, 10.000],
+  ["M7", 106.792, 50.000],
+  ["M7", 106.792, 90.000],
+  ["M7", 106.792, 130.000],
+  ["M7", 106.792, 170.000],
+  ["M7", 117.096, 10.000],
+  ["M7", 117.096, 50.000],
+  ["M7", 117.096, 90.000],
+  ["M7", 117.096, 130.000],
+  ["M7", 117.096, 170.000],
+  ["M7", 127.400, 10.000],
+  ["M7", 127.400, 50.000],
+  ["M7", 127.400, 90.000],
+  ["M7", 127.400, 130.000],
+  ["M7", 127.400, 170.000],
+  ["M7", 137.704, 10.000],
+  ["M7", 137.704, 50.000],
+  ["M7", 137.704, 90.000],
+  ["M7", 137.704, 130.000],
+  ["M7", 137.704, 170.000],
+  ["M7", 148.008, 10.000],
+  ["M7", 148.008, 50.000],
+  ["M7", 148.008, 90.000],
+  ["M7", 148.008, 130.000],
+  ["M7", 148.008, 170.000],
+  ["M7", 158.312, 10.000],
+  ["M7", 158.312, 50.000],
+  ["M7", 158.312, 90.000],
+  ["M7", 158.312, 130.000],
+  ["M7", 158.312, 170.000],
+  ["M7", 168.616, 10.000],
+  ["M7", 168.616, 50.000],
+  ["M7", 168.616, 90.000],
+  ["M7", 168.616, 130.000],
+  ["M7", 168.616, 170.000],
+  ["M7", 178.920, 10.000],
+  ["M7", 178.920, 50.000],
+  ["M7", 178.920, 90.000],
+  ["M7", 178.920, 130.000],
+  ["M7", 178.920, 170.000],
+  ["M7", 189.224, 10.000],
+  ["M7", 189.224, 50.000],
+  ["M7", 189.224, 90.000],
+  ["M7", 189.224, 130.000],
+  ["M7", 189.224, 170.000],
+  ["M7", 199.528, 10.000],
+  ["M7", 199.528, 50.000],
+  ["M7", 199.528, 90.000],
+  ["M7", 199.528, 130.000],
+  ["M7", 199.528, 170.000],
+  ["M7", 209.832, 10.000],
+  ["M7", 209.832, 50.000],
+  ["M7", 209.832, 90.000],
+  ["M7", 209.832, 130.000],
+  ["M7", 209.832, 170.000],
+  ["M7", 220.136, 10.000],
+  ["M7", 220.136, 50.000],
+  ["M7", 220.136, 90.000],
+  ["M7", 220.136, 130.000],
+  ["M7", 220.136, 170.000],
+  ["M7", 230.440, 10.000],
+  ["M7", 230.440, 50.000],
+  ["M7", 230.440, 90.000],
+  ["M7", 230.440, 130.000],
+  ["M7", 230.440, 170.000],
+  ["M7", 240.744, 10.000],
+  ["M7", 240.744, 50.000],
+  ["M7", 240.744, 90.000],
+  ["M7", 240.744, 130.000],
+  ["M7", 240.744, 170.000],
+  ["M7", 251.048, 10.000],
+  ["M7", 251.048, 50.000],
+  ["M7", 251.048, 90.000],
+  ["M7", 251.048, 130.000],
+  ["M7", 251.048, 170.000],
+  ["M7", 261.352, 10.000],
+  ["M7", 261.352, 50.000],
+  ["M7", 261.352, 90.000],
+  ["M7", 261.352, 130.000],
+  ["M7", 261.352, 170.000],
+  ["M7", 271.656, 10.000],
+  ["M7", 271.656, 50.000],
+  ["M7", 271.656, 90.000],
+  ["M7", 271.656, 130.000],
+  ["M7", 271.656, 170.000],
+  ["M7", 281.960, 10.000],
+  ["M7", 281.960, 50.000],
+  ["M7", 281.960, 90.000],
+  ["M7", 281.960, 130.000],
+  ["M7", 281.960, 170.000],
+  ["M7", 292.264, 10.000],
+  ["M7", 292.264, 50.000],
+  ["M7", 292.264, 90.000],
+  ["M7", 292.264, 130.000],
+  ["M7", 292.264, 170.000],
+  ["M7", 302.568, 10.000],
+  ["M7", 302.568, 50.000],
+  ["M7", 302.568, 90.000],
+  ["M7", 302.568, 130.000],
+  ["M7", 302.568, 170.000],
+  ["M7", 312.872, 10.000],
+  ["M7", 312.872, 50.000],
+  ["M7", 312.872, 90.000],
+  ["M7", 312.872, 130.000],
+  ["M7", 312.872, 170.000],
+  ["M7", 323.176, 10.000],
+  ["M7", 323.176, 50.000],
+  ["M7", 323.176, 90.000],
+  ["M7", 323.176, 130.000],
+  ["M7", 323.176, 170.000],
+  ["M7", 333.480, 10.000],
+  ["M7", 333.480, 50.000],
+  ["M7", 333.480, 90.000],
+  ["M7", 333.480, 130.000],
+  ["M7", 333.480, 170.000],
+  ["M7", 343.784, 10.000],
+  ["M7", 343.784, 50.000],
+  ["M7", 343.784, 90.000],
+  ["M7", 343.784, 130.000],
+  ["M7", 343.784, 170.000],
+  ["M7", 354.088, 10.000],
+  ["M7", 354.088, 50.000],
+  ["M7", 354.088, 90.000],
+  ["M7", 354.088, 130.000],
+  ["M7", 354.088, 170.000]
 ]
 sources.VSS = [
-  ["M7", 3.080, 30.000], ["M7", 3.080, 70.000], ["M7", 3.080, 110.000], ["M7", 3.080, 150.000],
-  ["M7", 3.080, 190.000], ["M7", 13.640, 30.000], ["M7", 13.640, 70.000], ["M7", 13.640, 110.000],
-  ["M7", 13.640, 150.000], ["M7", 13.640, 190.000], ["M7", 24.200, 30.000], ["M7", 24.200, 70.000],
-  ["M7", 24.200, 110.000], ["M7", 24.200, 150.000], ["M7", 24.200, 190.000], ["M7", 34.760, 30.000],
-  ["M7", 34.760, 70.000], ["M7", 34.760, 110.000], ["M7", 34.760, 150.000], ["M7", 34.760, 190.000],
-  ["M7", 45.320, 30.000], ["M7", 45.320, 70.000], ["M7", 45.320, 110.000], ["M7", 45.320, 150.000],
-  ["M7", 45.320, 190.000], ["M7", 55.880, 30.000], ["M7", 55.880, 70.000], ["M7", 55.880, 110.000],
-  ["M7", 55.880, 150.000], ["M7", 55.880, 190.000], ["M7", 66.440, 30.000], ["M7", 66.440, 70.000],
-  ["M7", 66.440, 110.000], ["M7", 66.440, 150.000], ["M7", 66.440, 190.000], ["M7", 77.000, 30.000],
-  ["M7", 77.000, 70.000], ["M7", 77.000, 110.000], ["M7", 77.000, 150.000], ["M7", 77.000, 190.000],
-  ["M7", 87.560, 30.000], ["M7", 87.560, 70.000], ["M7", 87.560, 110.000], ["M7", 87.560, 150.000],
-  ["M7", 87.560, 190.000], ["M7", 93.392, 30.000], ["M7", 93.392, 70.000], ["M7", 93.392, 110.000],
-  ["M7", 93.392, 150.000], ["M7", 98.120, 30.000], ["M7", 98.120, 70.000], ["M7", 98.120, 110.000],
-  ["M7", 98.120, 150.000], ["M7", 98.120, 190.000], ["M7", 108.680, 30.000], ["M7", 108.680, 70.000],
-  ["M7", 108.680, 110.000], ["M7", 108.680, 150.000], ["M7", 108.680, 190.000], ["M7", 119.240, 30.000],
-  ["M7", 119.240, 70.000], ["M7", 119.240, 110.000], ["M7", 119.240, 150.000], ["M7", 119.240, 190.000],
-  ["M7", 129.800, 30.000], ["M7", 129.800, 70.000], ["M7", 129.800, 110.000], ["M7", 129.800, 150.000],
-  ["M7", 129.800, 190.000], ["M7", 140.360, 30.000], ["M7", 140.360, 70.000], ["M7", 140.360, 110.000],
-  ["M7", 140.360, 150.000], ["M7", 140.360, 190.000], ["M7", 150.920, 30.000], ["M7", 150.920, 70.000],
-  ["M7", 150.920, 110.000], ["M7", 150.920, 150.000], ["M7", 150.920, 190.000], ["M7", 161.480, 30.000],
-  ["M7", 161.480, 70.000], ["M7", 161.480, 110.000], ["M7", 161.480, 150.000], ["M7", 161.480, 190.000],
-  ["M7", 172.040, 30.000], ["M7", 172.040, 70.000], ["M7", 172.040, 110.000], ["M7", 172.040, 150.000],
-  ["M7", 172.040, 190.000], ["M7", 182.600, 30.000], ["M7", 182.600, 70.000], ["M7", 182.600, 110.000],
-  ["M7", 182.600, 150.000], ["M7", 182.600, 190.000], ["M7", 188.432, 30.000], ["M7", 188.432, 70.000],
-  ["M7", 188.432, 110.000], ["M7", 188.432, 150.000], ["M7", 193.160, 30.000], ["M7", 193.160, 70.000],
-  ["M7", 193.160, 110.000], ["M7", 193.160, 150.000], ["M7", 193.160, 190.000], ["M7", 203.720, 30.000],
-  ["M7", 203.720, 70.000], ["M7", 203.720, 110.000], ["M7", 203.720, 150.000], ["M7", 203.720, 190.000],
-  ["M7", 214.280, 30.000], ["M7", 214.280, 70.000], ["M7", 214.280, 110.000], ["M7", 214.280, 150.000],
-  ["M7", 214.280, 190.000], ["M7", 224.840, 30.000], ["M7", 224.840, 70.000], ["M7", 224.840, 110.000],
-  ["M7", 224.840, 150.000], ["M7", 224.840, 190.000], ["M7", 235.400, 30.000], ["M7", 235.400, 70.000],
-  ["M7", 235.400, 110.000], ["M7", 235.400, 150.000], ["M7", 235.400, 190.000], ["M7", 245.960, 30.000],
-  ["M7", 245.960, 70.000], ["M7", 245.960, 110.000], ["M7", 245.960, 150.000], ["M7", 245.960, 190.000],
-  ["M7", 256.520, 30.000], ["M7", 256.520, 70.000], ["M7", 256.520, 110.000], ["M7", 256.520, 150.000],
-  ["M7", 256.520, 190.000], ["M7", 267.080, 30.000], ["M7", 267.080, 70.000], ["M7", 267.080, 110.000],
-  ["M7", 267.080, 150.000], ["M7", 267.080, 190.000], ["M7", 277.640, 30.000], ["M7", 277.640, 70.000],
-  ["M7", 277.640, 110.000], ["M7", 277.640, 150.000], ["M7", 277.640, 190.000], ["M7", 283.472, 30.000],
-  ["M7", 283.472, 70.000], ["M7", 283.472, 110.000], ["M7", 283.472, 150.000], ["M7", 288.200, 30.000],
-  ["M7", 288.200, 70.000], ["M7", 288.200, 110.000], ["M7", 288.200, 150.000], ["M7", 288.200, 190.000],
-  ["M7", 298.760, 30.000], ["M7", 298.760, 70.000], ["M7", 298.760, 110.000], ["M7", 298.760, 150.000],
-  ["M7", 298.760, 190.000], ["M7", 309.320, 30.000], ["M7", 309.320, 70.000], ["M7", 309.320, 110.000],
-  ["M7", 309.320, 150.000], ["M7", 309.320, 190.000], ["M7", 319.880, 30.000], ["M7", 319.880, 70.000],
-  ["M7", 319.880, 110.000], ["M7", 319.880, 150.000], ["M7", 319.880, 190.000], ["M7", 330.440, 30.000],
-  ["M7", 330.440, 70.000], ["M7", 330.440, 110.000], ["M7", 330.440, 150.000], ["M7", 330.440, 190.000],
-  ["M7", 341.000, 30.000], ["M7", 341.000, 70.000], ["M7", 341.000, 110.000], ["M7", 341.000, 150.000],
-  ["M7", 341.000, 190.000], ["M7", 351.560, 30.000], ["M7", 351.560, 70.000], ["M7", 351.560, 110.000],
-  ["M7", 351.560, 150.000], ["M7", 351.560, 190.000], ["M7", 362.120, 30.000], ["M7", 362.120, 70.000],
-  ["M7", 362.120, 110.000], ["M7", 362.120, 150.000], ["M7", 362.120, 190.000], ["M7", 372.680, 30.000],
-  ["M7", 372.680, 70.000], ["M7", 372.680, 110.000], ["M7", 372.680, 150.000], ["M7", 372.680, 190.000]
+  ["M7", 3.080, 30.000],
+  ["M7", 3.080, 70.000],
+  ["M7", 3.080, 110.000],
+  ["M7", 3.080, 150.000],
+  ["M7", 3.080, 190.000],
+  ["M7", 13.384, 30.000],
+  ["M7", 13.384, 70.000],
+  ["M7", 13.384, 110.000],
+  ["M7", 13.384, 150.000],
+  ["M7", 13.384, 190.000],
+  ["M7", 23.688, 30.000],
+  ["M7", 23.688, 70.000],
+  ["M7", 23.688, 110.000],
+  ["M7", 23.688, 150.000],
+  ["M7", 23.688, 190.000],
+  ["M7", 33.992, 30.000],
+  ["M7", 33.992, 70.000],
+  ["M7", 33.992, 110.000],
+  ["M7", 33.992, 150.000],
+  ["M7", 33.992, 190.000],
+  ["M7", 44.296, 30.000],
+  ["M7", 44.296, 70.000],
+  ["M7", 44.296, 110.000],
+  ["M7", 44.296, 150.000],
+  ["M7", 44.296, 190.000],
+  ["M7", 54.600, 30.000],
+  ["M7", 54.600, 70.000],
+  ["M7", 54.600, 110.000],
+  ["M7", 54.600, 150.000],
+  ["M7", 54.600, 190.000],
+  ["M7", 64.904, 30.000],
+  ["M7", 64.904, 70.000],
+  ["M7", 64.904, 110.000],
+  ["M7", 64.904, 150.000],
+  ["M7", 64.904, 190.000],
+  ["M7", 75.208, 30.000],
+  ["M7", 75.208, 70.000],
+  ["M7", 75.208, 110.000],
+  ["M7", 75.208, 150.000],
+  ["M7", 75.208, 190.000],
+  ["M7", 85.512, 30.000],
+  ["M7", 85.512, 70.000],
+  ["M7", 85.512, 110.000],
+  ["M7", 85.512, 150.000],
+  ["M7", 85.512, 190.000],
+  ["M7", 89.296, 30.000],
+  ["M7", 89.296, 70.000],
+  ["M7", 89.296, 110.000],
+  ["M7", 89.296, 150.000],
+  ["M7", 95.816, 30.000],
+  ["M7", 95.816, 70.000],
+  ["M7", 95.816, 110.000],
+  ["M7", 95.816, 150.000],
+  ["M7", 95.816, 190.000],
+  ["M7", 106.120, 30.000],
+  ["M7", 106.120, 70.000],
+  ["M7", 106.120, 110.000],
+  ["M7", 106.120, 150.000],
+  ["M7", 106.120, 190.000],
+  ["M7", 116.424, 30.000],
+  ["M7", 116.424, 70.000],
+  ["M7", 116.424, 110.000],
+  ["M7", 116.424, 150.000],
+  ["M7", 116.424, 190.000],
+  ["M7", 126.728, 30.000],
+  ["M7", 126.728, 70.000],
+  ["M7", 126.728, 110.000],
+  ["M7", 126.728, 150.000],
+  ["M7", 126.728, 190.000],
+  ["M7", 137.032, 30.000],
+  ["M7", 137.032, 70.000],
+  ["M7", 137.032, 110.000],
+  ["M7", 137.032, 150.000],
+  ["M7", 137.032, 190.000],
+  ["M7", 147.336, 30.000],
+  ["M7", 147.336, 70.000],
+  ["M7", 147.336, 110.000],
+  ["M7", 147.336, 150.000],
+  ["M7", 147.336, 190.000],
+  ["M7", 157.640, 30.000],
+  ["M7", 157.640, 70.000],
+  ["M7", 157.640, 110.000],
+  ["M7", 157.640, 150.000],
+  ["M7", 157.640, 190.000],
+  ["M7", 167.944, 30.000],
+  ["M7", 167.944, 70.000],
+  ["M7", 167.944, 110.000],
+  ["M7", 167.944, 150.000],
+  ["M7", 167.944, 190.000],
+  ["M7", 178.248, 30.000],
+  ["M7", 178.248, 70.000],
+  ["M7", 178.248, 110.000],
+  ["M7", 178.248, 150.000],
+  ["M7", 178.248, 190.000],
+  ["M7", 182.032, 30.000],
+  ["M7", 182.032, 70.000],
+  ["M7", 182.032, 110.000],
+  ["M7", 182.032, 150.000],
+  ["M7", 188.552, 30.000],
+  ["M7", 188.552, 70.000],
+  ["M7", 188.552, 110.000],
+  ["M7", 188.552, 150.000],
+  ["M7", 188.552, 190.000],
+  ["M7", 198.856, 30.000],
+  ["M7", 198.856, 70.000],
+  ["M7", 198.856, 110.000],
+  ["M7", 198.856, 150.000],
+  ["M7", 198.856, 190.000],
+  ["M7", 209.160, 30.000],
+  ["M7", 209.160, 70.000],
+  ["M7", 209.160, 110.000],
+  ["M7", 209.160, 150.000],
+  ["M7", 209.160, 190.000],
+  ["M7", 219.464, 30.000],
+  ["M7", 219.464, 70.000],
+  ["M7", 219.464, 110.000],
+  ["M7", 219.464, 150.000],
+  ["M7", 219.464, 190.000],
+  ["M7", 229.768, 30.000],
+  ["M7", 229.768, 70.000],
+  ["M7", 229.768, 110.000],
+  ["M7", 229.768, 150.000],
+  ["M7", 229.768, 190.000],
+  ["M7", 240.072, 30.000],
+  ["M7", 240.072, 70.000],
+  ["M7", 240.072, 110.000],
+  ["M7", 240.072, 150.000],
+  ["M7", 240.072, 190.000],
+  ["M7", 250.376, 30.000],
+  ["M7", 250.376, 70.000],
+  ["M7", 250.376, 110.000],
+  ["M7", 250.376, 150.000],
+  ["M7", 250.376, 190.000],
+  ["M7", 260.680, 30.000],
+  ["M7", 260.680, 70.000],
+  ["M7", 260.680, 110.000],
+  ["M7", 260.680, 150.000],
+  ["M7", 260.680, 190.000],
+  ["M7", 270.984, 30.000],
+  ["M7", 270.984, 70.000],
+  ["M7", 270.984, 110.000],
+  ["M7", 270.984, 150.000],
+  ["M7", 270.984, 190.000],
+  ["M7", 274.768, 30.000],
+  ["M7", 274.768, 70.000],
+  ["M7", 274.768, 110.000],
+  ["M7", 274.768, 150.000],
+  ["M7", 281.288, 30.000],
+  ["M7", 281.288, 70.000],
+  ["M7", 281.288, 110.000],
+  ["M7", 281.288, 150.000],
+  ["M7", 281.288, 190.000],
+  ["M7", 291.592, 30.000],
+  ["M7", 291.592, 70.000],
+  ["M7", 291.592, 110.000],
+  ["M7", 291.592, 150.000],
+  ["M7", 291.592, 190.000],
+  ["M7", 301.896, 30.000],
+  ["M7", 301.896, 70.000],
+  ["M7", 301.896, 110.000],
+  ["M7", 301.896, 150.000],
+  ["M7", 301.896, 190.000],
+  ["M7", 312.200, 30.000],
+  ["M7", 312.200, 70.000],
+  ["M7", 312.200, 110.000],
+  ["M7", 312.200, 150.000],
+  ["M7", 312.200, 190.000],
+  ["M7", 322.504, 30.000],
+  ["M7", 322.504, 70.000],
+  ["M7", 322.504, 110.000],
+  ["M7", 322.504, 150.000],
+  ["M7", 322.504, 190.000],
+  ["M7", 332.808, 30.000],
+  ["M7", 332.808, 70.000],
+  ["M7", 332.808, 110.000],
+  ["M7", 332.808, 150.000],
+  ["M7", 332.808, 190.000],
+  ["M7", 343.112, 30.000],
+  ["M7", 343.112, 70.000],
+  ["M7", 343.112, 110.000],
+  ["M7", 343.112, 150.000],
+  ["M7", 343.112, 190.000],
+  ["M7", 353.416, 30.000],
+  ["M7", 353.416, 70.000],
+  ["M7", 353.416, 110.000],
+  ["M7", 353.416, 150.000],
+  ["M7", 353.416, 190.000],
+  ["M7", 363.720, 30.000],
+  ["M7", 363.720, 70.000],
+  ["M7", 363.720, 110.000],
+  ["M7", 363.720, 150.000],
+  ["M7", 363.720, 190.000]
 ]
 
 # ----------------------------------------------------------------------------

@@ -70,37 +70,74 @@ proc clock_leaf_buffers {root} {
   return $leaves
 }
 
-# Hangs each macro clock pin on the tree beside it. level 0 takes the net of
-# the nearest leaf buffer's output; level 1 its input, one stage earlier.
-proc clock_attach {detached level root} {
+# Net at a level above a leaf buffer: 0 its output, 1 its input, and each
+# further level the input of the buffer that drives the last
+proc clock_net_above {leaf level} {
+  set inst $leaf
+  set net [[$inst findITerm A] getNet]
+  if {$level == 0} {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  for {set step 1} {$step < $level} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+proc clock_nearest_leaf {leaves iterm} {
+  lassign [clock_pin_point $iterm] px py
+  set best ""
+  set best_distance 0
+  foreach inst $leaves {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Gives each macro clock pin a buffer of its own beside it, fed from the
+# tree at the given level above the nearest leaf buffer. The pin's load
+# then slows no leaf, and the level sets how far the macro runs ahead.
+proc clock_attach_buffered {detached level cell root} {
+  set block [ord::get_db_block]
   set leaves [clock_leaf_buffers $root]
   if {[llength $leaves] == 0} {
     error "no leaf buffers found for the macro clock pins"
   }
+  set master [[ord::get_db] findMaster $cell]
   set attached {}
   foreach pair $detached {
     lassign $pair iterm old_net
     lassign [clock_pin_point $iterm] px py
-    set best ""
-    set best_distance 0
-    foreach inst $leaves {
-      lassign [$inst getLocation] x y
-      set distance [expr {abs($x - $px) + abs($y - $py)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
-      }
-    }
-    set net ""
-    foreach candidate [$best getITerms] {
-      if {$level == 0 && [$candidate isOutputSignal]} {
-        set net [$candidate getNet]
-      } elseif {$level == 1 && [$candidate isInputSignal]} {
-        set net [$candidate getNet]
-      }
-    }
+    set feed [clock_net_above [clock_nearest_leaf $leaves $iterm] $level]
+    set name [[$iterm getInst] getName]
+    regsub -all {[^A-Za-z0-9]} $name _ suffix
+    set buffer [odb::dbInst_create $block $master clk_sram_$suffix]
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set net [odb::dbNet_create $block clknet_sram_$suffix]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
     $iterm connect $net
-    lappend attached [list [[$iterm getInst] getName] [$net getName] [$best getName]]
+    lappend attached [list $name [$feed getName] [$buffer getName]]
   }
   return $attached
 }
@@ -266,6 +303,25 @@ proc clock_mean_under {root {skip {}}} {
 
 proc clock_pin_arrival {name} {
   get_property [get_pins $name] arrival_max_rise
+}
+
+# Gives a driver the size from the list that brings the probe pin's
+# arrival nearest the target
+proc clock_trim {inst cells probe target} {
+  set best ""
+  set best_gap ""
+  foreach cell $cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set gap [expr {abs([clock_pin_arrival $probe] - $target)}]
+    if {$best_gap eq "" || $gap < $best_gap} {
+      set best $cell
+      set best_gap $gap
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  return $best
 }
 
 # Adds delay buffers in front of a load pin until the arrival at the probe

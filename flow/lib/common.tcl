@@ -104,6 +104,13 @@ proc flow_load_db {db} {
   flow_read_constraints
 }
 
+# Hold repair with the delay cells freed for its own use
+proc flow_repair_hold {margin percent} {
+  unset_dont_use $::kit_hold_cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+  set_dont_use $::kit_hold_cells
+}
+
 # Extraction reaches timing only through a SPEF, read once for each corner
 proc flow_extract {name} {
   extract_parasitics -ext_model_file $::kit_rcx_rules

@@ -7,6 +7,7 @@ source $::env(FLOW_ROOT)/flow/lib/common.tcl
 source $flow_root/flow/lib/checks.tcl
 source $flow_root/flow/lib/reports.tcl
 source $flow_root/flow/lib/clocks.tcl
+source $flow_root/flow/lib/scan.tcl
 
 flow_load_db $flow_build/3_place.odb
 estimate_parasitics -placement
@@ -16,6 +17,12 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 source $flow_root/flow/$flow_level/clock.tcl
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+scan_restitch $flow_build/scan_chains.txt $flow_report/cts_scan_order.rpt
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
@@ -34,7 +41,7 @@ clock_report $flow_report/cts_clock_before_repair.rpt
 
 repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+flow_repair_hold $cts_hold_margin $cts_hold_buffer_percent
 detailed_placement
 check_placement
 

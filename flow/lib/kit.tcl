@@ -69,6 +69,11 @@ set kit_tie_low   [list TIELOx1_ASAP7_75t_$kit_primary L]
 # swapped for SDFH. Scan flops enter only by that swap.
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
+# Delay cells, barred above with the other xp cells, are freed for hold
+# repair alone. One takes the place of a stack of BUFx2. Each has Liberty
+# at SS, TT and FF.
+set kit_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # ----------------------------------------------------------------------------
 # Fill and layout
 # ----------------------------------------------------------------------------

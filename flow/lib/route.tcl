@@ -27,9 +27,10 @@ global_route -congestion_iterations 100 \
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+# Slew and capacitance repair on the routes acts on violations alone
+repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+flow_repair_hold $route_hold_margin $cts_hold_buffer_percent
 detailed_placement
 check_placement
 

@@ -26,12 +26,33 @@ clock_tree_synthesis \
   -max_skew             $cts_max_skew \
   -apply_ndr            none
 
-# SRAMs one stage ahead of the flops beside them, which helps hold at
-# their inputs and the read paths out of them
-set attached [clock_attach $sram_clocks $cts_sram_level clk]
+# SRAMs ahead of the flops that launch into them, for hold at their inputs
+# and the read paths out of them
+set attached [clock_attach_buffered $sram_clocks $cts_sram_level $cts_sram_buffer clk]
+detailed_placement
+
+# Each SRAM's buffer then takes the size that brings its pin nearest a
+# fixed lead on the mean of the flops, measured without derates like the
+# top's window
+set ::clock_tree_built 1
+flow_read_constraints
+unset_timing_derate
+estimate_parasitics -placement
+set sram_pins [lmap pair $sram_clocks { set iterm [lindex $pair 0]; list [[$iterm getInst] getName]/clk }]
+set flop_mean [clock_mean_under clk $sram_pins]
+foreach pin $sram_pins {
+  set buffer [lindex [lsearch -inline -index 0 $attached [file dirname $pin]] 2]
+  set target [expr {$flop_mean - $cts_sram_lead}]
+  set cell [clock_trim [[ord::get_db_block] findInst $buffer] $cts_trim_buffers $pin $target]
+  lappend sizes [list $pin $cell [clock_pin_arrival $pin]]
+}
 set out [open $flow_report/cts_sram_clocks.rpt w]
 foreach line $attached {
   puts $out [format "%-24s %-40s %s" {*}$line]
+}
+puts $out [format "%-28s %8.1f ps" "flop mean" $flop_mean]
+foreach line $sizes {
+  puts $out [format "%-28s %-22s %8.1f ps" {*}$line]
 }
 close $out
 

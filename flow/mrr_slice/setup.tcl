@@ -16,9 +16,10 @@ set synth_effort       medium
 
 # Routed standard-cell area over core area less macros
 set fp_target_util     0.52
-# Routed over synthesised cell area (scan swap counted apart). The clock
-# tree and about 3,200 hold buffers at the SRAM inputs took 1.20.
-set fp_growth          1.25
+# Routed over synthesised cell area (scan swap counted apart). With the
+# SRAMs clocked ahead of their flops and delay cells for hold, the clock
+# tree, repair and about 460 hold cells took 1.10.
+set fp_growth          1.10
 # Core height over width
 set fp_aspect          1.55
 set fp_core_margin     1.08
@@ -81,8 +82,17 @@ set cts_root_buffer         BUFx16f_ASAP7_75t_R
 set cts_cluster_size        24
 set cts_cluster_diameter    20
 set cts_max_skew            15
-# 0 hangs the SRAM clock pins on the leaf nets, 1 one stage earlier
-set cts_sram_level          1
+# Each SRAM gets a clock buffer of its own, fed from the tree this many
+# levels above the leaf buffers (1 is the leaf's input) and sized to a lead
+# on the mean flop at the slow corner, on placement estimates without
+# derates. The SRAMs then clock ahead of the flops that launch into them,
+# which needs no hold cells at their inputs, and the lead is what the
+# die's insertion window leaves.
+set cts_sram_level          3
+set cts_sram_buffer         BUFx12f_ASAP7_75t_R
+set cts_sram_lead           32
+set cts_trim_buffers        {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+                             BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R}
 
 set cts_setup_margin        10
 set cts_hold_margin         5

@@ -16,12 +16,12 @@ proc top_point {x y} {
   list [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
 }
 
-# Earliest and latest arrival at the top's own registers and SRAMs on clk
+# Earliest and latest arrival at the top's own registers on clk, SRAMs left out
 proc top_sink_span {} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
-    if {[string match u_slice* $name]} {
+    if {[string match u_slice* $name] || [string match *u_macro/clk $name]} {
       continue
     }
     if {[lsearch -exact [lmap clock [get_property $pin clocks] { get_name $clock }] clk] < 0} {
@@ -53,18 +53,10 @@ clock_tree_synthesis \
   -max_skew             $cts_max_skew \
   -apply_ndr            none
 
-set attached [clock_attach $sram_clocks $cts_sram_level clk]
-
-# Each SRAM pin gets a buffer of its own beside it. Hung bare on a tree
-# net, the SRAM's pin and wire had slowed every leaf below that net by up
-# to 50 ps.
-foreach pair $sram_clocks {
-  set iterm [lindex $pair 0]
-  set name  [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  set place [lmap value [clock_pin_point $iterm] { expr {double($value) / $dbu} }]
-  insert_buffer -buffer_cell $cts_sram_buffer -load_pins [get_pins $name] -location $place \
-    -buffer_name clk_sram -net_name clk_sram
-}
+# Each SRAM pin gets a buffer of its own beside it, fed from higher up the
+# register tree. Hung bare on a tree net, the SRAM's pin and wire had
+# slowed every leaf below that net by up to 50 ps.
+set attached [clock_attach_buffered $sram_clocks $cts_sram_level $cts_sram_buffer clk]
 
 # ----------------------------------------------------------------------------
 # Trunk along the south strip
@@ -163,20 +155,8 @@ foreach entry $slice_drivers {
 # target, and each slice's driver then takes the size that brings its pin
 # nearest the target. A weaker driver can only make the pin later.
 foreach entry $slice_drivers {
-  set slice  [lindex $entry 0]
-  set driver [$block findInst clk_trunk_$slice]
-  set best   [$driver getMaster]
-  set best_gap ""
-  foreach cell $cts_trim_buffers {
-    $driver swapMaster [[ord::get_db] findMaster $cell]
-    estimate_parasitics -placement
-    set gap [expr {abs([clock_pin_arrival $slice/clk] - $slice_target)}]
-    if {$best_gap eq "" || $gap < $best_gap} {
-      set best $cell
-      set best_gap $gap
-    }
-  }
-  $driver swapMaster [[ord::get_db] findMaster $best]
+  set slice [lindex $entry 0]
+  clock_trim [$block findInst clk_trunk_$slice] $cts_trim_buffers $slice/clk $slice_target
 }
 
 # The branch takes the middle of the top's own registers and SRAMs to its
@@ -206,6 +186,18 @@ foreach cell $cts_trim_buffers {
 }
 $branch_driver swapMaster [[ord::get_db] findMaster $best]
 
+# Each SRAM's buffer takes the size that brings its pin nearest a fixed
+# lead on the middle of the top's registers
+estimate_parasitics -placement
+lassign [top_sink_span] earliest latest
+set sram_target [expr {($earliest + $latest) / 2 - $cts_sram_lead}]
+set sram_sizes {}
+foreach line $attached {
+  lassign $line sram feed buffer
+  set cell [clock_trim [$block findInst $buffer] $cts_trim_buffers $sram/clk $sram_target]
+  lappend sram_sizes [list $sram/clk $cell [clock_pin_arrival $sram/clk]]
+}
+
 detailed_placement
 
 # Trunk and delay cells stay as built through the repairs
@@ -227,5 +219,8 @@ foreach entry $slice_drivers {
 lassign [top_sink_span] earliest latest
 puts $out [format "%-28s %8.1f ps" "top registers, earliest" $earliest]
 puts $out [format "%-28s %8.1f ps" "top registers, latest" $latest]
+foreach line $sram_sizes {
+  puts $out [format "%-28s %-22s %8.1f ps" {*}$line]
+}
 puts $out "arrivals without derates, slow corner"
 close $out

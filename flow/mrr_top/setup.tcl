@@ -16,8 +16,8 @@ set synth_effort       medium
 
 set fp_core_margin     1.08
 # Least gap between neighbouring slices; the M7 pitch widens it (at most
-# 10 um)
-set fp_channel         6.0
+# 10 um). At 6 um the narrower slice of release 1.2 left the die at 1.78:1.
+set fp_channel         9.0
 # South strip for the port buffers and the clock trunk
 set fp_south_strip     8.0
 # Rows of the north strip below the top's SRAMs (42 um), and the gap
@@ -85,9 +85,11 @@ set cts_delay_buffer        BUFx2_ASAP7_75t_R
 set cts_cluster_size        24
 set cts_cluster_diameter    20
 set cts_max_skew            15
-set cts_sram_level          1
-
+# SRAM clock buffers fed two levels above the leaves, and sized to a
+# lead on the top's registers, as in the slice
+set cts_sram_level          2
 set cts_sram_buffer         BUFx12f_ASAP7_75t_R
+set cts_sram_lead           20
 # Delay that a slice driver's size can add, up to about half a BUFx2
 set cts_trim_range          12
 set cts_trim_buffers        {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R
@@ -95,13 +97,13 @@ set cts_trim_buffers        {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7
 
 # Every flop and SRAM of the die lies within 490 to 590 ps of the clk pin
 # at the slow corner, without derates. Inside the top, a routed slice's
-# flops lie 230 to 297 ps behind its clock pin, whose late arrival comes
-# 16 ps after its early one, so the pin's early arrival belongs near
-# 268 ps. The tree is built on placement estimates, which read it about
-# 40 ps later than the extracted layout, so both aims below are estimates:
-# each slice clock pin, and the middle of the top's own registers and SRAMs.
-set cts_slice_pin_aim       308
-set cts_branch_aim          584
+# SRAMs and flops lie 258 to 313 ps behind its clock pin, so the pin
+# belongs near 250 ps. The tree is built on placement estimates, which
+# read it about 40 ps later than the extracted layout, so both aims below
+# are estimates: each slice clock pin, and the middle of the top's own
+# registers.
+set cts_slice_pin_aim       294
+set cts_branch_aim          586
 
 set cts_setup_margin        10
 set cts_hold_margin         5
@@ -127,6 +129,8 @@ set route_time_limit   2400
 set eco_rounds         3
 set eco_hold_buffer    BUFx2_ASAP7_75t_R
 set eco_hold_pins      {}
+# Buffers after each reset port
+set eco_reset_buffers  {rst_n 1 reg_rst_n 2}
 
 # ----------------------------------------------------------------------------
 # Supply feeds
