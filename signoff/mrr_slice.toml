@@ -97,11 +97,19 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
 # The update bus and the log run between the slice and flops of the top,
-# half the period each side
+# half the period each side. The bus's hold budget is 15 ps, since the
+# engine's flops bring it to a slice pin at least 29 ps after the slice's
+# mean clock arrival at FF in flat timing (specification, section 9).
 [[timing.port]]
 name      = "upd_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.4705]
+input_ns  = [0.015, 0.4705]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "upd_*"
+modes     = ["shift"]
+input_ns  = [0.015, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
