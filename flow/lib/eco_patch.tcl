@@ -510,7 +510,9 @@ proc eco_centre {inst} {
 
 # Places each new cell at the mean of the placed cells beside it, over a
 # few passes so that chains of new cells settle between their ends. Nets of
-# over 30 pins (clock, scan enable, resets) are left out.
+# over 30 pins (clock, scan enable, resets) are left out. A new register
+# counts only the cells that it drives, since its input has a whole cycle
+# and its output may feed a loop (the admit decision).
 proc eco_initial_places {insts} {
   set placed [dict create]
   for {set pass 0} {$pass < 12} {incr pass} {
@@ -518,9 +520,13 @@ proc eco_initial_places {insts} {
       set sum_x 0.0
       set sum_y 0.0
       set count 0
+      set register [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getITermCount] > 30} {
+          continue
+        }
+        if {$register && [$iterm isInputSignal]} {
           continue
         }
         foreach other [$net getITerms] {

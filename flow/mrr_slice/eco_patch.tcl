@@ -24,3 +24,11 @@ set eco_registers {
 
 # Cells added or moved at most
 set eco_cell_budget 200
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The placed estimate reads the admit loop about 60 ps slower than the
+# sign-off, whose loop must keep 150 ps, so the repair aims at 95 ps
+set eco_setup_margin 95
