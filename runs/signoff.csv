@@ -2,19 +2,19 @@ name,figure,value
 mrr_slice,bench_cycles,156009
 mrr_slice,bench_latency_cycles,9
 mrr_slice,bench_lookups_per_cycle,4
-mrr_slice,cell_area_um2,3055.31
-mrr_slice,core_area_um2,9469.48
-mrr_slice,die_area_um2,12399.8
+mrr_slice,cell_area_um2,2709.08
+mrr_slice,core_area_um2,8757.04
+mrr_slice,die_area_um2,11676.1
 mrr_slice,excepted_endpoints,4
 mrr_slice,exceptions,4
-mrr_slice,hold_slack_ns,0.011193
+mrr_slice,hold_slack_ns,0.007209
 mrr_slice,max_delays_ns,0.941
 mrr_slice,period_ns,0.941
-mrr_slice,power_mw,45.7912
-mrr_slice,setup_slack_ns,0.142182
+mrr_slice,power_mw,45.7559
+mrr_slice,setup_slack_ns,0.125292
 mrr_slice,synth_cells,14662
 mrr_slice,timed_endpoints,17545
-mrr_slice,wire_length_um,152322
+mrr_slice,wire_length_um,144039
 mrr_slice_eco,bench_cycles,156009
 mrr_slice_eco,bench_latency_cycles,9
 mrr_slice_eco,bench_lookups_per_cycle,4
