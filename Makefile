@@ -228,7 +228,7 @@ check-floorplan: slice-place top-place
 	  || (grep -E '^(FAIL|FLOOR)' $(BUILD)/mrr_top/logs/check_floorplan.log; exit 1)
 	grep -h '^FLOORPLAN' $(BUILD)/mrr_slice/logs/check_floorplan.log $(BUILD)/mrr_top/logs/check_floorplan.log
 
-ci-floorplan: check-floorplan check-floorplan-util-bad cell-classes-bad
+ci-floorplan: check-floorplan check-floorplan-util-bad cell-classes-bad power-classes-bad
 	! FLOOR_LEVEL=mrr_slice FLOOR_DEF=$(BUILD)/mrr_slice/3_place.def FLOOR_SETUP=tests/cases/slice_setup_wrong_layer.tcl \
 	  $(FLOOR_CHECK) > $(BUILD)/mrr_slice/logs/check_floorplan_bad.log 2>&1
 	grep -q '^FAIL *routing_layers' $(BUILD)/mrr_slice/logs/check_floorplan_bad.log
