@@ -490,7 +490,10 @@ The chip's M8 straps run east to west at a 40 um pitch. The top's grid is fed
 only at the crossings of its M7 straps with those M8 straps, never over whole
 straps. The top's M7 straps over each slice stand at the same offsets from
 the slice's origin in every copy, and their crossings with the slice's M6
-straps are the slice's planned feed points.
+straps are the slice's planned feed points. A VSS and a VDD strap straddle
+the middle of each slice, where the top's IR run counts the slice's current.
+The M7 pitch is 10.304 um in release 1.2 (10.56 um before), nine straps of
+each net to the slice pitch of 92.736 um.
 
 9 Clock distribution
 ====================

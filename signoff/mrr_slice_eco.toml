@@ -181,422 +181,370 @@ driver = "BUFx2_ASAP7_75t_R"
 # flow/lib/feeds.tcl from the top's floorplan, into the top's reports.
 [power]
 sources.VDD = [
-  ["M6", 2.648, 1.977],
-  ["M6", 2.648, 7.377],
-  ["M6", 2.648, 12.777],
-  ["M6", 2.648, 18.177],
-  ["M6", 2.648, 23.577],
-  ["M6", 2.648, 28.977],
-  ["M6", 2.648, 34.377],
-  ["M6", 2.648, 39.777],
-  ["M6", 2.648, 45.177],
-  ["M6", 2.648, 50.577],
-  ["M6", 2.648, 55.977],
-  ["M6", 2.648, 61.377],
-  ["M6", 2.648, 66.777],
-  ["M6", 2.648, 72.177],
-  ["M6", 2.648, 77.577],
-  ["M6", 2.648, 82.977],
-  ["M6", 2.648, 88.377],
-  ["M6", 2.648, 93.777],
-  ["M6", 2.648, 99.177],
-  ["M6", 2.648, 104.577],
-  ["M6", 2.648, 109.977],
-  ["M6", 2.648, 115.377],
-  ["M6", 2.648, 120.777],
-  ["M6", 2.648, 126.177],
-  ["M6", 2.648, 131.577],
-  ["M6", 2.648, 136.977],
-  ["M6", 12.952, 1.977],
-  ["M6", 12.952, 7.377],
-  ["M6", 12.952, 12.777],
-  ["M6", 12.952, 18.177],
-  ["M6", 12.952, 23.577],
-  ["M6", 12.952, 28.977],
-  ["M6", 12.952, 34.377],
-  ["M6", 12.952, 39.777],
-  ["M6", 12.952, 45.177],
-  ["M6", 12.952, 50.577],
-  ["M6", 12.952, 55.977],
-  ["M6", 12.952, 61.377],
-  ["M6", 12.952, 66.777],
-  ["M6", 12.952, 72.177],
-  ["M6", 12.952, 77.577],
-  ["M6", 12.952, 82.977],
-  ["M6", 12.952, 88.377],
-  ["M6", 12.952, 93.777],
-  ["M6", 12.952, 99.177],
-  ["M6", 12.952, 104.577],
-  ["M6", 12.952, 109.977],
-  ["M6", 12.952, 115.377],
-  ["M6", 12.952, 120.777],
-  ["M6", 12.952, 126.177],
-  ["M6", 12.952, 131.577],
-  ["M6", 12.952, 136.977],
-  ["M6", 23.256, 1.977],
-  ["M6", 23.256, 7.377],
-  ["M6", 23.256, 12.777],
-  ["M6", 23.256, 18.177],
-  ["M6", 23.256, 23.577],
-  ["M6", 23.256, 28.977],
-  ["M6", 23.256, 34.377],
-  ["M6", 23.256, 39.777],
-  ["M6", 23.256, 45.177],
-  ["M6", 23.256, 50.577],
-  ["M6", 23.256, 55.977],
-  ["M6", 23.256, 61.377],
-  ["M6", 23.256, 66.777],
-  ["M6", 23.256, 72.177],
-  ["M6", 23.256, 77.577],
-  ["M6", 23.256, 82.977],
-  ["M6", 23.256, 88.377],
-  ["M6", 23.256, 93.777],
-  ["M6", 23.256, 99.177],
-  ["M6", 23.256, 104.577],
-  ["M6", 23.256, 109.977],
-  ["M6", 23.256, 115.377],
-  ["M6", 23.256, 120.777],
-  ["M6", 23.256, 126.177],
-  ["M6", 23.256, 131.577],
-  ["M6", 23.256, 136.977],
-  ["M6", 33.560, 1.977],
-  ["M6", 33.560, 7.377],
-  ["M6", 33.560, 12.777],
-  ["M6", 33.560, 18.177],
-  ["M6", 33.560, 23.577],
-  ["M6", 33.560, 28.977],
-  ["M6", 33.560, 34.377],
-  ["M6", 33.560, 39.777],
-  ["M6", 33.560, 45.177],
-  ["M6", 33.560, 50.577],
-  ["M6", 33.560, 55.977],
-  ["M6", 33.560, 61.377],
-  ["M6", 33.560, 66.777],
-  ["M6", 33.560, 72.177],
-  ["M6", 33.560, 77.577],
-  ["M6", 33.560, 82.977],
-  ["M6", 33.560, 88.377],
-  ["M6", 33.560, 93.777],
-  ["M6", 33.560, 99.177],
-  ["M6", 33.560, 104.577],
-  ["M6", 33.560, 109.977],
-  ["M6", 33.560, 115.377],
-  ["M6", 33.560, 120.777],
-  ["M6", 33.560, 126.177],
-  ["M6", 33.560, 131.577],
-  ["M6", 33.560, 136.977],
-  ["M6", 43.864, 1.977],
-  ["M6", 43.864, 7.377],
-  ["M6", 43.864, 12.777],
-  ["M6", 43.864, 18.177],
-  ["M6", 43.864, 23.577],
-  ["M6", 43.864, 28.977],
-  ["M6", 43.864, 34.377],
-  ["M6", 43.864, 39.777],
-  ["M6", 43.864, 45.177],
-  ["M6", 43.864, 50.577],
-  ["M6", 43.864, 55.977],
-  ["M6", 43.864, 61.377],
-  ["M6", 43.864, 66.777],
-  ["M6", 43.864, 72.177],
-  ["M6", 43.864, 77.577],
-  ["M6", 43.864, 82.977],
-  ["M6", 43.864, 88.377],
-  ["M6", 43.864, 93.777],
-  ["M6", 43.864, 99.177],
-  ["M6", 43.864, 104.577],
-  ["M6", 43.864, 109.977],
-  ["M6", 43.864, 115.377],
-  ["M6", 43.864, 120.777],
-  ["M6", 43.864, 126.177],
-  ["M6", 43.864, 131.577],
-  ["M6", 43.864, 136.977],
-  ["M6", 54.168, 1.977],
-  ["M6", 54.168, 7.377],
-  ["M6", 54.168, 12.777],
-  ["M6", 54.168, 18.177],
-  ["M6", 54.168, 23.577],
-  ["M6", 54.168, 28.977],
-  ["M6", 54.168, 34.377],
-  ["M6", 54.168, 39.777],
-  ["M6", 54.168, 45.177],
-  ["M6", 54.168, 50.577],
-  ["M6", 54.168, 55.977],
-  ["M6", 54.168, 61.377],
-  ["M6", 54.168, 66.777],
-  ["M6", 54.168, 72.177],
-  ["M6", 54.168, 77.577],
-  ["M6", 54.168, 82.977],
-  ["M6", 54.168, 88.377],
-  ["M6", 54.168, 93.777],
-  ["M6", 54.168, 99.177],
-  ["M6", 54.168, 104.577],
-  ["M6", 54.168, 109.977],
-  ["M6", 54.168, 115.377],
-  ["M6", 54.168, 120.777],
-  ["M6", 54.168, 126.177],
-  ["M6", 54.168, 131.577],
-  ["M6", 54.168, 136.977],
-  ["M6", 64.472, 1.977],
-  ["M6", 64.472, 7.377],
-  ["M6", 64.472, 12.777],
-  ["M6", 64.472, 18.177],
-  ["M6", 64.472, 23.577],
-  ["M6", 64.472, 28.977],
-  ["M6", 64.472, 34.377],
-  ["M6", 64.472, 39.777],
-  ["M6", 64.472, 45.177],
-  ["M6", 64.472, 50.577],
-  ["M6", 64.472, 55.977],
-  ["M6", 64.472, 61.377],
-  ["M6", 64.472, 66.777],
-  ["M6", 64.472, 72.177],
-  ["M6", 64.472, 77.577],
-  ["M6", 64.472, 82.977],
-  ["M6", 64.472, 88.377],
-  ["M6", 64.472, 93.777],
-  ["M6", 64.472, 99.177],
-  ["M6", 64.472, 104.577],
-  ["M6", 64.472, 109.977],
-  ["M6", 64.472, 115.377],
-  ["M6", 64.472, 120.777],
-  ["M6", 64.472, 126.177],
-  ["M6", 64.472, 131.577],
-  ["M6", 64.472, 136.977],
-  ["M6", 74.776, 1.977],
-  ["M6", 74.776, 7.377],
-  ["M6", 74.776, 12.777],
-  ["M6", 74.776, 18.177],
-  ["M6", 74.776, 23.577],
-  ["M6", 74.776, 28.977],
-  ["M6", 74.776, 34.377],
-  ["M6", 74.776, 39.777],
-  ["M6", 74.776, 45.177],
-  ["M6", 74.776, 50.577],
-  ["M6", 74.776, 55.977],
-  ["M6", 74.776, 61.377],
-  ["M6", 74.776, 66.777],
-  ["M6", 74.776, 72.177],
-  ["M6", 74.776, 77.577],
-  ["M6", 74.776, 82.977],
-  ["M6", 74.776, 88.377],
-  ["M6", 74.776, 93.777],
-  ["M6", 74.776, 99.177],
-  ["M6", 74.776, 104.577],
-  ["M6", 74.776, 109.977],
-  ["M6", 74.776, 115.377],
-  ["M6", 74.776, 120.777],
-  ["M6", 74.776, 126.177],
-  ["M6", 74.776, 131.577],
-  ["M6", 74.776, 136.977]
+  ["M6", 11.223, 1.977],
+  ["M6", 11.223, 7.377],
+  ["M6", 11.223, 12.777],
+  ["M6", 11.223, 18.177],
+  ["M6", 11.223, 23.577],
+  ["M6", 11.223, 28.977],
+  ["M6", 11.223, 34.377],
+  ["M6", 11.223, 39.777],
+  ["M6", 11.223, 45.177],
+  ["M6", 11.223, 50.577],
+  ["M6", 11.223, 55.977],
+  ["M6", 11.223, 61.377],
+  ["M6", 11.223, 66.777],
+  ["M6", 11.223, 72.177],
+  ["M6", 11.223, 77.577],
+  ["M6", 11.223, 82.977],
+  ["M6", 11.223, 88.377],
+  ["M6", 11.223, 93.777],
+  ["M6", 11.223, 99.177],
+  ["M6", 11.223, 104.577],
+  ["M6", 11.223, 109.977],
+  ["M6", 11.223, 115.377],
+  ["M6", 11.223, 120.777],
+  ["M6", 11.223, 126.177],
+  ["M6", 11.223, 131.577],
+  ["M6", 11.223, 136.977],
+  ["M6", 21.527, 1.977],
+  ["M6", 21.527, 7.377],
+  ["M6", 21.527, 12.777],
+  ["M6", 21.527, 18.177],
+  ["M6", 21.527, 23.577],
+  ["M6", 21.527, 28.977],
+  ["M6", 21.527, 34.377],
+  ["M6", 21.527, 39.777],
+  ["M6", 21.527, 45.177],
+  ["M6", 21.527, 50.577],
+  ["M6", 21.527, 55.977],
+  ["M6", 21.527, 61.377],
+  ["M6", 21.527, 66.777],
+  ["M6", 21.527, 72.177],
+  ["M6", 21.527, 77.577],
+  ["M6", 21.527, 82.977],
+  ["M6", 21.527, 88.377],
+  ["M6", 21.527, 93.777],
+  ["M6", 21.527, 99.177],
+  ["M6", 21.527, 104.577],
+  ["M6", 21.527, 109.977],
+  ["M6", 21.527, 115.377],
+  ["M6", 21.527, 120.777],
+  ["M6", 21.527, 126.177],
+  ["M6", 21.527, 131.577],
+  ["M6", 21.527, 136.977],
+  ["M6", 31.831, 1.977],
+  ["M6", 31.831, 7.377],
+  ["M6", 31.831, 12.777],
+  ["M6", 31.831, 18.177],
+  ["M6", 31.831, 23.577],
+  ["M6", 31.831, 28.977],
+  ["M6", 31.831, 34.377],
+  ["M6", 31.831, 39.777],
+  ["M6", 31.831, 45.177],
+  ["M6", 31.831, 50.577],
+  ["M6", 31.831, 55.977],
+  ["M6", 31.831, 61.377],
+  ["M6", 31.831, 66.777],
+  ["M6", 31.831, 72.177],
+  ["M6", 31.831, 77.577],
+  ["M6", 31.831, 82.977],
+  ["M6", 31.831, 88.377],
+  ["M6", 31.831, 93.777],
+  ["M6", 31.831, 99.177],
+  ["M6", 31.831, 104.577],
+  ["M6", 31.831, 109.977],
+  ["M6", 31.831, 115.377],
+  ["M6", 31.831, 120.777],
+  ["M6", 31.831, 126.177],
+  ["M6", 31.831, 131.577],
+  ["M6", 31.831, 136.977],
+  ["M6", 42.135, 1.977],
+  ["M6", 42.135, 7.377],
+  ["M6", 42.135, 12.777],
+  ["M6", 42.135, 18.177],
+  ["M6", 42.135, 23.577],
+  ["M6", 42.135, 28.977],
+  ["M6", 42.135, 34.377],
+  ["M6", 42.135, 39.777],
+  ["M6", 42.135, 45.177],
+  ["M6", 42.135, 50.577],
+  ["M6", 42.135, 55.977],
+  ["M6", 42.135, 61.377],
+  ["M6", 42.135, 66.777],
+  ["M6", 42.135, 72.177],
+  ["M6", 42.135, 77.577],
+  ["M6", 42.135, 82.977],
+  ["M6", 42.135, 88.377],
+  ["M6", 42.135, 93.777],
+  ["M6", 42.135, 99.177],
+  ["M6", 42.135, 104.577],
+  ["M6", 42.135, 109.977],
+  ["M6", 42.135, 115.377],
+  ["M6", 42.135, 120.777],
+  ["M6", 42.135, 126.177],
+  ["M6", 42.135, 131.577],
+  ["M6", 42.135, 136.977],
+  ["M6", 52.439, 1.977],
+  ["M6", 52.439, 7.377],
+  ["M6", 52.439, 12.777],
+  ["M6", 52.439, 18.177],
+  ["M6", 52.439, 23.577],
+  ["M6", 52.439, 28.977],
+  ["M6", 52.439, 34.377],
+  ["M6", 52.439, 39.777],
+  ["M6", 52.439, 45.177],
+  ["M6", 52.439, 50.577],
+  ["M6", 52.439, 55.977],
+  ["M6", 52.439, 61.377],
+  ["M6", 52.439, 66.777],
+  ["M6", 52.439, 72.177],
+  ["M6", 52.439, 77.577],
+  ["M6", 52.439, 82.977],
+  ["M6", 52.439, 88.377],
+  ["M6", 52.439, 93.777],
+  ["M6", 52.439, 99.177],
+  ["M6", 52.439, 104.577],
+  ["M6", 52.439, 109.977],
+  ["M6", 52.439, 115.377],
+  ["M6", 52.439, 120.777],
+  ["M6", 52.439, 126.177],
+  ["M6", 52.439, 131.577],
+  ["M6", 52.439, 136.977],
+  ["M6", 62.743, 1.977],
+  ["M6", 62.743, 7.377],
+  ["M6", 62.743, 12.777],
+  ["M6", 62.743, 18.177],
+  ["M6", 62.743, 23.577],
+  ["M6", 62.743, 28.977],
+  ["M6", 62.743, 34.377],
+  ["M6", 62.743, 39.777],
+  ["M6", 62.743, 45.177],
+  ["M6", 62.743, 50.577],
+  ["M6", 62.743, 55.977],
+  ["M6", 62.743, 61.377],
+  ["M6", 62.743, 66.777],
+  ["M6", 62.743, 72.177],
+  ["M6", 62.743, 77.577],
+  ["M6", 62.743, 82.977],
+  ["M6", 62.743, 88.377],
+  ["M6", 62.743, 93.777],
+  ["M6", 62.743, 99.177],
+  ["M6", 62.743, 104.577],
+  ["M6", 62.743, 109.977],
+  ["M6", 62.743, 115.377],
+  ["M6", 62.743, 120.777],
+  ["M6", 62.743, 126.177],
+  ["M6", 62.743, 131.577],
+  ["M6", 62.743, 136.977],
+  ["M6", 73.047, 1.977],
+  ["M6", 73.047, 7.377],
+  ["M6", 73.047, 12.777],
+  ["M6", 73.047, 18.177],
+  ["M6", 73.047, 23.577],
+  ["M6", 73.047, 28.977],
+  ["M6", 73.047, 34.377],
+  ["M6", 73.047, 39.777],
+  ["M6", 73.047, 45.177],
+  ["M6", 73.047, 50.577],
+  ["M6", 73.047, 55.977],
+  ["M6", 73.047, 61.377],
+  ["M6", 73.047, 66.777],
+  ["M6", 73.047, 72.177],
+  ["M6", 73.047, 77.577],
+  ["M6", 73.047, 82.977],
+  ["M6", 73.047, 88.377],
+  ["M6", 73.047, 93.777],
+  ["M6", 73.047, 99.177],
+  ["M6", 73.047, 104.577],
+  ["M6", 73.047, 109.977],
+  ["M6", 73.047, 115.377],
+  ["M6", 73.047, 120.777],
+  ["M6", 73.047, 126.177],
+  ["M6", 73.047, 131.577],
+  ["M6", 73.047, 136.977]
 ]
 sources.VSS = [
-  ["M6", 1.976, 1.593],
-  ["M6", 1.976, 6.993],
-  ["M6", 1.976, 12.393],
-  ["M6", 1.976, 17.793],
-  ["M6", 1.976, 23.193],
-  ["M6", 1.976, 28.593],
-  ["M6", 1.976, 33.993],
-  ["M6", 1.976, 39.393],
-  ["M6", 1.976, 44.793],
-  ["M6", 1.976, 50.193],
-  ["M6", 1.976, 55.593],
-  ["M6", 1.976, 60.993],
-  ["M6", 1.976, 66.393],
-  ["M6", 1.976, 71.793],
-  ["M6", 1.976, 77.193],
-  ["M6", 1.976, 82.593],
-  ["M6", 1.976, 87.993],
-  ["M6", 1.976, 93.393],
-  ["M6", 1.976, 98.793],
-  ["M6", 1.976, 104.193],
-  ["M6", 1.976, 109.593],
-  ["M6", 1.976, 114.993],
-  ["M6", 1.976, 120.393],
-  ["M6", 1.976, 125.793],
-  ["M6", 1.976, 131.193],
-  ["M6", 1.976, 136.593],
-  ["M6", 12.280, 1.593],
-  ["M6", 12.280, 6.993],
-  ["M6", 12.280, 12.393],
-  ["M6", 12.280, 17.793],
-  ["M6", 12.280, 23.193],
-  ["M6", 12.280, 28.593],
-  ["M6", 12.280, 33.993],
-  ["M6", 12.280, 39.393],
-  ["M6", 12.280, 44.793],
-  ["M6", 12.280, 50.193],
-  ["M6", 12.280, 55.593],
-  ["M6", 12.280, 60.993],
-  ["M6", 12.280, 66.393],
-  ["M6", 12.280, 71.793],
-  ["M6", 12.280, 77.193],
-  ["M6", 12.280, 82.593],
-  ["M6", 12.280, 87.993],
-  ["M6", 12.280, 93.393],
-  ["M6", 12.280, 98.793],
-  ["M6", 12.280, 104.193],
-  ["M6", 12.280, 109.593],
-  ["M6", 12.280, 114.993],
-  ["M6", 12.280, 120.393],
-  ["M6", 12.280, 125.793],
-  ["M6", 12.280, 131.193],
-  ["M6", 12.280, 136.593],
-  ["M6", 22.584, 1.593],
-  ["M6", 22.584, 6.993],
-  ["M6", 22.584, 12.393],
-  ["M6", 22.584, 17.793],
-  ["M6", 22.584, 23.193],
-  ["M6", 22.584, 28.593],
-  ["M6", 22.584, 33.993],
-  ["M6", 22.584, 39.393],
-  ["M6", 22.584, 44.793],
-  ["M6", 22.584, 50.193],
-  ["M6", 22.584, 55.593],
-  ["M6", 22.584, 60.993],
-  ["M6", 22.584, 66.393],
-  ["M6", 22.584, 71.793],
-  ["M6", 22.584, 77.193],
-  ["M6", 22.584, 82.593],
-  ["M6", 22.584, 87.993],
-  ["M6", 22.584, 93.393],
-  ["M6", 22.584, 98.793],
-  ["M6", 22.584, 104.193],
-  ["M6", 22.584, 109.593],
-  ["M6", 22.584, 114.993],
-  ["M6", 22.584, 120.393],
-  ["M6", 22.584, 125.793],
-  ["M6", 22.584, 131.193],
-  ["M6", 22.584, 136.593],
-  ["M6", 32.888, 1.593],
-  ["M6", 32.888, 6.993],
-  ["M6", 32.888, 12.393],
-  ["M6", 32.888, 17.793],
-  ["M6", 32.888, 23.193],
-  ["M6", 32.888, 28.593],
-  ["M6", 32.888, 33.993],
-  ["M6", 32.888, 39.393],
-  ["M6", 32.888, 44.793],
-  ["M6", 32.888, 50.193],
-  ["M6", 32.888, 55.593],
-  ["M6", 32.888, 60.993],
-  ["M6", 32.888, 66.393],
-  ["M6", 32.888, 71.793],
-  ["M6", 32.888, 77.193],
-  ["M6", 32.888, 82.593],
-  ["M6", 32.888, 87.993],
-  ["M6", 32.888, 93.393],
-  ["M6", 32.888, 98.793],
-  ["M6", 32.888, 104.193],
-  ["M6", 32.888, 109.593],
-  ["M6", 32.888, 114.993],
-  ["M6", 32.888, 120.393],
-  ["M6", 32.888, 125.793],
-  ["M6", 32.888, 131.193],
-  ["M6", 32.888, 136.593],
-  ["M6", 43.192, 1.593],
-  ["M6", 43.192, 6.993],
-  ["M6", 43.192, 12.393],
-  ["M6", 43.192, 17.793],
-  ["M6", 43.192, 23.193],
-  ["M6", 43.192, 28.593],
-  ["M6", 43.192, 33.993],
-  ["M6", 43.192, 39.393],
-  ["M6", 43.192, 44.793],
-  ["M6", 43.192, 50.193],
-  ["M6", 43.192, 55.593],
-  ["M6", 43.192, 60.993],
-  ["M6", 43.192, 66.393],
-  ["M6", 43.192, 71.793],
-  ["M6", 43.192, 77.193],
-  ["M6", 43.192, 82.593],
-  ["M6", 43.192, 87.993],
-  ["M6", 43.192, 93.393],
-  ["M6", 43.192, 98.793],
-  ["M6", 43.192, 104.193],
-  ["M6", 43.192, 109.593],
-  ["M6", 43.192, 114.993],
-  ["M6", 43.192, 120.393],
-  ["M6", 43.192, 125.793],
-  ["M6", 43.192, 131.193],
-  ["M6", 43.192, 136.593],
-  ["M6", 53.496, 1.593],
-  ["M6", 53.496, 6.993],
-  ["M6", 53.496, 12.393],
-  ["M6", 53.496, 17.793],
-  ["M6", 53.496, 23.193],
-  ["M6", 53.496, 28.593],
-  ["M6", 53.496, 33.993],
-  ["M6", 53.496, 39.393],
-  ["M6", 53.496, 44.793],
-  ["M6", 53.496, 50.193],
-  ["M6", 53.496, 55.593],
-  ["M6", 53.496, 60.993],
-  ["M6", 53.496, 66.393],
-  ["M6", 53.496, 71.793],
-  ["M6", 53.496, 77.193],
-  ["M6", 53.496, 82.593],
-  ["M6", 53.496, 87.993],
-  ["M6", 53.496, 93.393],
-  ["M6", 53.496, 98.793],
-  ["M6", 53.496, 104.193],
-  ["M6", 53.496, 109.593],
-  ["M6", 53.496, 114.993],
-  ["M6", 53.496, 120.393],
-  ["M6", 53.496, 125.793],
-  ["M6", 53.496, 131.193],
-  ["M6", 53.496, 136.593],
-  ["M6", 63.800, 1.593],
-  ["M6", 63.800, 6.993],
-  ["M6", 63.800, 12.393],
-  ["M6", 63.800, 17.793],
-  ["M6", 63.800, 23.193],
-  ["M6", 63.800, 28.593],
-  ["M6", 63.800, 33.993],
-  ["M6", 63.800, 39.393],
-  ["M6", 63.800, 44.793],
-  ["M6", 63.800, 50.193],
-  ["M6", 63.800, 55.593],
-  ["M6", 63.800, 60.993],
-  ["M6", 63.800, 66.393],
-  ["M6", 63.800, 71.793],
-  ["M6", 63.800, 77.193],
-  ["M6", 63.800, 82.593],
-  ["M6", 63.800, 87.993],
-  ["M6", 63.800, 93.393],
-  ["M6", 63.800, 98.793],
-  ["M6", 63.800, 104.193],
-  ["M6", 63.800, 109.593],
-  ["M6", 63.800, 114.993],
-  ["M6", 63.800, 120.393],
-  ["M6", 63.800, 125.793],
-  ["M6", 63.800, 131.193],
-  ["M6", 63.800, 136.593],
-  ["M6", 74.104, 1.593],
-  ["M6", 74.104, 6.993],
-  ["M6", 74.104, 12.393],
-  ["M6", 74.104, 17.793],
-  ["M6", 74.104, 23.193],
-  ["M6", 74.104, 28.593],
-  ["M6", 74.104, 33.993],
-  ["M6", 74.104, 39.393],
-  ["M6", 74.104, 44.793],
-  ["M6", 74.104, 50.193],
-  ["M6", 74.104, 55.593],
-  ["M6", 74.104, 60.993],
-  ["M6", 74.104, 66.393],
-  ["M6", 74.104, 71.793],
-  ["M6", 74.104, 77.193],
-  ["M6", 74.104, 82.593],
-  ["M6", 74.104, 87.993],
-  ["M6", 74.104, 93.393],
-  ["M6", 74.104, 98.793],
-  ["M6", 74.104, 104.193],
-  ["M6", 74.104, 109.593],
-  ["M6", 74.104, 114.993],
-  ["M6", 74.104, 120.393],
-  ["M6", 74.104, 125.793],
-  ["M6", 74.104, 131.193],
-  ["M6", 74.104, 136.593]
+  ["M6", 10.551, 1.593],
+  ["M6", 10.551, 6.993],
+  ["M6", 10.551, 12.393],
+  ["M6", 10.551, 17.793],
+  ["M6", 10.551, 23.193],
+  ["M6", 10.551, 28.593],
+  ["M6", 10.551, 33.993],
+  ["M6", 10.551, 39.393],
+  ["M6", 10.551, 44.793],
+  ["M6", 10.551, 50.193],
+  ["M6", 10.551, 55.593],
+  ["M6", 10.551, 60.993],
+  ["M6", 10.551, 66.393],
+  ["M6", 10.551, 71.793],
+  ["M6", 10.551, 77.193],
+  ["M6", 10.551, 82.593],
+  ["M6", 10.551, 87.993],
+  ["M6", 10.551, 93.393],
+  ["M6", 10.551, 98.793],
+  ["M6", 10.551, 104.193],
+  ["M6", 10.551, 109.593],
+  ["M6", 10.551, 114.993],
+  ["M6", 10.551, 120.393],
+  ["M6", 10.551, 125.793],
+  ["M6", 10.551, 131.193],
+  ["M6", 10.551, 136.593],
+  ["M6", 20.855, 1.593],
+  ["M6", 20.855, 6.993],
+  ["M6", 20.855, 12.393],
+  ["M6", 20.855, 17.793],
+  ["M6", 20.855, 23.193],
+  ["M6", 20.855, 28.593],
+  ["M6", 20.855, 33.993],
+  ["M6", 20.855, 39.393],
+  ["M6", 20.855, 44.793],
+  ["M6", 20.855, 50.193],
+  ["M6", 20.855, 55.593],
+  ["M6", 20.855, 60.993],
+  ["M6", 20.855, 66.393],
+  ["M6", 20.855, 71.793],
+  ["M6", 20.855, 77.193],
+  ["M6", 20.855, 82.593],
+  ["M6", 20.855, 87.993],
+  ["M6", 20.855, 93.393],
+  ["M6", 20.855, 98.793],
+  ["M6", 20.855, 104.193],
+  ["M6", 20.855, 109.593],
+  ["M6", 20.855, 114.993],
+  ["M6", 20.855, 120.393],
+  ["M6", 20.855, 125.793],
+  ["M6", 20.855, 131.193],
+  ["M6", 20.855, 136.593],
+  ["M6", 31.159, 1.593],
+  ["M6", 31.159, 6.993],
+  ["M6", 31.159, 12.393],
+  ["M6", 31.159, 17.793],
+  ["M6", 31.159, 23.193],
+  ["M6", 31.159, 28.593],
+  ["M6", 31.159, 33.993],
+  ["M6", 31.159, 39.393],
+  ["M6", 31.159, 44.793],
+  ["M6", 31.159, 50.193],
+  ["M6", 31.159, 55.593],
+  ["M6", 31.159, 60.993],
+  ["M6", 31.159, 66.393],
+  ["M6", 31.159, 71.793],
+  ["M6", 31.159, 77.193],
+  ["M6", 31.159, 82.593],
+  ["M6", 31.159, 87.993],
+  ["M6", 31.159, 93.393],
+  ["M6", 31.159, 98.793],
+  ["M6", 31.159, 104.193],
+  ["M6", 31.159, 109.593],
+  ["M6", 31.159, 114.993],
+  ["M6", 31.159, 120.393],
+  ["M6", 31.159, 125.793],
+  ["M6", 31.159, 131.193],
+  ["M6", 31.159, 136.593],
+  ["M6", 41.463, 1.593],
+  ["M6", 41.463, 6.993],
+  ["M6", 41.463, 12.393],
+  ["M6", 41.463, 17.793],
+  ["M6", 41.463, 23.193],
+  ["M6", 41.463, 28.593],
+  ["M6", 41.463, 33.993],
+  ["M6", 41.463, 39.393],
+  ["M6", 41.463, 44.793],
+  ["M6", 41.463, 50.193],
+  ["M6", 41.463, 55.593],
+  ["M6", 41.463, 60.993],
+  ["M6", 41.463, 66.393],
+  ["M6", 41.463, 71.793],
+  ["M6", 41.463, 77.193],
+  ["M6", 41.463, 82.593],
+  ["M6", 41.463, 87.993],
+  ["M6", 41.463, 93.393],
+  ["M6", 41.463, 98.793],
+  ["M6", 41.463, 104.193],
+  ["M6", 41.463, 109.593],
+  ["M6", 41.463, 114.993],
+  ["M6", 41.463, 120.393],
+  ["M6", 41.463, 125.793],
+  ["M6", 41.463, 131.193],
+  ["M6", 41.463, 136.593],
+  ["M6", 51.767, 1.593],
+  ["M6", 51.767, 6.993],
+  ["M6", 51.767, 12.393],
+  ["M6", 51.767, 17.793],
+  ["M6", 51.767, 23.193],
+  ["M6", 51.767, 28.593],
+  ["M6", 51.767, 33.993],
+  ["M6", 51.767, 39.393],
+  ["M6", 51.767, 44.793],
+  ["M6", 51.767, 50.193],
+  ["M6", 51.767, 55.593],
+  ["M6", 51.767, 60.993],
+  ["M6", 51.767, 66.393],
+  ["M6", 51.767, 71.793],
+  ["M6", 51.767, 77.193],
+  ["M6", 51.767, 82.593],
+  ["M6", 51.767, 87.993],
+  ["M6", 51.767, 93.393],
+  ["M6", 51.767, 98.793],
+  ["M6", 51.767, 104.193],
+  ["M6", 51.767, 109.593],
+  ["M6", 51.767, 114.993],
+  ["M6", 51.767, 120.393],
+  ["M6", 51.767, 125.793],
+  ["M6", 51.767, 131.193],
+  ["M6", 51.767, 136.593],
+  ["M6", 62.071, 1.593],
+  ["M6", 62.071, 6.993],
+  ["M6", 62.071, 12.393],
+  ["M6", 62.071, 17.793],
+  ["M6", 62.071, 23.193],
+  ["M6", 62.071, 28.593],
+  ["M6", 62.071, 33.993],
+  ["M6", 62.071, 39.393],
+  ["M6", 62.071, 44.793],
+  ["M6", 62.071, 50.193],
+  ["M6", 62.071, 55.593],
+  ["M6", 62.071, 60.993],
+  ["M6", 62.071, 66.393],
+  ["M6", 62.071, 71.793],
+  ["M6", 62.071, 77.193],
+  ["M6", 62.071, 82.593],
+  ["M6", 62.071, 87.993],
+  ["M6", 62.071, 93.393],
+  ["M6", 62.071, 98.793],
+  ["M6", 62.071, 104.193],
+  ["M6", 62.071, 109.593],
+  ["M6", 62.071, 114.993],
+  ["M6", 62.071, 120.393],
+  ["M6", 62.071, 125.793],
+  ["M6", 62.071, 131.193],
+  ["M6", 62.071, 136.593],
+  ["M6", 72.375, 1.593],
+  ["M6", 72.375, 6.993],
+  ["M6", 72.375, 12.393],
+  ["M6", 72.375, 17.793],
+  ["M6", 72.375, 23.193],
+  ["M6", 72.375, 28.593],
+  ["M6", 72.375, 33.993],
+  ["M6", 72.375, 39.393],
+  ["M6", 72.375, 44.793],
+  ["M6", 72.375, 50.193],
+  ["M6", 72.375, 55.593],
+  ["M6", 72.375, 60.993],
+  ["M6", 72.375, 66.393],
+  ["M6", 72.375, 71.793],
+  ["M6", 72.375, 77.193],
+  ["M6", 72.375, 82.593],
+  ["M6", 72.375, 87.993],
+  ["M6", 72.375, 93.393],
+  ["M6", 72.375, 98.793],
+  ["M6", 72.375, 104.193],
+  ["M6", 72.375, 109.593],
+  ["M6", 72.375, 114.993],
+  ["M6", 72.375, 120.393],
+  ["M6", 72.375, 125.793],
+  ["M6", 72.375, 131.193],
+  ["M6", 72.375, 136.593]
 ]

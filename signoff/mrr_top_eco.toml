@@ -156,375 +156,392 @@ load_ff = 10
 # they cross its M7 straps.
 [power]
 sources.VDD = [
-  ["M7", 3.752, 10.000],
-  ["M7", 3.752, 50.000],
-  ["M7", 3.752, 90.000],
-  ["M7", 3.752, 130.000],
-  ["M7", 3.752, 170.000],
-  ["M7", 14.056, 10.000],
-  ["M7", 14.056, 50.000],
-  ["M7", 14.056, 90.000],
-  ["M7", 14.056, 130.000],
-  ["M7", 14.056, 170.000],
-  ["M7", 24.360, 10.000],
-  ["M7", 24.360, 50.000],
-  ["M7", 24.360, 90.000],
-  ["M7", 24.360, 130.000],
-  ["M7", 24.360, 170.000],
-  ["M7", 34.664, 10.000],
-  ["M7", 34.664, 50.000],
-  ["M7", 34.664, 90.000],
-  ["M7", 34.664, 130.000],
-  ["M7", 34.664, 170.000],
-  ["M7", 44.968, 10.000],
-  ["M7", 44.968, 50.000],
-  ["M7", 44.968, 90.000],
-  ["M7", 44.968, 130.000],
-  ["M7", 44.968, 170.000],
-  ["M7", 55.272, 10.000],
-  ["M7", 55.272, 50.000],
-  ["M7", 55.272, 90.000],
-  ["M7", 55.272, 130.000],
-  ["M7", 55.272, 170.000],
-  ["M7", 65.576, 10.000],
-  ["M7", 65.576, 50.000],
-  ["M7", 65.576, 90.000],
-  ["M7", 65.576, 130.000],
-  ["M7", 65.576, 170.000],
-  ["M7", 75.880, 10.000],
-  ["M7", 75.880, 50.000],
-  ["M7", 75.880, 90.000],
-  ["M7", 75.880, 130.000],
-  ["M7", 75.880, 170.000],
-  ["M7", 86.184, 10.000],
-  ["M7", 86.184, 50.000],
-  ["M7", 86.184, 90.000],
-  ["M7", 86.184, 130.000],
-  ["M7", 86.184, 170.000],
-  ["M7", 96.488, 10.000],
-  ["M7", 96.488, 50.000],
-  ["M7", 96.488, 90.000],
-  ["M7", 96.488, 130.000],
-  ["M7", 96.488, 170.000],
-  ["M7", 106.792, 10.000],
-  ["M7", 106.792, 50.000],
-  ["M7", 106.792, 90.000],
-  ["M7", 106.792, 130.000],
-  ["M7", 106.792, 170.000],
-  ["M7", 117.096, 10.000],
-  ["M7", 117.096, 50.000],
-  ["M7", 117.096, 90.000],
-  ["M7", 117.096, 130.000],
-  ["M7", 117.096, 170.000],
-  ["M7", 127.400, 10.000],
-  ["M7", 127.400, 50.000],
-  ["M7", 127.400, 90.000],
-  ["M7", 127.400, 130.000],
-  ["M7", 127.400, 170.000],
-  ["M7", 137.704, 10.000],
-  ["M7", 137.704, 50.000],
-  ["M7", 137.704, 90.000],
-  ["M7", 137.704, 130.000],
-  ["M7", 137.704, 170.000],
-  ["M7", 148.008, 10.000],
-  ["M7", 148.008, 50.000],
-  ["M7", 148.008, 90.000],
-  ["M7", 148.008, 130.000],
-  ["M7", 148.008, 170.000],
-  ["M7", 158.312, 10.000],
-  ["M7", 158.312, 50.000],
-  ["M7", 158.312, 90.000],
-  ["M7", 158.312, 130.000],
-  ["M7", 158.312, 170.000],
-  ["M7", 168.616, 10.000],
-  ["M7", 168.616, 50.000],
-  ["M7", 168.616, 90.000],
-  ["M7", 168.616, 130.000],
-  ["M7", 168.616, 170.000],
-  ["M7", 178.920, 10.000],
-  ["M7", 178.920, 50.000],
-  ["M7", 178.920, 90.000],
-  ["M7", 178.920, 130.000],
-  ["M7", 178.920, 170.000],
-  ["M7", 189.224, 10.000],
-  ["M7", 189.224, 50.000],
-  ["M7", 189.224, 90.000],
-  ["M7", 189.224, 130.000],
-  ["M7", 189.224, 170.000],
-  ["M7", 199.528, 10.000],
-  ["M7", 199.528, 50.000],
-  ["M7", 199.528, 90.000],
-  ["M7", 199.528, 130.000],
-  ["M7", 199.528, 170.000],
-  ["M7", 209.832, 10.000],
-  ["M7", 209.832, 50.000],
-  ["M7", 209.832, 90.000],
-  ["M7", 209.832, 130.000],
-  ["M7", 209.832, 170.000],
-  ["M7", 220.136, 10.000],
-  ["M7", 220.136, 50.000],
-  ["M7", 220.136, 90.000],
-  ["M7", 220.136, 130.000],
-  ["M7", 220.136, 170.000],
-  ["M7", 230.440, 10.000],
-  ["M7", 230.440, 50.000],
-  ["M7", 230.440, 90.000],
-  ["M7", 230.440, 130.000],
-  ["M7", 230.440, 170.000],
-  ["M7", 240.744, 10.000],
-  ["M7", 240.744, 50.000],
-  ["M7", 240.744, 90.000],
-  ["M7", 240.744, 130.000],
-  ["M7", 240.744, 170.000],
-  ["M7", 251.048, 10.000],
-  ["M7", 251.048, 50.000],
-  ["M7", 251.048, 90.000],
-  ["M7", 251.048, 130.000],
-  ["M7", 251.048, 170.000],
-  ["M7", 261.352, 10.000],
-  ["M7", 261.352, 50.000],
-  ["M7", 261.352, 90.000],
-  ["M7", 261.352, 130.000],
-  ["M7", 261.352, 170.000],
-  ["M7", 271.656, 10.000],
-  ["M7", 271.656, 50.000],
-  ["M7", 271.656, 90.000],
-  ["M7", 271.656, 130.000],
-  ["M7", 271.656, 170.000],
-  ["M7", 281.960, 10.000],
-  ["M7", 281.960, 50.000],
-  ["M7", 281.960, 90.000],
-  ["M7", 281.960, 130.000],
-  ["M7", 281.960, 170.000],
-  ["M7", 292.264, 10.000],
-  ["M7", 292.264, 50.000],
-  ["M7", 292.264, 90.000],
-  ["M7", 292.264, 130.000],
-  ["M7", 292.264, 170.000],
-  ["M7", 302.568, 10.000],
-  ["M7", 302.568, 50.000],
-  ["M7", 302.568, 90.000],
-  ["M7", 302.568, 130.000],
-  ["M7", 302.568, 170.000],
-  ["M7", 312.872, 10.000],
-  ["M7", 312.872, 50.000],
-  ["M7", 312.872, 90.000],
-  ["M7", 312.872, 130.000],
-  ["M7", 312.872, 170.000],
-  ["M7", 323.176, 10.000],
-  ["M7", 323.176, 50.000],
-  ["M7", 323.176, 90.000],
-  ["M7", 323.176, 130.000],
-  ["M7", 323.176, 170.000],
-  ["M7", 333.480, 10.000],
-  ["M7", 333.480, 50.000],
-  ["M7", 333.480, 90.000],
-  ["M7", 333.480, 130.000],
-  ["M7", 333.480, 170.000],
-  ["M7", 343.784, 10.000],
-  ["M7", 343.784, 50.000],
-  ["M7", 343.784, 90.000],
-  ["M7", 343.784, 130.000],
-  ["M7", 343.784, 170.000],
-  ["M7", 354.088, 10.000],
-  ["M7", 354.088, 50.000],
-  ["M7", 354.088, 90.000],
-  ["M7", 354.088, 130.000],
-  ["M7", 354.088, 170.000]
+  ["M7", 2.023, 10.000],
+  ["M7", 2.023, 50.000],
+  ["M7", 2.023, 90.000],
+  ["M7", 2.023, 130.000],
+  ["M7", 2.023, 170.000],
+  ["M7", 12.327, 10.000],
+  ["M7", 12.327, 50.000],
+  ["M7", 12.327, 90.000],
+  ["M7", 12.327, 130.000],
+  ["M7", 12.327, 170.000],
+  ["M7", 22.631, 10.000],
+  ["M7", 22.631, 50.000],
+  ["M7", 22.631, 90.000],
+  ["M7", 22.631, 130.000],
+  ["M7", 22.631, 170.000],
+  ["M7", 32.935, 10.000],
+  ["M7", 32.935, 50.000],
+  ["M7", 32.935, 90.000],
+  ["M7", 32.935, 130.000],
+  ["M7", 32.935, 170.000],
+  ["M7", 43.239, 10.000],
+  ["M7", 43.239, 50.000],
+  ["M7", 43.239, 90.000],
+  ["M7", 43.239, 130.000],
+  ["M7", 43.239, 170.000],
+  ["M7", 53.543, 10.000],
+  ["M7", 53.543, 50.000],
+  ["M7", 53.543, 90.000],
+  ["M7", 53.543, 130.000],
+  ["M7", 53.543, 170.000],
+  ["M7", 63.847, 10.000],
+  ["M7", 63.847, 50.000],
+  ["M7", 63.847, 90.000],
+  ["M7", 63.847, 130.000],
+  ["M7", 63.847, 170.000],
+  ["M7", 74.151, 10.000],
+  ["M7", 74.151, 50.000],
+  ["M7", 74.151, 90.000],
+  ["M7", 74.151, 130.000],
+  ["M7", 74.151, 170.000],
+  ["M7", 84.455, 10.000],
+  ["M7", 84.455, 50.000],
+  ["M7", 84.455, 90.000],
+  ["M7", 84.455, 130.000],
+  ["M7", 84.455, 170.000],
+  ["M7", 88.976, 10.000],
+  ["M7", 88.976, 50.000],
+  ["M7", 88.976, 90.000],
+  ["M7", 88.976, 130.000],
+  ["M7", 94.759, 10.000],
+  ["M7", 94.759, 50.000],
+  ["M7", 94.759, 90.000],
+  ["M7", 94.759, 130.000],
+  ["M7", 94.759, 170.000],
+  ["M7", 105.063, 10.000],
+  ["M7", 105.063, 50.000],
+  ["M7", 105.063, 90.000],
+  ["M7", 105.063, 130.000],
+  ["M7", 105.063, 170.000],
+  ["M7", 115.367, 10.000],
+  ["M7", 115.367, 50.000],
+  ["M7", 115.367, 90.000],
+  ["M7", 115.367, 130.000],
+  ["M7", 115.367, 170.000],
+  ["M7", 125.671, 10.000],
+  ["M7", 125.671, 50.000],
+  ["M7", 125.671, 90.000],
+  ["M7", 125.671, 130.000],
+  ["M7", 125.671, 170.000],
+  ["M7", 135.975, 10.000],
+  ["M7", 135.975, 50.000],
+  ["M7", 135.975, 90.000],
+  ["M7", 135.975, 130.000],
+  ["M7", 135.975, 170.000],
+  ["M7", 146.279, 10.000],
+  ["M7", 146.279, 50.000],
+  ["M7", 146.279, 90.000],
+  ["M7", 146.279, 130.000],
+  ["M7", 146.279, 170.000],
+  ["M7", 156.583, 10.000],
+  ["M7", 156.583, 50.000],
+  ["M7", 156.583, 90.000],
+  ["M7", 156.583, 130.000],
+  ["M7", 156.583, 170.000],
+  ["M7", 166.887, 10.000],
+  ["M7", 166.887, 50.000],
+  ["M7", 166.887, 90.000],
+  ["M7", 166.887, 130.000],
+  ["M7", 166.887, 170.000],
+  ["M7", 177.191, 10.000],
+  ["M7", 177.191, 50.000],
+  ["M7", 177.191, 90.000],
+  ["M7", 177.191, 130.000],
+  ["M7", 177.191, 170.000],
+  ["M7", 181.712, 10.000],
+  ["M7", 181.712, 50.000],
+  ["M7", 181.712, 90.000],
+  ["M7", 181.712, 130.000],
+  ["M7", 187.495, 10.000],
+  ["M7", 187.495, 50.000],
+  ["M7", 187.495, 90.000],
+  ["M7", 187.495, 130.000],
+  ["M7", 187.495, 170.000],
+  ["M7", 197.799, 10.000],
+  ["M7", 197.799, 50.000],
+  ["M7", 197.799, 90.000],
+  ["M7", 197.799, 130.000],
+  ["M7", 197.799, 170.000],
+  ["M7", 208.103, 10.000],
+  ["M7", 208.103, 50.000],
+  ["M7", 208.103, 90.000],
+  ["M7", 208.103, 130.000],
+  ["M7", 208.103, 170.000],
+  ["M7", 218.407, 10.000],
+  ["M7", 218.407, 50.000],
+  ["M7", 218.407, 90.000],
+  ["M7", 218.407, 130.000],
+  ["M7", 218.407, 170.000],
+  ["M7", 228.711, 10.000],
+  ["M7", 228.711, 50.000],
+  ["M7", 228.711, 90.000],
+  ["M7", 228.711, 130.000],
+  ["M7", 228.711, 170.000],
+  ["M7", 239.015, 10.000],
+  ["M7", 239.015, 50.000],
+  ["M7", 239.015, 90.000],
+  ["M7", 239.015, 130.000],
+  ["M7", 239.015, 170.000],
+  ["M7", 249.319, 10.000],
+  ["M7", 249.319, 50.000],
+  ["M7", 249.319, 90.000],
+  ["M7", 249.319, 130.000],
+  ["M7", 249.319, 170.000],
+  ["M7", 259.623, 10.000],
+  ["M7", 259.623, 50.000],
+  ["M7", 259.623, 90.000],
+  ["M7", 259.623, 130.000],
+  ["M7", 259.623, 170.000],
+  ["M7", 269.927, 10.000],
+  ["M7", 269.927, 50.000],
+  ["M7", 269.927, 90.000],
+  ["M7", 269.927, 130.000],
+  ["M7", 269.927, 170.000],
+  ["M7", 274.448, 10.000],
+  ["M7", 274.448, 50.000],
+  ["M7", 274.448, 90.000],
+  ["M7", 274.448, 130.000],
+  ["M7", 280.231, 10.000],
+  ["M7", 280.231, 50.000],
+  ["M7", 280.231, 90.000],
+  ["M7", 280.231, 130.000],
+  ["M7", 280.231, 170.000],
+  ["M7", 290.535, 10.000],
+  ["M7", 290.535, 50.000],
+  ["M7", 290.535, 90.000],
+  ["M7", 290.535, 130.000],
+  ["M7", 290.535, 170.000],
+  ["M7", 300.839, 10.000],
+  ["M7", 300.839, 50.000],
+  ["M7", 300.839, 90.000],
+  ["M7", 300.839, 130.000],
+  ["M7", 300.839, 170.000],
+  ["M7", 311.143, 10.000],
+  ["M7", 311.143, 50.000],
+  ["M7", 311.143, 90.000],
+  ["M7", 311.143, 130.000],
+  ["M7", 311.143, 170.000],
+  ["M7", 321.447, 10.000],
+  ["M7", 321.447, 50.000],
+  ["M7", 321.447, 90.000],
+  ["M7", 321.447, 130.000],
+  ["M7", 321.447, 170.000],
+  ["M7", 331.751, 10.000],
+  ["M7", 331.751, 50.000],
+  ["M7", 331.751, 90.000],
+  ["M7", 331.751, 130.000],
+  ["M7", 331.751, 170.000],
+  ["M7", 342.055, 10.000],
+  ["M7", 342.055, 50.000],
+  ["M7", 342.055, 90.000],
+  ["M7", 342.055, 130.000],
+  ["M7", 342.055, 170.000],
+  ["M7", 352.359, 10.000],
+  ["M7", 352.359, 50.000],
+  ["M7", 352.359, 90.000],
+  ["M7", 352.359, 130.000],
+  ["M7", 352.359, 170.000],
+  ["M7", 362.663, 10.000],
+  ["M7", 362.663, 50.000],
+  ["M7", 362.663, 90.000],
+  ["M7", 362.663, 130.000],
+  ["M7", 362.663, 170.000]
 ]
 sources.VSS = [
-  ["M7", 3.080, 30.000],
-  ["M7", 3.080, 70.000],
-  ["M7", 3.080, 110.000],
-  ["M7", 3.080, 150.000],
-  ["M7", 3.080, 190.000],
-  ["M7", 13.384, 30.000],
-  ["M7", 13.384, 70.000],
-  ["M7", 13.384, 110.000],
-  ["M7", 13.384, 150.000],
-  ["M7", 13.384, 190.000],
-  ["M7", 23.688, 30.000],
-  ["M7", 23.688, 70.000],
-  ["M7", 23.688, 110.000],
-  ["M7", 23.688, 150.000],
-  ["M7", 23.688, 190.000],
-  ["M7", 33.992, 30.000],
-  ["M7", 33.992, 70.000],
-  ["M7", 33.992, 110.000],
-  ["M7", 33.992, 150.000],
-  ["M7", 33.992, 190.000],
-  ["M7", 44.296, 30.000],
-  ["M7", 44.296, 70.000],
-  ["M7", 44.296, 110.000],
-  ["M7", 44.296, 150.000],
-  ["M7", 44.296, 190.000],
-  ["M7", 54.600, 30.000],
-  ["M7", 54.600, 70.000],
-  ["M7", 54.600, 110.000],
-  ["M7", 54.600, 150.000],
-  ["M7", 54.600, 190.000],
-  ["M7", 64.904, 30.000],
-  ["M7", 64.904, 70.000],
-  ["M7", 64.904, 110.000],
-  ["M7", 64.904, 150.000],
-  ["M7", 64.904, 190.000],
-  ["M7", 75.208, 30.000],
-  ["M7", 75.208, 70.000],
-  ["M7", 75.208, 110.000],
-  ["M7", 75.208, 150.000],
-  ["M7", 75.208, 190.000],
-  ["M7", 85.512, 30.000],
-  ["M7", 85.512, 70.000],
-  ["M7", 85.512, 110.000],
-  ["M7", 85.512, 150.000],
-  ["M7", 85.512, 190.000],
-  ["M7", 89.296, 30.000],
-  ["M7", 89.296, 70.000],
-  ["M7", 89.296, 110.000],
-  ["M7", 89.296, 150.000],
-  ["M7", 95.816, 30.000],
-  ["M7", 95.816, 70.000],
-  ["M7", 95.816, 110.000],
-  ["M7", 95.816, 150.000],
-  ["M7", 95.816, 190.000],
-  ["M7", 106.120, 30.000],
-  ["M7", 106.120, 70.000],
-  ["M7", 106.120, 110.000],
-  ["M7", 106.120, 150.000],
-  ["M7", 106.120, 190.000],
-  ["M7", 116.424, 30.000],
-  ["M7", 116.424, 70.000],
-  ["M7", 116.424, 110.000],
-  ["M7", 116.424, 150.000],
-  ["M7", 116.424, 190.000],
-  ["M7", 126.728, 30.000],
-  ["M7", 126.728, 70.000],
-  ["M7", 126.728, 110.000],
-  ["M7", 126.728, 150.000],
-  ["M7", 126.728, 190.000],
-  ["M7", 137.032, 30.000],
-  ["M7", 137.032, 70.000],
-  ["M7", 137.032, 110.000],
-  ["M7", 137.032, 150.000],
-  ["M7", 137.032, 190.000],
-  ["M7", 147.336, 30.000],
-  ["M7", 147.336, 70.000],
-  ["M7", 147.336, 110.000],
-  ["M7", 147.336, 150.000],
-  ["M7", 147.336, 190.000],
-  ["M7", 157.640, 30.000],
-  ["M7", 157.640, 70.000],
-  ["M7", 157.640, 110.000],
-  ["M7", 157.640, 150.000],
-  ["M7", 157.640, 190.000],
-  ["M7", 167.944, 30.000],
-  ["M7", 167.944, 70.000],
-  ["M7", 167.944, 110.000],
-  ["M7", 167.944, 150.000],
-  ["M7", 167.944, 190.000],
-  ["M7", 178.248, 30.000],
-  ["M7", 178.248, 70.000],
-  ["M7", 178.248, 110.000],
-  ["M7", 178.248, 150.000],
-  ["M7", 178.248, 190.000],
-  ["M7", 182.032, 30.000],
-  ["M7", 182.032, 70.000],
-  ["M7", 182.032, 110.000],
-  ["M7", 182.032, 150.000],
-  ["M7", 188.552, 30.000],
-  ["M7", 188.552, 70.000],
-  ["M7", 188.552, 110.000],
-  ["M7", 188.552, 150.000],
-  ["M7", 188.552, 190.000],
-  ["M7", 198.856, 30.000],
-  ["M7", 198.856, 70.000],
-  ["M7", 198.856, 110.000],
-  ["M7", 198.856, 150.000],
-  ["M7", 198.856, 190.000],
-  ["M7", 209.160, 30.000],
-  ["M7", 209.160, 70.000],
-  ["M7", 209.160, 110.000],
-  ["M7", 209.160, 150.000],
-  ["M7", 209.160, 190.000],
-  ["M7", 219.464, 30.000],
-  ["M7", 219.464, 70.000],
-  ["M7", 219.464, 110.000],
-  ["M7", 219.464, 150.000],
-  ["M7", 219.464, 190.000],
-  ["M7", 229.768, 30.000],
-  ["M7", 229.768, 70.000],
-  ["M7", 229.768, 110.000],
-  ["M7", 229.768, 150.000],
-  ["M7", 229.768, 190.000],
-  ["M7", 240.072, 30.000],
-  ["M7", 240.072, 70.000],
-  ["M7", 240.072, 110.000],
-  ["M7", 240.072, 150.000],
-  ["M7", 240.072, 190.000],
-  ["M7", 250.376, 30.000],
-  ["M7", 250.376, 70.000],
-  ["M7", 250.376, 110.000],
-  ["M7", 250.376, 150.000],
-  ["M7", 250.376, 190.000],
-  ["M7", 260.680, 30.000],
-  ["M7", 260.680, 70.000],
-  ["M7", 260.680, 110.000],
-  ["M7", 260.680, 150.000],
-  ["M7", 260.680, 190.000],
-  ["M7", 270.984, 30.000],
-  ["M7", 270.984, 70.000],
-  ["M7", 270.984, 110.000],
-  ["M7", 270.984, 150.000],
-  ["M7", 270.984, 190.000],
-  ["M7", 274.768, 30.000],
-  ["M7", 274.768, 70.000],
-  ["M7", 274.768, 110.000],
-  ["M7", 274.768, 150.000],
-  ["M7", 281.288, 30.000],
-  ["M7", 281.288, 70.000],
-  ["M7", 281.288, 110.000],
-  ["M7", 281.288, 150.000],
-  ["M7", 281.288, 190.000],
-  ["M7", 291.592, 30.000],
-  ["M7", 291.592, 70.000],
-  ["M7", 291.592, 110.000],
-  ["M7", 291.592, 150.000],
-  ["M7", 291.592, 190.000],
-  ["M7", 301.896, 30.000],
-  ["M7", 301.896, 70.000],
-  ["M7", 301.896, 110.000],
-  ["M7", 301.896, 150.000],
-  ["M7", 301.896, 190.000],
-  ["M7", 312.200, 30.000],
-  ["M7", 312.200, 70.000],
-  ["M7", 312.200, 110.000],
-  ["M7", 312.200, 150.000],
-  ["M7", 312.200, 190.000],
-  ["M7", 322.504, 30.000],
-  ["M7", 322.504, 70.000],
-  ["M7", 322.504, 110.000],
-  ["M7", 322.504, 150.000],
-  ["M7", 322.504, 190.000],
-  ["M7", 332.808, 30.000],
-  ["M7", 332.808, 70.000],
-  ["M7", 332.808, 110.000],
-  ["M7", 332.808, 150.000],
-  ["M7", 332.808, 190.000],
-  ["M7", 343.112, 30.000],
-  ["M7", 343.112, 70.000],
-  ["M7", 343.112, 110.000],
-  ["M7", 343.112, 150.000],
-  ["M7", 343.112, 190.000],
-  ["M7", 353.416, 30.000],
-  ["M7", 353.416, 70.000],
-  ["M7", 353.416, 110.000],
-  ["M7", 353.416, 150.000],
-  ["M7", 353.416, 190.000],
-  ["M7", 363.720, 30.000],
-  ["M7", 363.720, 70.000],
-  ["M7", 363.720, 110.000],
-  ["M7", 363.720, 150.000],
-  ["M7", 363.720, 190.000]
+  ["M7", 1.351, 30.000],
+  ["M7", 1.351, 70.000],
+  ["M7", 1.351, 110.000],
+  ["M7", 1.351, 150.000],
+  ["M7", 1.351, 190.000],
+  ["M7", 11.655, 30.000],
+  ["M7", 11.655, 70.000],
+  ["M7", 11.655, 110.000],
+  ["M7", 11.655, 150.000],
+  ["M7", 11.655, 190.000],
+  ["M7", 21.959, 30.000],
+  ["M7", 21.959, 70.000],
+  ["M7", 21.959, 110.000],
+  ["M7", 21.959, 150.000],
+  ["M7", 21.959, 190.000],
+  ["M7", 32.263, 30.000],
+  ["M7", 32.263, 70.000],
+  ["M7", 32.263, 110.000],
+  ["M7", 32.263, 150.000],
+  ["M7", 32.263, 190.000],
+  ["M7", 42.567, 30.000],
+  ["M7", 42.567, 70.000],
+  ["M7", 42.567, 110.000],
+  ["M7", 42.567, 150.000],
+  ["M7", 42.567, 190.000],
+  ["M7", 52.871, 30.000],
+  ["M7", 52.871, 70.000],
+  ["M7", 52.871, 110.000],
+  ["M7", 52.871, 150.000],
+  ["M7", 52.871, 190.000],
+  ["M7", 63.175, 30.000],
+  ["M7", 63.175, 70.000],
+  ["M7", 63.175, 110.000],
+  ["M7", 63.175, 150.000],
+  ["M7", 63.175, 190.000],
+  ["M7", 73.479, 30.000],
+  ["M7", 73.479, 70.000],
+  ["M7", 73.479, 110.000],
+  ["M7", 73.479, 150.000],
+  ["M7", 73.479, 190.000],
+  ["M7", 83.783, 30.000],
+  ["M7", 83.783, 70.000],
+  ["M7", 83.783, 110.000],
+  ["M7", 83.783, 150.000],
+  ["M7", 83.783, 190.000],
+  ["M7", 89.680, 30.000],
+  ["M7", 89.680, 70.000],
+  ["M7", 89.680, 110.000],
+  ["M7", 89.680, 150.000],
+  ["M7", 94.087, 30.000],
+  ["M7", 94.087, 70.000],
+  ["M7", 94.087, 110.000],
+  ["M7", 94.087, 150.000],
+  ["M7", 94.087, 190.000],
+  ["M7", 104.391, 30.000],
+  ["M7", 104.391, 70.000],
+  ["M7", 104.391, 110.000],
+  ["M7", 104.391, 150.000],
+  ["M7", 104.391, 190.000],
+  ["M7", 114.695, 30.000],
+  ["M7", 114.695, 70.000],
+  ["M7", 114.695, 110.000],
+  ["M7", 114.695, 150.000],
+  ["M7", 114.695, 190.000],
+  ["M7", 124.999, 30.000],
+  ["M7", 124.999, 70.000],
+  ["M7", 124.999, 110.000],
+  ["M7", 124.999, 150.000],
+  ["M7", 124.999, 190.000],
+  ["M7", 135.303, 30.000],
+  ["M7", 135.303, 70.000],
+  ["M7", 135.303, 110.000],
+  ["M7", 135.303, 150.000],
+  ["M7", 135.303, 190.000],
+  ["M7", 145.607, 30.000],
+  ["M7", 145.607, 70.000],
+  ["M7", 145.607, 110.000],
+  ["M7", 145.607, 150.000],
+  ["M7", 145.607, 190.000],
+  ["M7", 155.911, 30.000],
+  ["M7", 155.911, 70.000],
+  ["M7", 155.911, 110.000],
+  ["M7", 155.911, 150.000],
+  ["M7", 155.911, 190.000],
+  ["M7", 166.215, 30.000],
+  ["M7", 166.215, 70.000],
+  ["M7", 166.215, 110.000],
+  ["M7", 166.215, 150.000],
+  ["M7", 166.215, 190.000],
+  ["M7", 176.519, 30.000],
+  ["M7", 176.519, 70.000],
+  ["M7", 176.519, 110.000],
+  ["M7", 176.519, 150.000],
+  ["M7", 176.519, 190.000],
+  ["M7", 182.416, 30.000],
+  ["M7", 182.416, 70.000],
+  ["M7", 182.416, 110.000],
+  ["M7", 182.416, 150.000],
+  ["M7", 186.823, 30.000],
+  ["M7", 186.823, 70.000],
+  ["M7", 186.823, 110.000],
+  ["M7", 186.823, 150.000],
+  ["M7", 186.823, 190.000],
+  ["M7", 197.127, 30.000],
+  ["M7", 197.127, 70.000],
+  ["M7", 197.127, 110.000],
+  ["M7", 197.127, 150.000],
+  ["M7", 197.127, 190.000],
+  ["M7", 207.431, 30.000],
+  ["M7", 207.431, 70.000],
+  ["M7", 207.431, 110.000],
+  ["M7", 207.431, 150.000],
+  ["M7", 207.431, 190.000],
+  ["M7", 217.735, 30.000],
+  ["M7", 217.735, 70.000],
+  ["M7", 217.735, 110.000],
+  ["M7", 217.735, 150.000],
+  ["M7", 217.735, 190.000],
+  ["M7", 228.039, 30.000],
+  ["M7", 228.039, 70.000],
+  ["M7", 228.039, 110.000],
+  ["M7", 228.039, 150.000],
+  ["M7", 228.039, 190.000],
+  ["M7", 238.343, 30.000],
+  ["M7", 238.343, 70.000],
+  ["M7", 238.343, 110.000],
+  ["M7", 238.343, 150.000],
+  ["M7", 238.343, 190.000],
+  ["M7", 248.647, 30.000],
+  ["M7", 248.647, 70.000],
+  ["M7", 248.647, 110.000],
+  ["M7", 248.647, 150.000],
+  ["M7", 248.647, 190.000],
+  ["M7", 258.951, 30.000],
+  ["M7", 258.951, 70.000],
+  ["M7", 258.951, 110.000],
+  ["M7", 258.951, 150.000],
+  ["M7", 258.951, 190.000],
+  ["M7", 269.255, 30.000],
+  ["M7", 269.255, 70.000],
+  ["M7", 269.255, 110.000],
+  ["M7", 269.255, 150.000],
+  ["M7", 269.255, 190.000],
+  ["M7", 275.152, 30.000],
+  ["M7", 275.152, 70.000],
+  ["M7", 275.152, 110.000],
+  ["M7", 275.152, 150.000],
+  ["M7", 279.559, 30.000],
+  ["M7", 279.559, 70.000],
+  ["M7", 279.559, 110.000],
+  ["M7", 279.559, 150.000],
+  ["M7", 279.559, 190.000],
+  ["M7", 289.863, 30.000],
+  ["M7", 289.863, 70.000],
+  ["M7", 289.863, 110.000],
+  ["M7", 289.863, 150.000],
+  ["M7", 289.863, 190.000],
+  ["M7", 300.167, 30.000],
+  ["M7", 300.167, 70.000],
+  ["M7", 300.167, 110.000],
+  ["M7", 300.167, 150.000],
+  ["M7", 300.167, 190.000],
+  ["M7", 310.471, 30.000],
+  ["M7", 310.471, 70.000],
+  ["M7", 310.471, 110.000],
+  ["M7", 310.471, 150.000],
+  ["M7", 310.471, 190.000],
+  ["M7", 320.775, 30.000],
+  ["M7", 320.775, 70.000],
+  ["M7", 320.775, 110.000],
+  ["M7", 320.775, 150.000],
+  ["M7", 320.775, 190.000],
+  ["M7", 331.079, 30.000],
+  ["M7", 331.079, 70.000],
+  ["M7", 331.079, 110.000],
+  ["M7", 331.079, 150.000],
+  ["M7", 331.079, 190.000],
+  ["M7", 341.383, 30.000],
+  ["M7", 341.383, 70.000],
+  ["M7", 341.383, 110.000],
+  ["M7", 341.383, 150.000],
+  ["M7", 341.383, 190.000],
+  ["M7", 351.687, 30.000],
+  ["M7", 351.687, 70.000],
+  ["M7", 351.687, 110.000],
+  ["M7", 351.687, 150.000],
+  ["M7", 351.687, 190.000],
+  ["M7", 361.991, 30.000],
+  ["M7", 361.991, 70.000],
+  ["M7", 361.991, 110.000],
+  ["M7", 361.991, 150.000],
+  ["M7", 361.991, 190.000]
 ]
 
 # ----------------------------------------------------------------------------
