@@ -35,19 +35,19 @@ mrr_slice_eco,wire_length_um,153562
 mrr_top,bench_cycles,156009
 mrr_top,bench_latency_cycles,9
 mrr_top,bench_lookups_per_cycle,4
-mrr_top,cell_area_um2,2932.33
-mrr_top,core_area_um2,74110.3
-mrr_top,die_area_um2,75351.8
+mrr_top,cell_area_um2,2360.46
+mrr_top,core_area_um2,71719.6
+mrr_top,die_area_um2,72935
 mrr_top,excepted_endpoints,354
 mrr_top,exceptions,14
-mrr_top,hold_slack_ns,0.005836
+mrr_top,hold_slack_ns,0.002447
 mrr_top,max_delays_ns,0.941
 mrr_top,period_ns,0.941
-mrr_top,power_mw,222.889
-mrr_top,setup_slack_ns,0.058287
-mrr_top,synth_cells,10984
+mrr_top,power_mw,222.34
+mrr_top,setup_slack_ns,0.083284
+mrr_top,synth_cells,11017
 mrr_top,timed_endpoints,16753
-mrr_top,wire_length_um,220410
+mrr_top,wire_length_um,212029
 mrr_top_eco,bench_cycles,156009
 mrr_top_eco,bench_latency_cycles,9
 mrr_top_eco,bench_lookups_per_cycle,4
