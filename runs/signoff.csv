@@ -18,20 +18,20 @@ mrr_slice,wire_length_um,144039
 mrr_slice_eco,bench_cycles,156009
 mrr_slice_eco,bench_latency_cycles,9
 mrr_slice_eco,bench_lookups_per_cycle,4
-mrr_slice_eco,cell_area_um2,3061.13
-mrr_slice_eco,core_area_um2,9469.48
-mrr_slice_eco,die_area_um2,12399.8
-mrr_slice_eco,eco_cells,108
+mrr_slice_eco,cell_area_um2,2714.87
+mrr_slice_eco,core_area_um2,8757.04
+mrr_slice_eco,die_area_um2,11676.1
+mrr_slice_eco,eco_cells,103
 mrr_slice_eco,excepted_endpoints,6
 mrr_slice_eco,exceptions,4
-mrr_slice_eco,hold_slack_ns,0.011193
+mrr_slice_eco,hold_slack_ns,0.011721
 mrr_slice_eco,max_delays_ns,0.941
 mrr_slice_eco,period_ns,0.941
-mrr_slice_eco,power_mw,45.7961
-mrr_slice_eco,setup_slack_ns,0.139425
+mrr_slice_eco,power_mw,45.7601
+mrr_slice_eco,setup_slack_ns,0.124212
 mrr_slice_eco,synth_cells,14670
 mrr_slice_eco,timed_endpoints,17550
-mrr_slice_eco,wire_length_um,153562
+mrr_slice_eco,wire_length_um,145440
 mrr_top,bench_cycles,156009
 mrr_top,bench_latency_cycles,9
 mrr_top,bench_lookups_per_cycle,4
