@@ -51,17 +51,17 @@ mrr_top,wire_length_um,212029
 mrr_top_eco,bench_cycles,156009
 mrr_top_eco,bench_latency_cycles,9
 mrr_top_eco,bench_lookups_per_cycle,4
-mrr_top_eco,cell_area_um2,2932.33
-mrr_top_eco,core_area_um2,74110.3
-mrr_top_eco,die_area_um2,75351.8
+mrr_top_eco,cell_area_um2,2360.46
+mrr_top_eco,core_area_um2,71719.6
+mrr_top_eco,die_area_um2,72935
 mrr_top_eco,eco_cells,0
 mrr_top_eco,excepted_endpoints,354
 mrr_top_eco,exceptions,14
-mrr_top_eco,hold_slack_ns,0.005726
+mrr_top_eco,hold_slack_ns,0.002447
 mrr_top_eco,max_delays_ns,0.941
 mrr_top_eco,period_ns,0.941
-mrr_top_eco,power_mw,222.909
-mrr_top_eco,setup_slack_ns,0.052797
-mrr_top_eco,synth_cells,10984
+mrr_top_eco,power_mw,222.357
+mrr_top_eco,setup_slack_ns,0.082699
+mrr_top_eco,synth_cells,11017
 mrr_top_eco,timed_endpoints,16753
-mrr_top_eco,wire_length_um,220410
+mrr_top_eco,wire_length_um,212029
