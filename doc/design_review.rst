@@ -14,8 +14,9 @@ changes, and against its budgets. Each finding below was shown by a failing
 case and changed the plan. The findings R2-1 to R2-3 come from a second
 reading of the plan, and R3-1 to R3-6 from a review of the signed-off
 layouts and their tests before the ECO. The findings E-1 to E-3 come from the
-same review of the atomic quiesce change, and R4-1 and R4-2 from the
-sign-off of release 1.1.
+same review of the atomic quiesce change, R4-1 and R4-2 from the
+sign-off of release 1.1, and R5-1 to R5-4 from the trial layouts of release
+1.2, which changed the clock plan and the port budgets.
 
 1 Findings
 ==========
@@ -311,6 +312,43 @@ testbench.
      - ``make signoff`` builds every layout first and then runs the four
        sign-off configurations one after another, with nothing beside them.
      - Sign-off ``bench`` (``rtl_simulation_s``).
+   * - R5-1
+     - With each SRAM clocked ahead of its flops, the first trials put a
+       top SRAM at 484.5 ps and slice SRAMs at 485.1 ps at SS, outside the
+       490 to 590 ps window, and a slice clock pin trimmed 13 ps short of
+       its aim left 96.9 ps of skew.
+     - Medium
+     - The slice's SRAMs lead its mean flop by 32 ps and the top's lead its
+       registers by 20 ps (SS, placement estimates), the top's fed two levels
+       above the leaves, and the slice pin aim sits in the window's middle.
+     - ``make check-clock-tree``: 503.6 to 579.1 ps, skew 75.4 ps (run 018).
+   * - R5-2
+     - The update bus's hold budget of 0 ps asked for hold cells on 298
+       slice inputs that the flat timing does not need (29 ps of launch at
+       FF), and the sign-off's constraint check refused the 15 ps budget
+       while the configuration stated 0.
+     - Low
+     - The SDC and both slice configurations state 15 ps in both modes, and
+       the specification, section 9, gives the derivation. The request
+       ports, launched up to 8 ps before the slice's mean, keep 0 ps and
+       their hold cells.
+     - Sign-off ``sdc``; ``make check-flat-timing`` at FF.
+   * - R5-3
+     - On the narrower slice the ECO stage placed the new control flop
+       between the update port and the admit queue, and the admit loop of
+       the atomic quiesce revision fell to +106.3 ps against +150 ps.
+     - Medium
+     - A new register is placed by the cells that it drives, and the
+       slice's ECO repair aims at 95 ps on placement estimates.
+     - ``make admit-loop``: +218.1 ps in run 018.
+   * - R5-4
+     - Without the top's hold padding, ``reg_rst_n`` missed hold in shift
+       by 13.3 ps at SS into its synchroniser, and ``rst_n`` met logic with
+       no port buffer.
+     - Medium
+     - The top's routed edits put two buffers after ``reg_rst_n`` and one
+       after ``rst_n``, as the slice does for its reset.
+     - Sign-off ``slack`` and ``electrical`` at the top.
    * - E-1
      - With ``ATOMIC_QUIESCE`` at 1, a read outside the range queued behind
        a held atomic waits for the whole batch, about 120 cycles for 16

@@ -642,7 +642,7 @@ slice's mean flop, so that the SRAM captures before the launching flop's
 data changes. The lead is what the die's insertion window leaves beside the
 spread of the flops. The top's SRAMs run 20 ps ahead of the top's registers
 in the same way. Run 018 places 170 hold cells at the SRAM inputs of a slice
-and 32 at the top's. The 6 um band in front of each pin edge stays, for the
+and 31 at the top's. The 6 um band in front of each pin edge stays, for the
 ECO and for the repair of a later revision.
 
 **Cell counts.** At ``FANOUT`` 8, its largest allowed value, a slice placed
@@ -662,8 +662,8 @@ first cut, the placed cells of both releases and the corrected plan.
 Level   First cut      Release 1.1      Release 1.2      Corrected plan
 ======  =============  ===============  ===============  ===============
 Slice   25,000         20,555           16,627           16,700
-Top     14,000         19,603           13,375           13,400
-Design  114,000        101,823          79,883           80,200
+Top     14,000         19,603           13,341           13,400
+Design  114,000        101,823          79,849           80,200
 ======  =============  ===============  ===============  ===============
 
 **IR drop.** The 3% a rail is 18.9 mV at 0.63 V, and is shared 1% (6.3 mV) in
