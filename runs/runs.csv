@@ -39,3 +39,11 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 017,2cbebcc,mrr_top,release,58.3,0.0,5.8,0,0,74110.3,19603,signoff run --release: SIGNOFF PASS
 017,2cbebcc,mrr_slice_eco,release,139.4,0.0,11.2,0,0,11762.6,20620,signoff run --release: SIGNOFF PASS
 017,2cbebcc,mrr_top_eco,release,52.8,0.0,5.7,0,0,74110.3,19603,signoff run --release: SIGNOFF PASS
+018,624bf92,mrr_slice,signoff,125.3,0.0,7.2,0,0,8757.0,16627,make signoff from a clean clone: SIGNOFF PASS; SIGNOFF_JOBS=4; testbench runs 34.6 s alone; 461 hold cells
+018,624bf92,mrr_top,signoff,83.3,0.0,2.4,0,0,71719.6,13341,SIGNOFF PASS; IR 1.66%; 147 hold cells and 1367 repair buffers; testbench runs 41.6 s (beside a release run)
+018,624bf92,mrr_slice_eco,signoff,124.2,0.0,11.7,0,0,8757.0,16687,SIGNOFF PASS; 103 cells added; admit loop +218.1 ps; testbench runs 39.9 s (beside a release run)
+018,624bf92,mrr_top_eco,signoff,82.7,0.0,2.4,0,0,71719.6,13341,SIGNOFF PASS; layout of the base top with the ECO slice; testbench runs 45.3 s (beside a release run)
+019,abd0214,mrr_slice,release,125.3,0.0,7.2,0,0,8757.0,16627,signoff run --release: SIGNOFF PASS; record compared
+019,48fe1ad,mrr_top,release,83.3,0.0,2.4,0,0,71719.6,13341,signoff run --release: SIGNOFF PASS
+019,ade99c1,mrr_slice_eco,release,124.2,0.0,11.7,0,0,8757.0,16687,signoff run --release: SIGNOFF PASS
+019,75d7f73,mrr_top_eco,release,82.7,0.0,2.4,0,0,71719.6,13341,signoff run --release: SIGNOFF PASS
