@@ -25,6 +25,12 @@ foreach block $flow_blocks {
 }
 read_liberty {*}$kit_macro_libs
 
+# A revision that must fit the spare cells is mapped onto their types alone
+if {[info exists ::env(FLOW_CELL_SET)] && $::env(FLOW_CELL_SET) eq "spare"} {
+  set_dont_use *
+  unset_dont_use $kit_spare_map_cells
+}
+
 set libraries [open $build/libraries.txt w]
 foreach lib [concat $kit_libs_slow [lmap block $flow_blocks { string cat $build/../$block/views/${block}_slow.lib }] $kit_macro_libs] {
   puts $libraries $lib
