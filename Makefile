@@ -53,7 +53,7 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/floorplan.sum
 	$$(call run_layout,$(1),floorplan)
 
 $(BUILD)/$(1)/gpl.sum: $(BUILD)/$(1)/1_floorplan.odb FORCE
-	$$(call stamp,$$< constraints/$(1).sdc $(FLOW_COMMON) flow/lib/gpl.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/$(1)/setup.tcl)
+	$$(call stamp,$$< constraints/$(1).sdc $(FLOW_COMMON) flow/lib/gpl.tcl flow/lib/spares.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/$(1)/setup.tcl)
 
 $(BUILD)/$(1)/2_gpl.odb: $(BUILD)/$(1)/gpl.sum
 	$$(call run_layout,$(1),gpl)

@@ -18,6 +18,7 @@ proc class_read_layout {level def slice_lef} {
 # Instance name prefixes that the flow's own steps and the repairs give
 # their cells, tried in order before the master's name
 set by_name {
+  spare        {^spare_}
   clock_tree   {^clkbuf_}
   clock_trunk  {^clk_(trunk|branch|slices|sram)}
   clock_delay  {^clk_delay}
@@ -50,6 +51,7 @@ set order {
   repair       "Repair buffers (setup, slew, capacitance, length)"
   port_buffer  "Port buffers"
   tie          "Tie cells"
+  spare        "Spare gates, flops and their ties"
   tap          "Taps and end caps"
   fill         "Fill and decaps"
   macro        "Macros and hardened blocks"

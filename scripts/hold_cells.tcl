@@ -37,7 +37,8 @@ class_read_layout $level $def [expr {$level eq "mrr_top" ? $::env(HOLD_SLICE_LEF
 # ----------------------------------------------------------------------------
 
 proc passes {inst} {
-  expr {[classify $inst] ni {scan_flop plain_flop clock_gate macro}}
+  expr {[classify $inst] ni {scan_flop plain_flop clock_gate macro}
+        && ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]}
 }
 
 proc buffers {inst} {

@@ -69,6 +69,7 @@ set group_of {
   logic        logic      restructured logic      tie          logic
   hold         hold       repair       repair     port_buffer  port
   reset_chain  reset      tap          fill       fill         fill
+  spare        spare
 }
 
 set labels {
@@ -80,6 +81,7 @@ set labels {
   repair     "Repair buffers"
   port       "Port buffers"
   reset      "Reset port chain"
+  spare      "Spare gates, flops and ties"
   block      "Hardened blocks"
   fill       "Taps and fill"
 }

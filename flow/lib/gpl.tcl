@@ -15,6 +15,11 @@ flow_load_db $flow_build/1_floorplan.odb
 
 global_placement -density $place_density -timing_driven
 
+# Spares go in once the modules have found their places, and ahead of the
+# stitch, which takes their flops into the chains
+source $flow_root/flow/lib/spares.tcl
+spare_insert $flow_report/spares.rpt
+
 scan_stitch $flow_build/scan_chains.txt $scan_band
 global_placement -density $place_density -incremental
 

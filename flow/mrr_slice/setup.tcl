@@ -61,6 +61,34 @@ set place_cap_margin   10
 set place_setup_margin 10
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Twice the atomic quiesce cones as mapped onto the spare types, and two
+# buffers a cluster for repair (specification, section on spare cells)
+set spare_gates {
+  NAND2x1_ASAP7_75t_L 60
+  INVx2_ASAP7_75t_L   44
+  NOR2x1_ASAP7_75t_L  40
+  OAI21x1_ASAP7_75t_L 34
+  AOI21x1_ASAP7_75t_L 26
+  BUFx4_ASAP7_75t_L   48
+}
+set spare_flops         12
+set spare_cluster       10
+set spare_clock_port    clk
+# The patch's cones lie between the admit queue's control registers and
+# the update port, so the dense group gathers at both
+set spare_dense_modules {
+  {admit_control {u_admit.read_ptr* u_admit.count* u_admit.credits* u_admit.adm_valid*}}
+  {update_port   {u_update.*}}
+}
+set spare_dense_share   0.6
+set spare_dense_pitch   6.0
+set spare_halo          1.0
+set spare_reach         3.0
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

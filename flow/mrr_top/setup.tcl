@@ -63,6 +63,28 @@ set place_cap_margin   10
 set place_setup_margin 10
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# About 1% of the placed cells, on a grid alone
+set spare_gates {
+  NAND2x1_ASAP7_75t_L 24
+  INVx2_ASAP7_75t_L   20
+  NOR2x1_ASAP7_75t_L  16
+  OAI21x1_ASAP7_75t_L 14
+  AOI21x1_ASAP7_75t_L 10
+  BUFx4_ASAP7_75t_L   24
+}
+set spare_flops         6
+set spare_cluster       10
+set spare_clock_port    clk
+set spare_dense_modules {}
+set spare_dense_share   0.0
+set spare_dense_pitch   6.0
+set spare_halo          1.0
+set spare_reach         3.0
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -97,12 +119,12 @@ set cts_trim_buffers        {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7
 
 # Every flop and SRAM of the die lies within 490 to 590 ps of the clk pin
 # at the slow corner, without derates. Inside the top, a routed slice's
-# SRAMs and flops lie 258 to 313 ps behind its clock pin, so the pin
-# belongs near 250 ps. The tree is built on placement estimates, which
-# read it about 40 ps later than the extracted layout, so both aims below
-# are estimates: each slice clock pin, and the middle of the top's own
-# registers.
-set cts_slice_pin_aim       294
+# SRAMs and flops lie about 205 to 260 ps behind its clock pin, one tree
+# level less than before the spares, so the pin belongs near 300 ps. The
+# tree is built on placement estimates, which read it about 40 ps later
+# than the extracted layout, so both aims below are estimates: each slice
+# clock pin, and the middle of the top's own registers.
+set cts_slice_pin_aim       340
 set cts_branch_aim          586
 
 set cts_setup_margin        10
@@ -128,7 +150,10 @@ set route_time_limit   2400
 
 set eco_rounds         3
 set eco_hold_buffer    BUFx2_ASAP7_75t_R
-set eco_hold_pins      {}
+# The fourth chain starts at a spare flop in the north strip. Flat timing
+# at FF, whose mean clock arrival takes in the slices' flops, read its scan
+# input 8 ps short of hold after the repair rounds.
+set eco_hold_pins      {spare_flop_3/SI}
 # Buffers after each reset port
 set eco_reset_buffers  {rst_n 1 reg_rst_n 2}
 
