@@ -24,11 +24,17 @@ $(SLICE_ECO)/synth.sum: $(ECO_BUILD)/src.done FORCE
 	$(call stamp,$(ECO_RTL_FILES) constraints/mrr_slice.sdc tools/synth.tcl flow/lib/kit.tcl flow/mrr_slice/setup.tcl)
 
 $(SLICE_ECO)/synth.v: RTL_FILES = $(ECO_RTL_FILES)
+$(SLICE_ECO)/synth.v: export FLOW_CELL_SET := spare
 $(SLICE_ECO)/synth.v: $(SLICE_ECO)/synth.sum
 	$(call run_synth_in,mrr_slice,mrr_slice_eco)
 
-$(SLICE_ECO)/cones.tcl: $(SLICE_ECO)/synth.v scripts/eco_cones.py flow/mrr_slice/eco_patch.tcl
-	python3 scripts/eco_cones.py --netlist $< --top mrr_slice --libraries $(SLICE_ECO)/libraries.txt \
+# The patch is the smallest cut of the new synthesis that, moved onto one
+# net of the signed-off netlist, gives every changed register its new next
+# state
+$(SLICE_ECO)/cones.tcl: $(SLICE_ECO)/synth.v $(BUILD)/mrr_slice/final.def scripts/eco_rectify.py \
+                        scripts/eco_cones.py flow/mrr_slice/eco_patch.tcl
+	python3 scripts/eco_rectify.py --base $(BUILD)/mrr_slice/final.v --netlist $< --top mrr_slice \
+	  --libraries $(BUILD)/mrr_slice/libraries.txt $(SLICE_ECO)/libraries.txt \
 	  --settings flow/mrr_slice/eco_patch.tcl --out $@ > $(SLICE_ECO)/logs/eco_cones.log 2>&1 \
 	  || (cat $(SLICE_ECO)/logs/eco_cones.log; exit 1)
 	cat $(SLICE_ECO)/logs/eco_cones.log
@@ -41,12 +47,15 @@ SLICE_ECO_START := $(addprefix $(BUILD)/mrr_slice/,final.odb final.spef scan_cha
 
 $(SLICE_ECO)/patch.sum: $(SLICE_ECO)/cones.tcl $(BUILD)/mrr_slice/final.def FORCE
 	$(call stamp,$< $(SLICE_ECO_START) constraints/mrr_slice.sdc $(ECO_FLOW) \
-	  flow/mrr_slice/setup.tcl flow/mrr_slice/eco_patch.tcl)
+	  flow/mrr_slice/setup.tcl flow/mrr_slice/eco_patch.tcl scripts/eco_wire_layers.py)
 
+# The stage's report is followed by the nets and layers whose wires changed
 $(SLICE_ECO)/final.def: $(SLICE_ECO)/patch.sum
 	mkdir -p $(SLICE_ECO)/logs
 	FLOW_ECO_BASE=$(CURDIR)/$(BUILD)/mrr_slice FLOW_ECO_CONES=$(CURDIR)/$(SLICE_ECO)/cones.tcl \
 	  $(call run_layout_in,mrr_slice,mrr_slice_eco,eco_patch,eco_patch)
+	python3 scripts/eco_wire_layers.py $(BUILD)/mrr_slice/final.def $@ > $(SLICE_ECO)/reports/eco_wire_layers.rpt
+	tail -1 $(SLICE_ECO)/reports/eco_wire_layers.rpt
 
 # ----------------------------------------------------------------------------
 # Top: the patched slice under the frozen top

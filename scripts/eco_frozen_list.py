@@ -20,9 +20,11 @@ def committed_names(path):
             config = tomllib.load(handle)
     except (OSError, tomllib.TOMLDecodeError) as error:
         fail(f"{path}: {error}")
-    names = config.get("frozen", {}).get("except")
+    if "frozen" not in config:
+        fail(f"{path}: no [frozen] table")
+    names = config["frozen"].get("except", [])
     if not isinstance(names, list) or not all(isinstance(name, str) for name in names):
-        fail(f"{path}: no [frozen] except list of names")
+        fail(f"{path}: [frozen] except is not a list of names")
     return names
 
 

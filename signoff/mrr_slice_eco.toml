@@ -15,27 +15,35 @@ gds   = "build/mrr_slice_eco/final.gds"
 # Frozen layout
 # ----------------------------------------------------------------------------
 
-# The ECO edits the signed-off slice in place. Ports, pins, outline, the
-# clock tree and the place of every start cell are kept, with two kinds of
-# exception. The gates listed first drove only the old next-state logic of
-# the changed registers and are swept once those take their new cones. The
-# new control flop joins an existing leaf of the tree. The stage lists both
-# in reports/eco_patch.rpt of its build folder.
+# The ECO changes metal only. Each new cell is built from a spare of the
+# base layers, so every cell, fill cell and clock tree cell of the start
+# stands where it stood, and the stage lists no exception.
 [frozen]
-start  = "build/mrr_slice/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_16663_", "_16664_", "_16665_", "_16666_", "_16667_", "_16668_",
-          "_16669_", "_16670_", "_16671_", "_16672_", "_16673_", "_16674_",
-          "_24321_", "_24322_", "_24323_", "_24324_", "_24325_", "_24326_",
-          "_24327_", "_24328_", "_24329_", "_24882_", "_24883_", "_24884_",
-          "_24885_", "_24886_", "_24887_", "_24888_", "_24889_", "_24890_",
-          "_24891_", "_24892_", "_24893_", "_24894_", "_24895_", "_24896_",
-          "_24897_", "_24898_", "_24899_", "_24900_", "_24901_", "_24902_",
-          "_25955_",
-          "u_update.atomic_quiesce$_DFFE_PP_"]
-reason = "the old cones of the changed registers are swept, and the new control flop joins a clock leaf"
+start = "build/mrr_slice/final.def"
+keep  = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
-# Size of the change: at most 200 cells added or moved
+# Size of the change: no cell added, removed, moved or resized
+[[goal]]
+figure = "eco_cells_added"
+value  = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "eco_cells_removed"
+value  = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "eco_cells_moved"
+value  = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "eco_cells_resized"
+value  = "cells_resized"
+max    = 0
+
+# At most 200 cells added or moved
 [[goal]]
 figure = "eco_cells"
 value  = "cells_added + cells_moved"

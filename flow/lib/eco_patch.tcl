@@ -30,6 +30,8 @@ set eco_inverter       INVx1_ASAP7_75t_R
 set eco_max_wire       25
 set eco_setup_moves    {size buffer vt_swap}
 set eco_clock          clk
+set eco_metal_only     0
+set eco_buffer_length  40
 source $flow_root/flow/$flow_level/eco_patch.tcl
 
 # ----------------------------------------------------------------------------
@@ -174,27 +176,29 @@ proc eco_connect {iterm net} {
   eco_touch $net
 }
 
-# The database escapes brackets in instance names that are not bus bits
-proc eco_find_inst {name} {
+# The database escapes brackets in names that are not bus bits, so each
+# name is looked up as given and escaped
+proc eco_find {method name} {
   set block [ord::get_db_block]
   foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-    set inst [$block findInst $candidate]
-    if {$inst ne "NULL"} {
-      return $inst
+    set object [$block $method $candidate]
+    if {$object ne "NULL"} {
+      return $object
     }
   }
   return "NULL"
 }
 
+proc eco_find_inst {name} {
+  eco_find findInst $name
+}
+
 proc eco_find_bterm {name} {
-  set block [ord::get_db_block]
-  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-    set bterm [$block findBTerm $candidate]
-    if {$bterm ne "NULL"} {
-      return $bterm
-    }
-  }
-  return "NULL"
+  eco_find findBTerm $name
+}
+
+proc eco_find_net {name} {
+  eco_find findNet $name
 }
 
 proc eco_new_net {name} {
@@ -274,6 +278,7 @@ proc eco_port_net {bterm} {
 set eco_new_insts {}
 set eco_old_nets  {}
 set eco_new_flops {}
+set eco_rewired   {}
 
 proc eco_flat_name {name} {
   regsub -all {[^A-Za-z0-9]+} $name _ flat
@@ -311,6 +316,13 @@ proc eco_input_net {input} {
       set net [eco_new_net eco_[eco_flat_name $name]_$pin]
       eco_connect [$inverter findITerm A] [$iterm getNet]
       eco_connect [$inverter findITerm Y] $net
+      return $net
+    }
+    net {
+      set net [eco_find_net [dict get $input base]]
+      if {$net eq "NULL"} {
+        error "cone input net [dict get $input base] not in the routed database"
+      }
       return $net
     }
     port {
@@ -409,6 +421,29 @@ proc eco_patch_cones {file} {
       lappend ::eco_old_nets $old
     }
     eco_connect $data [dict get $nets $id]
+  }
+
+  # A base net whose loads take a new net instead; its driver is then
+  # left with no load
+  if {[info exists eco_cone_rewire]} {
+    foreach rewire $eco_cone_rewire {
+      set old [eco_find_net [dict get $rewire base]]
+      set id [dict get $rewire net]
+      if {$old eq "NULL" || ![dict exists $nets $id]} {
+        error "rewire of [dict get $rewire base] to $id: no such net"
+      }
+      set target [dict get $nets $id]
+      foreach iterm [$old getITerms] {
+        if {[$iterm isInputSignal]} {
+          eco_connect $iterm $target
+        }
+      }
+      if {[$old getBTermCount] > 0} {
+        error "rewired net [$old getName] drives a port"
+      }
+      lappend ::eco_old_nets $old
+      lappend ::eco_rewired [list [$old getName] [$target getName]]
+    }
   }
 
   # Outputs that the cones do not read stay open
@@ -529,6 +564,7 @@ proc eco_initial_places {insts} {
         if {$register && [$iterm isInputSignal]} {
           continue
         }
+        set weight [eco_weight $net]
         foreach other [$net getITerms] {
           set neighbour [$other getInst]
           if {$neighbour eq $inst} {
@@ -541,15 +577,15 @@ proc eco_initial_places {insts} {
             continue
           }
           lassign [eco_centre $neighbour] x y
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
-          incr count
+          set sum_x [expr {$sum_x + $weight * $x}]
+          set sum_y [expr {$sum_y + $weight * $y}]
+          set count [expr {$count + $weight}]
         }
         foreach bterm [$net getBTerms] {
           set box [$bterm getBBox]
-          set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
-          set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
-          incr count
+          set sum_x [expr {$sum_x + $weight * ([$box xMin] + [$box xMax]) / 2}]
+          set sum_y [expr {$sum_y + $weight * ([$box yMin] + [$box yMax]) / 2}]
+          set count [expr {$count + $weight}]
         }
       }
       if {$count == 0} {
@@ -1009,6 +1045,490 @@ proc eco_write_frozen_list {file changes} {
 }
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# A metal-only change builds each new cell from a spare of its type. A
+# spare gate is free while its inputs sit on a spare tie and its output
+# drives nothing, a spare flop while its D sits on a spare tie.
+proc eco_on_tie {iterm} {
+  set net [$iterm getNet]
+  expr {$net ne "NULL" && [string match spare_tie_* [$net getName]]}
+}
+
+proc eco_free_spares {} {
+  set free [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      continue
+    }
+    if {[regexp {^(SDF|DFF)} $master]} {
+      set free_now [eco_on_tie [$inst findITerm D]]
+    } else {
+      set free_now 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ![eco_on_tie $iterm]} {
+          set free_now 0
+        }
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set free_now 0
+        }
+      }
+    }
+    if {$free_now} {
+      dict lappend free $master $inst
+    }
+  }
+  return $free
+}
+
+# Moves every signal pin of a new cell onto the spare, whose inputs leave
+# their tie, and deletes the new cell. A flop keeps its clock, scan enable
+# and chain, and its output net takes the new cell's loads.
+proc eco_take_spare {temp spare} {
+  set block [ord::get_db_block]
+  $spare setDoNotTouch 0
+  set flop [regexp {^(SDF|DFF)} [[$spare getMaster] getName]]
+  foreach iterm [$spare getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [eco_on_tie $iterm]} {
+      eco_touch $net
+      $iterm disconnect
+    }
+  }
+  foreach iterm [$temp getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    set target [$spare findITerm $pin]
+    if {$flop && $pin eq "QN"} {
+      set output [$target getNet]
+      foreach load [$net getITerms] {
+        $load disconnect
+        $load connect $output
+      }
+      odb::dbNet_destroy $net
+      eco_touch $output
+      continue
+    }
+    if {[$target getNet] ne "NULL"} {
+      error "spare [$spare getName] pin $pin is in use"
+    }
+    $target connect $net
+    eco_touch $net
+  }
+  odb::dbInst_destroy $temp
+}
+
+# Each new cell, from its ideal place, takes the nearest free spare of its
+# type. The cell whose nearest spare lies farthest goes first, so that no
+# cell is left with only distant ones. Returns "new spare distance" rows.
+proc eco_map_spares {temps} {
+  set free [eco_free_spares]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match spare_tie_* [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
+
+  set chosen [dict create]
+  set ideal [dict create]
+  set pending {}
+  foreach temp $temps {
+    lappend pending [list $temp [$temp getName] [[$temp getMaster] getName] {*}[eco_centre $temp]]
+  }
+  set rows {}
+  while {[llength $pending]} {
+    set worst ""
+    set index 0
+    foreach entry $pending {
+      lassign $entry temp name master x y
+      if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
+        error "no free spare $master left for $name"
+      }
+      set best ""
+      foreach spare [dict get $free $master] {
+        lassign [eco_centre $spare] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+          set best [list $spare $distance]
+        }
+      }
+      if {$worst eq "" || [lindex $best 1] > [lindex $worst 2]} {
+        set worst [list $index {*}$best]
+      }
+      incr index
+    }
+    lassign $worst index spare distance
+    lassign [lindex $pending $index] temp name master
+    set pending [lreplace $pending $index $index]
+    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $spare]
+    dict set chosen $temp $spare
+    dict set ideal $temp $distance
+  }
+
+  # Each new cell then moves to the free spare, or swaps with the new cell
+  # of its type, that most shortens the wires of its nets, until no move
+  # gains
+  dict for {temp spare} $chosen {
+    $temp setLocation {*}[$spare getLocation]
+  }
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set gained 0
+    foreach temp [dict keys $chosen] {
+      set spare [dict get $chosen $temp]
+      set master [[$temp getMaster] getName]
+      set here [eco_wire $temp]
+      set home [$temp getLocation]
+      set best [list 0 "" ""]
+      foreach other [dict get $free $master] {
+        $temp setLocation {*}[$other getLocation]
+        set gain [expr {$here - [eco_wire $temp]}]
+        if {$gain > [lindex $best 0]} {
+          set best [list $gain free $other]
+        }
+      }
+      dict for {peer peer_spare} $chosen {
+        if {$peer eq $temp || [[$peer getMaster] getName] ne $master} {
+          continue
+        }
+        set peer_home [$peer getLocation]
+        $temp setLocation {*}[$peer_spare getLocation]
+        set before [expr {$here + [eco_wire $peer]}]
+        $peer setLocation {*}$home
+        set gain [expr {$before - [eco_wire $temp] - [eco_wire $peer]}]
+        $peer setLocation {*}$peer_home
+        if {$gain > [lindex $best 0]} {
+          set best [list $gain swap $peer]
+        }
+      }
+      $temp setLocation {*}$home
+      lassign $best gain kind other
+      if {$kind eq "free"} {
+        dict set free $master [concat [lsearch -all -inline -not -exact [dict get $free $master] $other] [list $spare]]
+        dict set chosen $temp $other
+        $temp setLocation {*}[$other getLocation]
+        incr gained
+      } elseif {$kind eq "swap"} {
+        set peer_spare [dict get $chosen $other]
+        dict set chosen $other $spare
+        dict set chosen $temp $peer_spare
+        $other setLocation {*}$home
+        $temp setLocation {*}[$peer_spare getLocation]
+        incr gained
+      }
+    }
+    if {!$gained} {
+      break
+    }
+  }
+
+  foreach entry [lsort -index 1 [lmap {temp spare} $chosen { list $temp [$temp getName] }]] {
+    lassign $entry temp name
+    set spare [dict get $chosen $temp]
+    lappend rows [list $name [$spare getName] [[$spare getMaster] getName] [dict get $ideal $temp]]
+    eco_take_spare $temp $spare
+  }
+  return $rows
+}
+
+# Half-perimeter of the nets of a cell, nets of over 30 pins left out
+proc eco_wire {inst} {
+  set total 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getITermCount] > 30} {
+      continue
+    }
+    set x0 ""
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[$cell getPlacementStatus] in {NONE UNPLACED}} {
+        continue
+      }
+      lassign [eco_centre $cell] x y
+      if {$x0 eq ""} {
+        lassign [list $x $y $x $y] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x0 eq ""} {
+        lassign [list $x $y $x $y] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+      }
+    }
+    if {$x0 ne ""} {
+      set total [expr {$total + [eco_weight $net] * ($x1 - $x0 + $y1 - $y0)}]
+    }
+  }
+  return $total
+}
+
+# Weight of a net in placing the patch, from the setup slack on its pins
+# before the patch is placed, when its own wires count for nothing: 1 with
+# 200 ps or more, growing with the square of the shortfall in steps of
+# 20 ps, so that the cells on the admit loop sit where its wires are short
+# and the wires of early inputs take the length
+set eco_net_weights [dict create]
+
+proc eco_weight {net} {
+  set name [$net getName]
+  expr {[dict exists $::eco_net_weights $name] ? [dict get $::eco_net_weights $name] : 1.0}
+}
+
+proc eco_measure_weights {insts} {
+  set weights [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+      if {![string is double -strict $slack]} {
+        continue
+      }
+      set weight [expr {1.0 + pow(max(0.0, (200.0 - $slack) / 20.0), 2)}]
+      set name [$net getName]
+      if {![dict exists $weights $name] || $weight > [dict get $weights $name]} {
+        dict set weights $name $weight
+      }
+    }
+  }
+  return $weights
+}
+
+# Loads of the patch that lie farther than the limit from their driver
+# move behind the free spare buffer nearest that driver, where one lies
+# within a quarter of the limit, so that no x1 gate or flop drives a long
+# wire. Returns the nets so split.
+proc eco_spare_buffers {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$limit * $dbu}]
+  set free [eco_free_spares]
+  set buffers {}
+  foreach master [dict keys $free] {
+    if {[string match BUF* $master]} {
+      lappend buffers {*}[dict get $free $master]
+    }
+  }
+  set done {}
+  foreach name [lsort [dict keys $::eco_touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[string match spare_tie_* $name] || [$net getITermCount] > 30} {
+      continue
+    }
+    set driver [scan_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set source [$driver getInst]
+    set far {}
+    set nearest_far ""
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set distance [eco_distance $source $load]
+      if {[$iterm isInputSignal] && [string match spare_* [$load getName]] && $distance > $reach} {
+        lappend far $iterm
+        if {$nearest_far eq "" || $distance < $nearest_far} {
+          set nearest_far $distance
+        }
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set best ""
+    foreach buffer $buffers {
+      set distance [eco_distance $source $buffer]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $buffer $distance]
+      }
+    }
+    if {$best eq "" || [lindex $best 1] > $reach / 4} {
+      continue
+    }
+    set buffer [lindex $best 0]
+    set buffers [lsearch -all -inline -not -exact $buffers $buffer]
+    $buffer setDoNotTouch 0
+    set input [$buffer findITerm A]
+    eco_touch [$input getNet]
+    $input disconnect
+    $input connect $net
+    set long [eco_new_net eco_buffered_[llength $done]]
+    [$buffer findITerm Y] connect $long
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $long
+    }
+    eco_touch $net
+    lappend done [list $name [$buffer getName] [llength $far]]
+  }
+  return $done
+}
+
+proc eco_net_length {net} {
+  set x0 ""
+  foreach other [$net getITerms] {
+    lassign [eco_centre [$other getInst]] x y
+    if {$x0 eq ""} {
+      lassign [list $x $y $x $y] x0 y0 x1 y1
+    } else {
+      set x0 [expr {min($x0, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set x1 [expr {max($x1, $x)}]
+      set y1 [expr {max($y1, $y)}]
+    }
+  }
+  expr {$x0 eq "" ? 0 : $x1 - $x0 + $y1 - $y0}
+}
+
+# The old data nets of the changed registers lose their last load. Their
+# drivers stay placed with their inputs on their nets; each output is left
+# open and its wires removed. Returns the drivers, and the count of old
+# gates upstream that now drive only open logic.
+proc eco_open_old {nets} {
+  set block [ord::get_db_block]
+  set opened {}
+  foreach name [lsort -unique [lmap net $nets { $net getName }]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getBTermCount] > 0 || [llength [eco_sinks $net]] > 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lappend opened [[$iterm getInst] getName]
+      $iterm disconnect
+    }
+    eco_touch $net
+    odb::dbNet_destroy $net
+  }
+
+  # Gates whose every load is dead logic
+  set dead [dict create]
+  foreach name $opened {
+    dict set dead $name 1
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $dead $name] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set output [eco_output_iterm $inst]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {[$net getBTermCount] > 0} {
+        continue
+      }
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set all_dead 1
+      foreach load $loads {
+        if {![dict exists $dead $load]} {
+          set all_dead 0
+          break
+        }
+      }
+      if {$all_dead} {
+        dict set dead $name 1
+        set changed 1
+      }
+    }
+  }
+  # Inputs of the dead gates that sit on live nets move to the nearest
+  # spare tie, so that the old cones neither load the new logic nor float
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_tie_* [$inst getName]]} {
+      set net [[eco_output_iterm $inst] getNet]
+      $net setDoNotTouch 0
+      lappend ties [list $net {*}[eco_centre $inst]]
+    }
+  }
+  set tied 0
+  dict for {name flag} $dead {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set driver [scan_driver $net]
+      if {$driver ne "" && [dict exists $dead [[$driver getInst] getName]]} {
+        continue
+      }
+      lassign [eco_centre $inst] x y
+      set nearest ""
+      foreach tie $ties {
+        lassign $tie tie_net tx ty
+        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $tie_net]
+        }
+      }
+      eco_connect $iterm [lindex $nearest 1]
+      incr tied
+    }
+  }
+  return [list $opened [expr {[dict size $dead] - [llength $opened]}] $tied]
+}
+
+# Distance from each used spare to the cells on its nets, in um
+proc eco_spare_reach {rows} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lines {}
+  foreach row $rows {
+    lassign $row name spare_name master moved
+    set spare [$block findInst $spare_name]
+    set far 0
+    foreach iterm [$spare getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] > 30} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $spare} {
+          set far [expr {max($far, [eco_distance $spare [$other getInst]])}]
+        }
+      }
+    }
+    lappend lines [format "  %-24s %-22s %-40s %7.1f %7.1f" $spare_name $master $name \
+      [expr {$moved / double($dbu)}] [expr {$far / double($dbu)}]]
+  }
+  return $lines
+}
+
+# ----------------------------------------------------------------------------
 # Views of the patched level
 # ----------------------------------------------------------------------------
 
@@ -1052,7 +1572,9 @@ lassign [eco_slacks] setup hold
 set edit [expr {$eco_cones ne "" || $setup < 0 || $hold < 0}]
 
 if {$edit} {
-  remove_fillers
+  if {!$eco_metal_only} {
+    remove_fillers
+  }
   eco_route_setup
   global_route -start_incremental
 
@@ -1060,7 +1582,27 @@ if {$edit} {
   # Cones of the changed registers
   # --------------------------------------------------------------------------
 
-  if {$eco_cones ne ""} {
+  if {$eco_cones ne "" && $eco_metal_only} {
+    set copied [eco_patch_cones $eco_cones]
+    lappend lines [format "%-34s %9d" "cone cells mapped" $copied]
+
+    lassign [eco_open_old $eco_old_nets] opened dead tied
+    lappend lines [format "%-34s %9d" "old cone outputs left open" [llength $opened]]
+    lappend lines [format "%-34s %9d" "old gates left driving them" $dead]
+    lappend lines [format "%-34s %9d" "old gate inputs tied" $tied]
+
+    set eco_net_weights [eco_measure_weights $eco_new_insts]
+    foreach {name weight} [lrange [lsort -stride 2 -index 1 -real -decreasing $eco_net_weights] 0 19] {
+      puts [format "eco: weight %-24s %7.1f" $name $weight]
+    }
+    eco_initial_places $eco_new_insts
+    set eco_spare_rows [eco_map_spares $eco_new_insts]
+    set eco_new_insts {}
+    set eco_new_flops {}
+    lappend lines [format "%-34s %9d" "spares used" [llength $eco_spare_rows]]
+    set eco_buffered [eco_spare_buffers $eco_buffer_length]
+    lappend lines [format "%-34s %9d" "long nets given a spare buffer" [llength $eco_buffered]]
+  } elseif {$eco_cones ne ""} {
     set copied [eco_patch_cones $eco_cones]
     lappend lines [format "%-34s %9d" "cone cells copied" $copied]
 
@@ -1076,9 +1618,11 @@ if {$edit} {
   # estimated from placement, so the edit is repaired before it is routed
   lappend lines [eco_slack_line "edit, placed"]
   puts "eco: [lindex $lines end]"
-  eco_repair $start placed
-  lappend lines [eco_slack_line "repair, placed"]
-  puts "eco: [lindex $lines end]"
+  if {!$eco_metal_only} {
+    eco_repair $start placed
+    lappend lines [eco_slack_line "repair, placed"]
+    puts "eco: [lindex $lines end]"
+  }
 
   lappend lines [format "%-34s %9d" "routed nets redrawn" [eco_destroy_wires]]
   global_route -end_incremental
@@ -1092,18 +1636,25 @@ if {$edit} {
   lappend lines [eco_slack_line "routed, extracted"]
   puts "eco: [lindex $lines end]"
 
-  for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
-    if {![eco_repair $start routed]} {
-      break
+  if {$eco_metal_only} {
+    foreach net [$block getNets] {
+      if {[string match spare_tie_* [$net getName]]} {
+        $net setDoNotTouch 1
+      }
     }
-    eco_detailed_route $flow_report/eco_patch_drc_$round.rpt
-    eco_extract eco_patch
-    lappend lines [eco_slack_line "repair round $round, extracted"]
-    puts "eco: [lindex $lines end]"
+  } else {
+    for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+      if {![eco_repair $start routed]} {
+        break
+      }
+      eco_detailed_route $flow_report/eco_patch_drc_$round.rpt
+      eco_extract eco_patch
+      lappend lines [eco_slack_line "repair round $round, extracted"]
+      puts "eco: [lindex $lines end]"
+    }
+    filler_placement $kit_fill_cells
+    global_connect
   }
-
-  filler_placement $kit_fill_cells
-  global_connect
 }
 eco_write_chains $flow_build/scan_chains.txt $chains
 check_placement
@@ -1139,6 +1690,26 @@ eco_extract final
 lappend lines [eco_slack_line "final, extracted"]
 clock_report $flow_report/final_clock.rpt
 flow_reports final
+if {[info exists eco_spare_rows]} {
+  set by_type [dict create]
+  foreach row $eco_spare_rows {
+    dict incr by_type [lindex $row 2]
+  }
+  foreach row $eco_buffered {
+    dict incr by_type [[[[ord::get_db_block] findInst [lindex $row 1]] getMaster] getName]
+  }
+  lappend lines "" "spares used by type"
+  foreach master [lsort [dict keys $by_type]] {
+    lappend lines [format "  %-32s %9d" $master [dict get $by_type $master]]
+  }
+  lappend lines "" [format "  %-24s %-22s %-40s %7s %7s" spare type "new cell" "to site" "to load"]
+  lappend lines {*}[eco_spare_reach $eco_spare_rows]
+  lappend lines "" "spare buffers on long nets"
+  foreach row $eco_buffered {
+    lassign $row net buffer loads
+    lappend lines [format "  %-24s drives %d far loads of %s" $buffer $loads $net]
+  }
+}
 eco_write_report $flow_report/eco_patch.rpt $changes $lines
 eco_write_frozen_list $flow_report/frozen_except.txt $changes
 

@@ -32,3 +32,12 @@ set eco_cell_budget 200
 # The placed estimate reads the admit loop about 60 ps slower than the
 # sign-off, whose loop must keep 150 ps, so the repair aims at 95 ps
 set eco_setup_margin 95
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# The revision changes metal only: each cone cell is built from a spare of
+# the base layers, and nothing is sized or added
+set eco_metal_only 1
+set eco_inverter   INVx2_ASAP7_75t_L
