@@ -1714,11 +1714,21 @@ eco_write_report $flow_report/eco_patch.rpt $changes $lines
 eco_write_frozen_list $flow_report/frozen_except.txt $changes
 
 # Netlist for the equivalence check, without the stitched scan outputs,
-# which the RTL ties low
+# which the RTL ties low. A spare flop that holds a new register takes the
+# register's name there, as the layout keeps the spare's.
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]]} {
     $bterm disconnect
     odb::dbBTerm_destroy $bterm
+  }
+}
+if {[info exists eco_spare_rows]} {
+  foreach row $eco_spare_rows {
+    lassign $row name spare master
+    if {[regexp {^(SDF|DFF)} $master]} {
+      [$block findInst $spare] rename $name
+      puts "eco: $spare holds register $name"
+    }
   }
 }
 write_verilog $flow_build/final_equiv.v
