@@ -15,6 +15,7 @@ include scripts/floorplan_cases.mk
 include scripts/bench_cases.mk
 include eco/eco.mk
 include flow/eco.mk
+include scripts/layers.mk
 
 .PHONY: all FORCE
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-views slice-equiv
@@ -283,7 +284,8 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS    ?= check-floorplan check-own check-own-bad admit-equiv admit-compare \
                  check-bench-bad update-port-equiv update-port-equiv-bad \
                  check-eco-own eco-admit-equiv eco-admit-compare top-eco-frozen \
-                 top-eco-frozen-bad slice-eco-bad check-eco-frozen-list check-eco-frozen-list-bad
+                 top-eco-frozen-bad slice-eco-bad check-eco-frozen-list check-eco-frozen-list-bad \
+                 slice-eco-equiv eco-layers eco-layers-bad
 
 .PHONY: signoff signoff-layouts signoff-levels signoff-slice signoff-top signoff-slice-eco signoff-top-eco
 .PHONY: own-checks

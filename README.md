@@ -116,6 +116,7 @@ The repository builds from its own checkout and the installed tools.
 | `make handoff` | The hand-off views of both revisions under `build/handoff/` |
 | `make check-own`, `make check-eco-layout` | Scan shift, four-state reset, flat timing, clock window and level figures, on each revision |
 | `make admit-equiv`, `make eco-admit-equiv` | Proofs that the restructured admit queue equals the plain one, and the patched one with the bit clear the base one |
+| `make eco-layers`, `make eco-layers-bad` | Each level's ECO GDS against the base, layer by layer and flat, with the placements at every level of hierarchy: only M1 to M9 and V1 to V8 may differ. Reports go to `build/checks_eco/`, and the bad case moves one inverter of the base slice |
 | `make admit-loop` | The admit loop's paths on both revisions' slices, as their sign-off timed them |
 | `make cell-classes`, `make hold-cells`, `make power-classes` | Cells of every stage by class, hold cells by what they serve, and each level's sign-off power by class |
 
