@@ -735,9 +735,107 @@ queue from reset under every input sequence.
 ---------------
 
 The ECO is a script on the base revision's routed databases, with the RTL
-change as a patch in ``eco/`` that the build applies to a copy. At most 200 cells a slice
-and 50 in the top may be added or moved. The floorplan, pins, macros and clock
-tree stay frozen, and the new flops join existing clock leaves and scan
-chains. Both revisions are shipped, so that the memory-model review can choose
-either, and both must pass sign-off at both levels, the ECO with its own
-configurations and the same limits.
+change as a patch in ``eco/`` that the build applies to a copy. From release
+1.3 it changes metal only, so that both revisions share every base mask
+(section 12). No cell may be added, removed, moved or resized at either
+level, the 200-cell limit a slice and the 50-cell limit at the top still
+stand, and the floorplan, pins, macros and clock tree stay frozen. Setup,
+hold and slew are repaired only by wiring spare buffers and inverters into
+the patch. Both revisions are shipped, so that the memory-model review can
+choose either, and both must pass sign-off at both levels, the ECO with its
+own configurations and the same limits.
+
+11.4 Metal-only method
+----------------------
+
+The patched RTL is synthesised with the spare types of section 12 as the
+only gates. The smallest patch is then found against the routed base
+netlist rather than taken as whole fan-in cones. Both netlists are simulated
+on the same random values of every register output, SRAM output and input
+port, and a base net is sought whose loads, moved onto one net of the new
+synthesis, give every changed register's D pin its new value and leave
+every other register's pins, every SRAM input and every output port
+unchanged. Only D pins are compared, since the scan multiplexer lies inside
+each scan flop, so the random values of ``scan_en`` and ``test_mode`` do no
+harm. Base nets whose value is constant, spare outputs among them, are
+never taken for a cut. The patch is that
+net's fan-in in the new synthesis, cut wherever a net carries the value of a
+base net, together with the fan-in of each register that the base lacks.
+For the atomic quiesce change the net found is the base's held term, and
+the patch holds 24 gates and the control flop, against 101 gates and the
+flop for the whole cones of the changed registers (section 12).
+
+Each patch cell is first placed at the weighted mean of the cells on its
+nets, takes the nearest free spare of its type, and is then moved to the
+free spare or swapped with the patch cell of its type that most shortens
+its weighted nets. A net's weight grows with the square of its setup
+shortfall below 200 ps, timed before the patch is placed, so that the
+cells on the admit loop sit where its wires are short and the wires of
+early inputs take the length. A spare gate is free while its inputs sit
+on a spare tie and its output drives nothing, and a spare flop while its
+D sits on a spare tie. The control flop is a spare flop, so it keeps its clock
+leaf and its place in the scan chain. The base driver of the moved net and
+the gates that fed only that driver stay placed. Their inputs that sit on
+live nets are moved to the nearest spare tie, so that they neither load
+the patch nor float, and the driver's output is left open. A load of the
+patch farther than 40 um from its driver is moved behind a free spare
+buffer, where one lies within 10 um of the driver. Only the nets whose pins
+changed are routed again, incrementally, and the fill stays in place.
+
+Random values can mistake a rare function for another, so the patched
+layout is proved equal to the patched RTL by the sign-off's equivalence
+check and by the project's own proof.
+
+12 Spare cells
+==============
+
+Both levels of the base revision carry spare gates, spare flops and tie
+cells, so that a later change can be built in metal alone. The types were
+chosen by synthesising the atomic quiesce RTL with them as the only gates.
+The following table gives the cells of the whole fan-in cones of the
+changed registers in that synthesis, and the spares placed at each level.
+
+=========================  ==============  ==============  ==============
+Type                       Whole cones     Slice spares    Top spares
+=========================  ==============  ==============  ==============
+``NAND2x1`` (LVT)          30              60              24
+``INVx2`` (LVT)            21              44              20
+``NOR2x1`` (LVT)           20              40              16
+``OAI21x1`` (LVT)          17              34              14
+``AOI21x1`` (LVT)          13              26              10
+``BUFx4`` (LVT)            0               48              24
+``SDFHx1`` scan flop       1 new           12              6
+``TIELOx1`` tie            0               24              11
+Total                      102             288             125
+=========================  ==============  ==============  ==============
+
+A slice holds twice the whole cones of each type, so that a second change
+of the same size still finds its spares even where no smaller patch
+exists, and two buffers a cluster for repair. The gates are LVT, since a
+patch's cones lie on loops that were closed with the faster flavour. The
+288 spares are 1.7% of the slice's placed cells, within the 3% limit. No
+delay cell is kept spare, so hold can be repaired only with buffers. The top holds about
+1% of its placed cells with six spare flops, though its ECO needs none.
+
+Spares are placed after the first global placement, in clusters of ten
+gates that share one tie cell. In a slice 60% of the gates and half the
+flops form a dense group around two points that are found from the placed
+design: the mean place of the admit queue's control registers
+(``read_ptr``, ``count``, ``credits``, ``adm_valid``) and that of the update
+port's cells. The other clusters are spread evenly over the points of a
+square lattice that fall on logic, away from the macros and their halo.
+The lattice pitch is 16.3 um in a slice and 36.3 um at the top, and a
+slice's 10 grid clusters stand about 24 um apart. Each grid flop stands
+beside a grid cluster, so that a tie and spare buffers lie at hand. Every
+spare is fixed, so that no later stage moves it.
+
+Spare gates have every input on their cluster's tie. Gates, tie cells and
+tie nets are dont_touch, so that no repair buffers or splits a tie.
+Spare flops are scan flops with D on the nearest tie. They join the
+level's clock before the tree is built, so each hangs on an existing leaf,
+and the chain stitch takes them into the chains by place. Spare flops are
+not dont_touch, since the tree builder refuses such a sink. Spares form a
+cell class of their own. The spares add 26.2 um2 to a slice, about 0.5
+points of utilisation, and the outline is re-derived with them
+(section 10.2).
+
