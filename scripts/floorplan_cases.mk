@@ -83,7 +83,7 @@ cell-classes-bad:
 	mkdir -p $(BUILD)/checks/cells
 	! CELL_LEVEL=mrr_slice CELL_DEF=tests/cases/cell_classes_unknown.def $(CELL_CLASSES) \
 	  > $(BUILD)/checks/cells/bad.log 2>&1
-	grep -E '^CELL_CLASSES FAIL 1 cells of no class: spare_buf0$$' $(BUILD)/checks/cells/bad.log
+	grep -E '^CELL_CLASSES FAIL 1 cells of no class: loose_buf0$$' $(BUILD)/checks/cells/bad.log
 
 # A power table that names a cell of no class, then the same run folder
 # without its activity file
@@ -97,7 +97,7 @@ power-classes-bad:
 	echo '{"figures": {}}' > $(POWER_BAD)/report.json
 	! POWER_LEVEL=mrr_slice POWER_DEF=tests/cases/cell_classes_unknown.def POWER_RUN=$(POWER_BAD) POWER_MACRO_MW= \
 	  $(POWER_CLASSES) > $(BUILD)/checks/power/bad_class.log 2>&1
-	grep -E '^POWER_CLASSES FAIL 1 cells of no class: spare_buf0$$' $(BUILD)/checks/power/bad_class.log
+	grep -E '^POWER_CLASSES FAIL 1 cells of no class: loose_buf0$$' $(BUILD)/checks/power/bad_class.log
 	rm $(POWER_BAD)/activity/activity.tcl
 	! POWER_LEVEL=mrr_slice POWER_DEF=tests/cases/cell_classes_unknown.def POWER_RUN=$(POWER_BAD) POWER_MACRO_MW= \
 	  $(POWER_CLASSES) > $(BUILD)/checks/power/bad_activity.log 2>&1
