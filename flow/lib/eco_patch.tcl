@@ -32,6 +32,7 @@ set eco_setup_moves    {size buffer vt_swap}
 set eco_clock          clk
 set eco_metal_only     0
 set eco_buffer_length  40
+set eco_slew_buffer_reach 45
 source $flow_root/flow/$flow_level/eco_patch.tcl
 
 # ----------------------------------------------------------------------------
@@ -1321,19 +1322,26 @@ proc eco_measure_weights {insts} {
 # move behind the free spare buffer nearest that driver, where one lies
 # within a quarter of the limit, so that no x1 gate or flop drives a long
 # wire. Returns the nets so split.
-proc eco_spare_buffers {limit} {
+proc eco_spare_buffers {limit {radius ""} {nets ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {$limit * $dbu}]
+  set radius [expr {$radius eq "" ? $reach / 4 : $radius * $dbu}]
+  if {$nets eq ""} {
+    set nets [dict keys $::eco_touched]
+  }
   set free [eco_free_spares]
   set buffers {}
+  set inverters {}
   foreach master [dict keys $free] {
     if {[string match BUF* $master]} {
       lappend buffers {*}[dict get $free $master]
+    } elseif {[string match INV* $master]} {
+      lappend inverters {*}[dict get $free $master]
     }
   }
   set done {}
-  foreach name [lsort [dict keys $::eco_touched]] {
+  foreach name [lsort $nets] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
@@ -1359,35 +1367,68 @@ proc eco_spare_buffers {limit} {
       }
     }
     if {[llength $far] == 0} {
+      puts "eco: $name has no patch load beyond [expr {$reach / $dbu}] um of its driver"
       continue
     }
-    set best ""
-    foreach buffer $buffers {
-      set distance [eco_distance $source $buffer]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $buffer $distance]
+    # The nearest free buffer, or else a pair of free inverters
+    set stages [eco_nearest $source $buffers 1 $radius]
+    if {$stages ne ""} {
+      set buffers [lsearch -all -inline -not -exact $buffers [lindex $stages 0]]
+    } else {
+      set stages [eco_nearest $source $inverters 2 $radius]
+      if {$stages eq ""} {
+        puts "eco: $name has no free spare buffer or inverter pair within [expr {$radius / $dbu}] um of its driver"
+        continue
+      }
+      foreach inverter $stages {
+        set inverters [lsearch -all -inline -not -exact $inverters $inverter]
       }
     }
-    if {$best eq "" || [lindex $best 1] > $reach / 4} {
-      continue
+    set previous $net
+    foreach stage $stages {
+      $stage setDoNotTouch 0
+      set input [$stage findITerm A]
+      eco_touch [$input getNet]
+      $input disconnect
+      $input connect $previous
+      set previous [eco_new_net eco_buffered_[incr ::eco_buffer_count]]
+      [$stage findITerm Y] connect $previous
     }
-    set buffer [lindex $best 0]
-    set buffers [lsearch -all -inline -not -exact $buffers $buffer]
-    $buffer setDoNotTouch 0
-    set input [$buffer findITerm A]
-    eco_touch [$input getNet]
-    $input disconnect
-    $input connect $net
-    set long [eco_new_net eco_buffered_[llength $done]]
-    [$buffer findITerm Y] connect $long
     foreach iterm $far {
       $iterm disconnect
-      $iterm connect $long
+      $iterm connect $previous
     }
     eco_touch $net
-    lappend done [list $name [$buffer getName] [llength $far]]
+    lappend done [list $name [join [lmap stage $stages { $stage getName }] " and "] [llength $far]]
   }
   return $done
+}
+
+# The given count of cells nearest a cell, all within the radius, or ""
+proc eco_nearest {source cells count radius} {
+  set ranked [lsort -integer -index 1 [lmap cell $cells { list $cell [eco_distance $source $cell] }]]
+  set chosen [lrange $ranked 0 [expr {$count - 1}]]
+  if {[llength $chosen] < $count || [lindex $chosen end 1] > $radius} {
+    return ""
+  }
+  return [lmap entry $chosen { lindex $entry 0 }]
+}
+
+set eco_buffer_count 0
+
+# Nets with a pin over its slew limit on the present parasitics
+proc eco_slew_nets {} {
+  set nets {}
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        lappend nets [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+  }
+  return [lsort -unique $nets]
 }
 
 proc eco_net_length {net} {
@@ -1637,10 +1678,32 @@ if {$edit} {
   puts "eco: [lindex $lines end]"
 
   if {$eco_metal_only} {
+    # Slew on the routed wires: the far patch loads of a net over its limit
+    # go behind a free spare buffer farther from the driver than at first
+    set slow_nets [eco_slew_nets]
+    lappend lines [format "%-34s %9d" "nets over the slew limit, routed" [llength $slow_nets]]
+    if {[llength $slow_nets]} {
+      global_route -start_incremental
+      set split [eco_spare_buffers $eco_buffer_length $eco_slew_buffer_reach $slow_nets]
+      lappend eco_buffered {*}$split
+      lappend lines [format "%-34s %9d" "of them given a spare buffer" [llength $split]]
+      lappend lines [format "%-34s %9d" "routed nets redrawn" [eco_destroy_wires]]
+      global_route -end_incremental
+      eco_detailed_route $flow_report/eco_patch_drc_slew.rpt
+      eco_extract eco_patch
+      lappend lines [eco_slack_line "slew repair, extracted"]
+      puts "eco: [lindex $lines end]"
+      set slow_nets [eco_slew_nets]
+      lappend lines [format "%-34s %9d" "nets over the slew limit left" [llength $slow_nets]]
+    }
     foreach net [$block getNets] {
       if {[string match spare_tie_* [$net getName]]} {
         $net setDoNotTouch 1
       }
+    }
+    if {[llength $slow_nets]} {
+      puts "ERROR: [llength $slow_nets] nets over their slew limit after the spare buffers: $slow_nets"
+      exit 1
     }
   } else {
     for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
@@ -1696,7 +1759,9 @@ if {[info exists eco_spare_rows]} {
     dict incr by_type [lindex $row 2]
   }
   foreach row $eco_buffered {
-    dict incr by_type [[[[ord::get_db_block] findInst [lindex $row 1]] getMaster] getName]
+    foreach stage [split [string map {" and " " "} [lindex $row 1]]] {
+      dict incr by_type [[[[ord::get_db_block] findInst $stage] getMaster] getName]
+    }
   }
   lappend lines "" "spares used by type"
   foreach master [lsort [dict keys $by_type]] {
@@ -1704,10 +1769,10 @@ if {[info exists eco_spare_rows]} {
   }
   lappend lines "" [format "  %-24s %-22s %-40s %7s %7s" spare type "new cell" "to site" "to load"]
   lappend lines {*}[eco_spare_reach $eco_spare_rows]
-  lappend lines "" "spare buffers on long nets"
+  lappend lines "" "spare buffers and inverter pairs on long nets"
   foreach row $eco_buffered {
     lassign $row net buffer loads
-    lappend lines [format "  %-24s drives %d far loads of %s" $buffer $loads $net]
+    lappend lines [format "  %-40s drives %d far loads of %s" $buffer $loads $net]
   }
 }
 eco_write_report $flow_report/eco_patch.rpt $changes $lines
