@@ -22,8 +22,8 @@ set picture    [expr {[info exists ::env(FLOW_PICTURE)] ? $::env(FLOW_PICTURE) :
 set resolution [expr {[info exists ::env(FLOW_RESOLUTION)] ? $::env(FLOW_RESOLUTION) : 0.1}]
 read_def $flow_build/$stage.def
 
-# FLOW_HOLD_CELLS=1 draws the macros, the pins and the hold cells alone,
-# with the wires, fill and other cells hidden. The highlight needs the
+# FLOW_HOLD_CELLS=1 draws the macros, the pins, the hold cells and the
+# spare cells alone, with the wires, fill and other cells hidden. The highlight needs the
 # gui, so openroad must run with -gui for it.
 if {![info exists ::env(FLOW_HOLD_CELLS)] || !$::env(FLOW_HOLD_CELLS)} {
   save_image -resolution $resolution $picture
@@ -46,6 +46,16 @@ if {$hold_cells == 0} {
   error "no hold cells in $flow_build/$stage.def"
 }
 puts "picture: $hold_cells hold cells highlighted"
+
+# Spare cells in a colour of their own
+set spare_cells 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 1
+    incr spare_cells
+  }
+}
+puts "picture: $spare_cells spare cells highlighted"
 
 foreach control {
   "Shape Types/Routing/*"
