@@ -16,7 +16,9 @@ reading of the plan, and R3-1 to R3-6 from a review of the signed-off
 layouts and their tests before the ECO. The findings E-1 to E-3 come from the
 same review of the atomic quiesce change, R4-1 and R4-2 from the
 sign-off of release 1.1, and R5-1 to R5-4 from the trial layouts of release
-1.2, which changed the clock plan and the port budgets.
+1.2, which changed the clock plan and the port budgets. R6-1 to R6-10 come
+from a review of the spare plan and the metal-only method of release 1.3,
+held on the specification and the plan alone.
 
 1 Findings
 ==========
@@ -375,3 +377,95 @@ testbench.
      - None needed. ``CONTROL`` lives in the update engine, which only
        ``rst_n`` resets, so ``reg_rst_n`` leaves both copies equal.
      - ``+test=quiesce_resets``.
+   * - R6-1
+     - The metal-only patch moves the loads of the base's held term, which
+       depends on ``read_ptr``, so the admit loop runs through x1 spare
+       gates at fixed sites, and nothing may be resized. A mapping by wire
+       length alone left the loop's wires long.
+     - High
+     - Patch cells are placed and mapped by wire length weighted with the
+       square of their setup shortfall, far loads go behind spare buffers
+       (two in each cluster), and grid flops stand beside clusters. The
+       admit loop of the revision stays short of +150 ps and is listed as
+       open with its best figure.
+     - ``make admit-loop``: +102.4 ps on the patched slice and +186.4 ps on
+       the base slice (runs 021 and 020); the four attempts are recorded
+       with run 020.
+   * - R6-2
+     - The rectification drives random values on ``scan_en`` and
+       ``test_mode``, so scan flops would take their chain neighbour's value.
+     - None
+     - None needed. Only the D pins of the registers are compared, and the
+       scan multiplexer lies inside each scan flop.
+     - Sign-off ``equiv`` and ``make slice-eco-equiv`` on the patched slice.
+   * - R6-3
+     - A constant of the new synthesis could be cut onto a spare's output,
+       which still counts as free, so that a second change takes that spare
+       and the constant follows a live net.
+     - Medium
+     - Nets of constant value are never taken for a cut, and a spare gate
+       is free only while its inputs sit on a tie and its output drives
+       nothing.
+     - The stage's report (``reports/eco_patch.rpt``) lists every spare taken
+       and its nets; sign-off ``equiv``.
+   * - R6-4
+     - Hold and slew can be repaired only with spare buffers, no delay cell
+       is kept spare, and the bands in front of the SRAM pins hold none.
+     - Medium
+     - Not fixed in release 1.3. The revision needs no hold repair (hold
+       positive at every corner), two buffers a cluster are kept, and slew
+       repair may also take a pair of spare inverters. A later change at an
+       SRAM input may need a base revision.
+     - Sign-off ``slack`` and ``electrical`` on ``mrr_slice_eco``: hold
+       +10.8 ps, no slew miss (run 021).
+   * - R6-5
+     - A top spare flop hung on the undelayed trunk would be clocked about
+       390 ps early and break the window, and no spare flop is on
+       ``reg_clk``.
+     - Medium
+     - Spare flops join ``clk`` before the tree is built, so the tree takes
+       them as sinks of its leaves. No ``reg_clk`` spare is kept, which the
+       integration notes state.
+     - ``make check-clock-tree``, which times every flop of the die.
+   * - R6-6
+     - The layer comparison passes two equal files, such as a revision whose
+       ECO was left out, and cannot see a moved cell whose view has no
+       shapes on a base layer.
+     - Medium
+     - The comparison takes the union of both files' layers, compares every
+       placement at every level of hierarchy, and fails when no routing
+       layer differs.
+     - ``make eco-layers``; ``make eco-layers-bad`` with one inverter moved
+       and with the base against itself.
+   * - R6-7
+     - The frozen set of the ECO names no macros or power grid, and a patch
+       that deleted a spare and made a cell at its site would count 25 added
+       and 25 removed.
+     - Medium
+     - ``base_layers`` holds every cell, macros and fill included, in its
+       place, and the stage reconnects spares under their own names. The
+       grid is metal and may differ, and the layer comparison lists it.
+     - Sign-off ``frozen`` and its goals of zero cells added, removed, moved
+       and resized; ``make eco-layers``.
+   * - R6-8
+     - Ties and tie nets without dont_touch could be split or buffered by a
+       later base step, and their spares would then no longer count as free.
+     - Medium
+     - Tie cells and tie nets are dont_touch with the spare gates. Spare
+       flops stay free of it, since the tree builder refuses such a sink.
+     - The spare report of each level (``reports/spares.rpt``) and the
+       stage's count of free spares.
+   * - R6-9
+     - The plan gave a 16 um grid with too few grid clusters to fill it,
+       which would leave them about 24 um apart.
+     - Low
+     - The specification gives the lattice pitch and the clusters' spacing
+       apart. The 11 grid clusters of a slice stand about 17 um apart along
+       its logic column.
+     - Specification, section 12.
+   * - R6-10
+     - The whole cones were given as 89 gates against 101 in the type table,
+       and the cell plan did not count the spares.
+     - Low
+     - Both corrected; the cell plan counts spares apart.
+     - Specification, sections 10.2 and 11.4.

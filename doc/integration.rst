@@ -11,8 +11,8 @@ FULDA-MRR integration notes
 1 Design
 ========
 
-FULDA-MRR is delivered as one hard macro, ``mrr_top``, of about 410 x 215 um
-in ASAP7. It contains four hardened lookup slices and the top's own logic, and
+FULDA-MRR is delivered as one hard macro, ``mrr_top``, of 365.0 x 199.8 um
+in ASAP7 (release 1.3, run 020 in the run records). It contains four hardened lookup slices and the top's own logic, and
 runs its core at 1.0625 GHz at the slow corner. Its ports, registers and
 behaviour are given in "FULDA-MRR interface specification", and its design,
 floorplan and clocking in "FULDA-MRR specification". Measured figures are kept
@@ -60,7 +60,8 @@ reg_clk    5 ns (200 MHz)        10 ns (100 MHz)   Asynchronous to clk
 
 The ``clk`` pin reaches every flop and SRAM of the macro, slices included,
 between 490 and 590 ps after its edge at the slow corner, with at most
-100 ps of skew at every corner (measured 493.9 to 585.4 ps). The chip's
+100 ps of skew at every corner. Run 020 measured 497.4 to 582.5 ps with
+85.0 ps of skew at SS, spare flops included. The chip's
 flops that exchange data with the macro should see their clock about the
 window's middle after the same edge. The window's SRAM figures rest on the
 typical-only SRAM views and are estimates.
@@ -150,8 +151,10 @@ Chain    Ports                         Flops
 4        scan_in[4], scan_out[4]       The top's own flops
 =======  ============================  ==========================================
 
-Every flop but the first stage of each synchroniser is on a chain. Shift runs
-at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
+Every flop but the first stage of each synchroniser is on a chain, the
+spare flops of section 9 included. In run 020 each slice chain holds 3,906
+flops and the top's chain 3,629. Shift runs at 100 MHz on both clocks with
+``scan_en`` and ``test_mode`` at 1.
 ``test_mode`` enables every clock gate and bypasses the reset synchronisers,
 so the resets act directly during test. In mission mode both must be 0. The
 chain lengths are given in the run records.
@@ -174,7 +177,66 @@ base revision stores and sends the bit and otherwise ignores it, and with
 the bit at 0 both revisions answer cycle for cycle alike. A new value takes
 effect from the next batch.
 
-The atomic quiesce revision is the base layout with one flop and a patch of
-its admit term in each slice, placed and routed as an ECO. Its floorplan,
-pins, clock tree, port timing and feed points are those of the base
-revision. The README gives the sign-off status of each revision and level.
+The atomic quiesce revision is the base layout with its metal changed. In
+each slice one spare flop takes the control bit, 24 spare gates form the new
+admit term, and 5 spare buffers and a pair of spare inverters drive its long
+wires. No cell is added, removed, moved or
+resized at either level, and the fill is the same. Its floorplan, pins,
+clock tree, port timing and feed points are those of the base revision.
+The README gives the sign-off status of each revision and level.
+
+The following table gives the masks of the two revisions, from the
+comparison of their merged GDS (``make eco-layers``, run 020).
+
+==========================================  ====================  =================
+Layers                                      Slice                 Top
+==========================================  ====================  =================
+Wells, fin, gate, active, implants, LIG,    Shared                Shared
+LISD, V0, Vt and boundary layers
+M1, M7 to M9, V6 to V8                      Shared                Shared
+M2 to M6, V1 to V5                          Differ                Differ (slices)
+==========================================  ====================  =================
+
+The two revisions therefore share every base mask, and a choice between
+them after the base layers are released costs only the metal and via masks
+that differ.
+
+9 Spare cells
+=============
+
+Both levels carry spare gates, spare flops and tie cells for later
+metal-only changes, placed as "FULDA-MRR specification", section 12, gives.
+Their names start with ``spare_``. The following table gives the spares of
+each level and those that the atomic quiesce revision takes.
+
+==================  =============  ==============  ===============
+Type                Slice          Taken (slice)   Top
+==================  =============  ==============  ===============
+NAND2x1 (LVT)       60             8               24
+INVx2 (LVT)         44             6               20
+NOR2x1 (LVT)        40             4               16
+OAI21x1 (LVT)       34             7               14
+AOI21x1 (LVT)       26             2               10
+BUFx4 (LVT)         48             5               24
+SDFHx1 scan flop    12             1               6
+TIELOx1 tie         27             0               11
+==================  =============  ==============  ===============
+
+A spare gate is free while its inputs sit on a spare tie and its output
+drives nothing, and a spare flop while its D sits on a spare tie. A later
+change is made on the routed database of the revision that it starts from
+by the same stage: the changed RTL is synthesised onto the spare types, the
+smallest patch is found against the routed netlist, and each patch cell
+takes a free spare. The spare flops already hang on clock leaves of ``clk``
+and sit in the scan chains, so a new register needs no clock or chain edit.
+No spare flop is on ``reg_clk``, and no delay cell is kept spare, so a
+change in the register port's clock domain, or one that needs hold repair,
+cannot be made in metal alone.
+
+10 Signal integrity
+===================
+
+The macro's timing is signed off without crosstalk analysis. The sign-off
+has none, and the router's crosstalk terms and their repair are off at both
+levels. The chip's own signal-integrity analysis must therefore cover the
+macro's nets, from its routed netlist and SPEF.

@@ -422,22 +422,26 @@ Macro                 Count  Place                                 Orientation  
 
 A band about 6 um wide in front of each pin edge is held to a low placement
 density, so that the hold cells of section 10.2 can be placed beside the pins.
-The base revision also leaves placement room beside the admit logic for the
-ECO of section 11.
+The base revision places a dense group of spare cells beside the admit
+queue's control registers and the update port for the ECO of section 11
+(section 12).
 
 The following figure shows the routed slice with north at the top. The SRAMs
 are drawn with their instance names, the slice's pins are the red markers on
-the north and south edges, and the hold cells are highlighted in magenta.
-Wires, fill and all other cells are hidden. Hold cells stand in front of
-every SRAM pin edge, most densely at the node SRAMs, and are also spread
-through the logic. The picture is drawn from the slice's final DEF by
-``make doc/img/mrr_slice.png``, which finds the hold cells by the names that
-the hold repair and the scripted ECO give them.
+the north and south edges, the hold cells are highlighted in magenta and the
+spare cells in yellow. Wires, fill and all other cells are hidden. The few
+hold cells lie mostly at the north edge, where the update bus enters, and
+at the request ports in the south-west. The spares' dense group stands in
+the north of the logic column beside the admit queue's control registers,
+and the grid clusters run down the column below it. The picture is drawn
+from the slice's final DEF of run 020 by ``make doc/img/mrr_slice.png``,
+which finds the hold cells and spares by the names that the flow gives
+them.
 
 .. figure:: img/mrr_slice.png
    :width: 50%
 
-   Routed slice with its SRAMs, pins and hold cells
+   Routed slice with its SRAMs, pins, hold cells and spares
 
 8.3 Top
 -------
@@ -592,8 +596,10 @@ and scan-swapped area (2,482.9 um2) to the routed cells, and run 018 measured
 1.09 (2,709.1 um2). Releases up to 1.1 used 1.25, when hold cells and repair
 buffers made up a fifth of the routed slice. A growth 0.05 off the setting
 moves the routed slice by up to 2.4 points (52 x 0.05 / 1.10). The ECO of
-section 11 adds at most 200 cells a slice, about 30 um2 or 0.5 points at the
-average cell of 0.15 um2. The routed slice is held to 49.5% to 52.5%.
+section 11 adds no cell, since it builds its cells from the spares of
+section 12, which add 28.8 um2 or about 0.5 points. The routed slice is held
+to 49.5% to 52.5%. Run 020 measured 52.4% routed and 50.6% placed with the
+spares, so the outline of release 1.2 stands, close to the band's top.
 
 The placed slice has no clock tree, hold cells or routed repair yet. These
 added 1.8 points in run 018 (50.1% placed, 52.0% routed), against 7.5 points
@@ -643,7 +649,7 @@ data changes. The lead is what the die's insertion window leaves beside the
 spread of the flops. The top's SRAMs run 20 ps ahead of the top's registers
 in the same way. Run 018 places 170 hold cells at the SRAM inputs of a slice
 and 31 at the top's. The 6 um band in front of each pin edge stays, for the
-ECO and for the repair of a later revision.
+repair of a later base revision. It holds no spares.
 
 **Cell counts.** At ``FANOUT`` 8, its largest allowed value, a slice placed
 20,555 cells up to release 1.1, so the first cut of 25,000 could not be
@@ -656,15 +662,19 @@ leaf, hold repair may use the kit's delay cells, the update bus's hold
 budget follows the launch that the flat timing shows (section 9), and the
 router's cures against crosstalk, which no limit asks for, are off. No
 logic is added or removed to meet a count. The following table gives the
-first cut, the placed cells of both releases and the corrected plan.
+first cut, the placed cells of each release and the plan.
 
-======  =============  ===============  ===============  ===============
-Level   First cut      Release 1.1      Release 1.2      Corrected plan
-======  =============  ===============  ===============  ===============
-Slice   25,000         20,555           16,627           16,700
-Top     14,000         19,603           13,341           13,400
-Design  114,000        101,823          79,849           80,200
-======  =============  ===============  ===============  ===============
+======  =============  ===============  ===============  ===============  ===============
+Level   First cut      Release 1.1      Release 1.2      Release 1.3      Plan of 1.3
+======  =============  ===============  ===============  ===============  ===============
+Slice   25,000         20,555           16,627           16,871           16,900
+Top     14,000         19,603           13,341           13,506           13,500
+Design  114,000        101,823          79,849           80,990           81,100
+======  =============  ===============  ===============  ===============  ===============
+
+Release 1.3 adds 291 spares to each slice and 125 to the top (section 12),
+which the plan of release 1.3 counts. Run 020 gives the counts of release
+1.3.
 
 **IR drop.** The 3% a rail is 18.9 mV at 0.63 V, and is shared 1% (6.3 mV) in
 a slice and 2% (12.6 mV) in the top, since the drops of the two levels add.
@@ -779,8 +789,11 @@ the gates that fed only that driver stay placed. Their inputs that sit on
 live nets are moved to the nearest spare tie, so that they neither load
 the patch nor float, and the driver's output is left open. A load of the
 patch farther than 40 um from its driver is moved behind a free spare
-buffer, where one lies within 10 um of the driver. Only the nets whose pins
-changed are routed again, incrementally, and the fill stays in place.
+buffer, or else a pair of free spare inverters, within 10 um of the driver.
+After routing, a net still over its slew limit takes one within 45 um and
+is routed again, and the stage fails if any net stays over. Only the nets
+whose pins changed are routed again, incrementally, and the fill stays in
+place.
 
 Random values can mistake a rare function for another, so the patched
 layout is proved equal to the patched RTL by the sign-off's equivalence
@@ -805,15 +818,15 @@ Type                       Whole cones     Slice spares    Top spares
 ``AOI21x1`` (LVT)          13              26              10
 ``BUFx4`` (LVT)            0               48              24
 ``SDFHx1`` scan flop       1 new           12              6
-``TIELOx1`` tie            0               24              11
-Total                      102             288             125
+``TIELOx1`` tie            0               27              11
+Total                      102             291             125
 =========================  ==============  ==============  ==============
 
 A slice holds twice the whole cones of each type, so that a second change
 of the same size still finds its spares even where no smaller patch
 exists, and two buffers a cluster for repair. The gates are LVT, since a
 patch's cones lie on loops that were closed with the faster flavour. The
-288 spares are 1.7% of the slice's placed cells, within the 3% limit. No
+291 spares are 1.7% of the slice's placed cells, within the 3% limit. No
 delay cell is kept spare, so hold can be repaired only with buffers. The top holds about
 1% of its placed cells with six spare flops, though its ECO needs none.
 
@@ -825,7 +838,7 @@ design: the mean place of the admit queue's control registers
 port's cells. The other clusters are spread evenly over the points of a
 square lattice that fall on logic, away from the macros and their halo.
 The lattice pitch is 16.3 um in a slice and 36.3 um at the top, and a
-slice's 10 grid clusters stand about 24 um apart. Each grid flop stands
+slice's 11 grid clusters stand about 17 um apart along its logic column. Each grid flop stands
 beside a grid cluster, so that a tie and spare buffers lie at hand. Every
 spare is fixed, so that no later stage moves it.
 
@@ -835,7 +848,6 @@ Spare flops are scan flops with D on the nearest tie. They join the
 level's clock before the tree is built, so each hangs on an existing leaf,
 and the chain stitch takes them into the chains by place. Spare flops are
 not dont_touch, since the tree builder refuses such a sink. Spares form a
-cell class of their own. The spares add 26.2 um2 to a slice, about 0.5
-points of utilisation, and the outline is re-derived with them
-(section 10.2).
+cell class of their own. The spares add 28.8 um2 to a slice, about 0.5
+points of utilisation (section 10.2).
 

@@ -47,3 +47,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 019,48fe1ad,mrr_top,release,83.3,0.0,2.4,0,0,71719.6,13341,signoff run --release: SIGNOFF PASS
 019,ade99c1,mrr_slice_eco,release,124.2,0.0,11.7,0,0,8757.0,16687,signoff run --release: SIGNOFF PASS
 019,75d7f73,mrr_top_eco,release,82.7,0.0,2.4,0,0,71719.6,13341,signoff run --release: SIGNOFF PASS
+020,8324d13,mrr_slice,signoff,153.3,0.0,11.2,0,0,8757.0,16871,SIGNOFF PASS; 291 spares; admit loop +186.4 ps; testbench runs 40.0 s (CI run beside it)
+020,8324d13,mrr_top,signoff,127.3,0.0,6.6,0,0,71719.6,13506,SIGNOFF PASS; 125 spares; window 497.4 to 582.5 ps; testbench runs 34.9 s
+020,8324d13,mrr_slice_eco,signoff,,,,0,,8757.0,16871,FAIL electrical: slew 438 ps against 320 ps on two patch nets; run stopped during mrr_top_eco
+021,a398d8a,mrr_slice_eco,signoff,102.4,0.0,10.8,0,0,8757.0,16871,SIGNOFF PASS; metal-only: 0 cells added removed moved resized; 33 spares taken; admit loop +102.4 ps (pending); 8 jobs
+021,a398d8a,mrr_top_eco,signoff,125.8,0.0,6.6,0,0,71719.6,13506,SIGNOFF PASS; layout of the base top with the ECO slice; 8 jobs

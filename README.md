@@ -13,24 +13,40 @@ the slow corner, with 29 SRAMs.
 
 ## Status
 
-**Release 1.2 is signed off.** It is both revisions at both levels as
-built from commit 624bf92. One `make signoff` from a clean clone of that
-commit (run 018 in `runs/`) rebuilt both revisions at both levels to GDS and
-gave `SIGNOFF PASS` for all four configurations: `mrr_slice`, `mrr_top`,
-`mrr_slice_eco` and `mrr_top_eco`, and every own check passed.
-`signoff run --release` then gave `SIGNOFF PASS` on each configuration, one
-at a time, from a clone beside the locked limits (run 019).
+**Release 1.3** adds a spare-cell fabric to the base layers of both levels
+and rebuilds the atomic quiesce revision as a metal-only change on it, so
+that both revisions share every base mask. All four configurations give
+`SIGNOFF PASS`, from two runs on clean clones. `make signoff` on commit
+8324d13 (run 020 in `runs/`) signed off both levels of the base revision,
+`mrr_slice` and `mrr_top`; its sign-off of the patched slice then failed
+its slew check, and the run was stopped. Commit a398d8a added slew repair
+to the ECO stage, and run 021 rebuilt every layout from a clean clone (the
+base revision's byte for byte), gave `SIGNOFF PASS` for `mrr_slice_eco`
+and `mrr_top_eco`, and passed every own check. The release runs of the
+four configurations (`signoff run --release`, run 022) had not run when
+this was written.
 
-Release 1.2 takes out the cells that release 1.1 spent on no function. Each
-SRAM is clocked ahead of the flops that launch into it, the scan chains are
-ordered after the clock tree, hold repair may use the kit's delay cells, the
-update bus's hold budget follows its flat launch, and the router no longer
-buffers against crosstalk. A slice places 16,627 cells (20,555 in release
-1.1) with 461 hold cells (4,344) and 1,151 repair buffers (1,218); the top
-places 13,341 (19,603) with 147 hold cells (2,518) and 1,367 repair buffers
-(5,197). The slice is re-derived at 52% (83.6 x 139.6 um) and the die is
-365.0 x 199.8 um (1.83:1). No RTL, target or limit changed.
+A slice carries 291 spares (NAND2, INV, NOR2, OAI21, AOI21, buffers, scan
+flops and ties; 1.7% of its 16,871 cells), a dense group of them at the
+admit queue's control registers and the update port, and the top carries
+125 (0.9%). Spare flops hang on clock leaves and sit in the scan chains.
+The atomic quiesce revision takes 33 spares in each slice (24 gates and a
+flop for its logic, 5 buffers and an inverter pair for its long wires) and
+adds, removes, moves or resizes no cell at either level; its GDS
+differs from the base revision's on M2 to M6 and V1 to V5 alone. No RTL,
+target or limit changed.
 
+Open: the admit loop of the atomic quiesce revision reads +102.4 ps at
+sign-off against its target of +150 ps. Four mappings of the patch onto the
+spares were tried (run 020, section 2), and the best stands in
+`signoff/pending`. The loop's patch joins the queue entries' operation bits
+at the slice's south edge with the decision 100 um north of them, through
+x1 spare gates, and a metal-only change may not resize them. The routed
+slice's utilisation is 52.4%, inside its 52.5% limit with little room.
+
+Release 1.2 (runs 018 and 019, commit 624bf92) took out the hold cells and
+repair buffers that release 1.1 spent on no function, and re-derived the
+slice at 52%; its atomic quiesce revision added 103 cells to each slice.
 Release 1.1 (runs 016 and 017, commit 2cbebcc) was signed off with the same
 RTL and the layouts of release 1.0. Release 1.0 (run 014, commit 619135f)
 was not signed off: the sign-off command's mutant check could not simulate
@@ -39,17 +55,12 @@ of each lane at a constant slice (design review, finding R3-4).
 
 Closed: both revisions at full size, routed to GDS with no router or DRC
 marker; timing at every corner in both modes; the insertion window and skew
-flat over the die; static IR drop; the floorplan and utilisation band; scan;
-the mutant, coverage and gate-level checks; the admit loop's margin on both
-revisions; the atomic quiesce ECO as a scripted stage on the signed-off
-databases (103 cells added and none moved in a slice, none at the top),
-with the slice's frozen exceptions written by the stage and checked against
-its configuration; and hand-off views of both revisions. Open: the
-testbench's summed time, which the sign-off asks to keep under 40 s, met it
-in the slice's sign-off, which ran alone with four jobs (34.6 s), but the
-other three sign-off runs had a release run beside them and took 39.9 to
-45.3 s. The top's hold slack is thin (+2.4 ps). Run 018 records these and
-the other weaknesses.
+flat over the die; static IR drop; the floorplan and utilisation band;
+scan through every chain with its spare flops; the mutant, coverage and
+gate-level checks; the base revision's admit loop; the metal-only ECO as a
+scripted stage with no cell changed, its frozen base layers and its layer
+comparison; the equivalence of the patched slice; and hand-off views of
+both revisions.
 
 The RTL is frozen at commit a5f17a5. The atomic quiesce revision is the
 patch `eco/rtl.patch` on it.
@@ -57,41 +68,43 @@ patch `eco/rtl.patch` on it.
 ## Targets and results
 
 The following table gives each target of the specification against the
-measured result of both revisions. Figures come from run 018 unless a row
+measured result of both revisions. Figures come from run 020 unless a row
 names another run or check.
 
 | Target | Specification | Base revision | Atomic quiesce revision | Run or check |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0625 GHz (941 ps), 28 ps setup uncertainty, 5% OCV | setup +125.3 ps slice, +83.3 ps top | +124.2 ps slice, +82.7 ps top | sign-off `slack` |
-| Hold | 10 ps uncertainty, every corner | +7.2 ps slice, +2.4 ps top (FF) | +11.7 ps slice, +2.4 ps top | sign-off `slack` |
+| Core clock, SS 0.63 V 100 C | 1.0625 GHz (941 ps), 28 ps setup uncertainty, 5% OCV | setup +153.3 ps slice, +127.3 ps top | +102.4 ps slice, +125.8 ps top | sign-off `slack` |
+| Hold | 10 ps uncertainty, every corner | +11.2 ps slice, +6.6 ps top (FF) | +10.8 ps slice, +6.6 ps top (FF) | sign-off `slack` |
 | Register-port clock | 200 MHz, asynchronous | every crossing bounded and listed | same | sign-off `crossings`, `constrained` |
-| Scan shift | 100 MHz | setup +543.8 ps, hold +30.4 ps at the top; 5 chains shift | same layout at the top; 5 chains shift, 3,895 flops a slice | sign-off `slack`; `make check-scan`, `make check-eco-layout` |
+| Scan shift | 100 MHz | setup +469.8 ps, hold +27.8 ps at the top; 5 chains shift, 3,906 flops a slice and 3,629 at the top | same layout at the top; 5 chains shift | sign-off `slack`; `make check-scan`, `make check-eco-layout` |
 | Port budgets | 425 ps in, 375 ps out; 2.5 ns register port | met from the mean clock arrival | met | sign-off `sdc`, `slack` |
-| Insertion delay | at most 590 ps to every flop and SRAM | 503.6 to 579.1 ps at SS, flat | 503.6 to 579.1 ps at SS, flat | `make check-clock-tree`, `make check-eco-layout` |
-| Skew | at most 100 ps | 75.4 ps SS, 48.2 ps FF, 58.2 ps TT, flat | 75.5 ps SS, 48.3 ps FF, 58.2 ps TT | as above |
+| Insertion delay | at most 590 ps to every flop and SRAM | 497.4 to 582.5 ps at SS, flat | 497.5 to 582.7 ps at SS, flat | `make check-clock-tree`, `make check-eco-layout` |
+| Skew | at most 100 ps | 85.0 ps SS, 52.9 ps FF, 61.5 ps TT, flat | 85.2 ps SS, 52.9 ps FF, 61.5 ps TT | as above |
 | SLVT share | at most 35% of cells | 0% at both levels | 0% | `make check-figures` |
 | Outline | about 2:1 | 365.0 x 199.8 um, 1.83:1 | same, frozen | `make check-floorplan` in CI |
 | Die area at RTL freeze | slice at most 12,520 um2, top at most 76,100 um2 | 11,676.1 and 72,935.0 um2 | same | sign-off `goals` |
-| Slice utilisation | 52%, band 49.5 to 52.5% routed | 52.0% | 52.2% | `make check-figures` |
+| Slice utilisation | 52%, band 49.5 to 52.5% routed | 52.4% | 52.4% | `make check-figures` |
 | Channels | at most 10 um | 9.1 um | 9.1 um | `make check-figures` |
 | Pins | sides and places of the plan | all in place | frozen | `make check-floorplan`; ECO `[frozen]` |
 | Layers | slice M1 to M6, top M1 to M7 | met | met | sign-off `routing` |
-| Static IR drop | 3% a rail, 1% slice and 2% top, SRAMs at 4 mW | 0.44% slice, 1.66% top | 0.44% slice, 1.66% top | sign-off `ir` |
+| Static IR drop | 3% a rail, 1% slice and 2% top, SRAMs at 4 mW | 0.44% slice, 1.65% top | 0.44% slice, 1.65% top | sign-off `ir` |
 | Throughput | 4.25 G lookups/s | 4.000 lookups a cycle | 4.000 lookups a cycle | `FIGURE lookups_per_cycle` |
 | Latency | at most 12 cycles | 9 cycles | 9 cycles | `FIGURE latency_cycles` |
-| Cells | about 16,700 a slice and 13,400 top (corrected plan, release 1.2) | 16,627 a slice, 13,341 top | 16,687 a slice, 13,341 top | sign-off `placement` |
-| Hold cells and repair buffers | release 1.2: at most 1,500 and under 1,218 a slice, 1,200 and 2,800 top | 461 and 1,151 a slice, 147 and 1,367 top | | `make hold-cells`, `make cell-classes` |
-| ECO size | at most 200 cells a slice, 50 top, added or moved | | 103 added, 0 moved (slice); 0 (top) | sign-off `frozen`, `goals` |
+| Cells | about 16,900 a slice and 13,500 top (plan of release 1.3, spares counted) | 16,871 a slice, 13,506 top | 16,871 a slice, 13,506 top | sign-off `placement` |
+| Spares | slice at least twice the mapped patch of each type and at most 3% of cells; top about 1%, at least 4 flops | 291 a slice (1.7%), 12 flops; 125 top (0.9%), 6 flops | 231 spare gates and flops a slice left free | `make cell-classes`, the ECO stage's report |
+| Hold cells and repair buffers | release 1.2: at most 1,500 and under 1,218 a slice, 1,200 and 2,800 top | 262 and 1,205 a slice, 104 and 1,552 top | | `make hold-cells`, `make cell-classes` |
+| ECO size | no cell added, removed, moved or resized; at most 200 a slice | | 0 added, 0 removed, 0 moved, 0 resized; 33 spares taken a slice; 0 at the top | sign-off `frozen`, `goals` |
+| ECO masks | only routing metals and vias differ | | M2 to M6 and V1 to V5 differ at both levels; every other layer, cell and placement equal | `make eco-layers` |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 at both levels | 30 of 30, 20 of 20 at both levels, and 10 of 10 hand mutants of the new term | sign-off `mutants`, `make eco-mutants` |
-| Testbench time | all runs under 40 s together (sign-off guide) | 34.6 s slice, 41.6 s top (with a release run beside it), inside the sign-off run | 39.9 s slice, 45.3 s top, each with a release run beside it | sign-off `bench` |
-| Coverage | 90% lines and branches | 99.4% and 98.7% (top) | 99.4% and 98.7% | sign-off `coverage` |
-| Admit loop | at least +150 ps at sign-off (release 1.2) | +177.6 ps | +218.1 ps | `make admit-loop` |
+| Testbench time | all runs under 40 s together (sign-off guide) | 40.0 s slice (with a CI run beside it), 34.9 s top | 46.6 s slice, 55.7 s top, with eight jobs and the own checks beside the top | sign-off `bench` |
+| Coverage | 90% lines and branches | 99.4% and 98.7% (top) | 99.4% and 98.7% (top) | sign-off `coverage` |
+| Admit loop | at least +150 ps at sign-off | +186.4 ps | +102.4 ps (open) | `make admit-loop` |
 | Equality with the bit clear | responses cycle for cycle | | proved and traced equal | `make eco-admit-equiv`, `make eco-admit-compare` |
 
 The SRAM figures rest on the kit's typical-only views and are estimates. The
-cell counts include the clock tree, hold cells, repair and port buffers.
-`make power-classes` splits each level's sign-off power by class of cell
-(run 018: the slice 45.756 mW, 41.964 mW of it in its SRAMs).
+cell counts include the clock tree, hold cells, repair and port buffers and
+the spares. `make power-classes` splits each level's sign-off power by class
+of cell (run 020: the slice 45.510 mW, 41.965 mW of it in its SRAMs).
 
 ## Hand-off
 
