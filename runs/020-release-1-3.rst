@@ -172,7 +172,18 @@ revision::
    ADMIT_LOOP mrr_slice worst 186.4 ps, u_admit.read_ptr[1]$_DFF_P_/QN -> u_admit.credits[4]$_DFF_P_/D
    ADMIT_LOOP mrr_slice_eco worst 102.4 ps, spare_flop_10/QN -> u_admit.credits[4]$_DFF_P_/D
 
-Run 022, the release runs, follows below once it has run.
+Run 022 ran ``signoff run --release -j 14`` on each configuration, one at
+a time with nothing beside it, on a clean clone of commit 19c8d78 beside the
+locked limits, with run 021's layouts copied in. The record check compared
+every figure with ``runs/signoff.csv``. It took 13, 22, 16 and 26
+minutes.
+
+::
+
+   SIGNOFF PASS mrr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mrr_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrr_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 4 Before and after
 ==================

@@ -52,3 +52,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 020,8324d13,mrr_slice_eco,signoff,,,,0,,8757.0,16871,FAIL electrical: slew 438 ps against 320 ps on two patch nets; run stopped during mrr_top_eco
 021,a398d8a,mrr_slice_eco,signoff,102.4,0.0,10.8,0,0,8757.0,16871,SIGNOFF PASS; metal-only: 0 cells added removed moved resized; 33 spares taken; admit loop +102.4 ps (pending); 8 jobs
 021,a398d8a,mrr_top_eco,signoff,125.8,0.0,6.6,0,0,71719.6,13506,SIGNOFF PASS; layout of the base top with the ECO slice; 8 jobs
+022,19c8d78,mrr_slice,release,153.3,0.0,11.2,0,0,8757.0,16871,signoff run --release: SIGNOFF PASS; record compared
+022,19c8d78,mrr_top,release,127.3,0.0,6.6,0,0,71719.6,13506,signoff run --release: SIGNOFF PASS
+022,19c8d78,mrr_slice_eco,release,102.4,0.0,10.8,0,0,8757.0,16871,signoff run --release: SIGNOFF PASS
+022,19c8d78,mrr_top_eco,release,125.8,0.0,6.6,0,0,71719.6,13506,signoff run --release: SIGNOFF PASS

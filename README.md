@@ -22,9 +22,10 @@ that both revisions share every base mask. All four configurations give
 its slew check, and the run was stopped. Commit a398d8a added slew repair
 to the ECO stage, and run 021 rebuilt every layout from a clean clone (the
 base revision's byte for byte), gave `SIGNOFF PASS` for `mrr_slice_eco`
-and `mrr_top_eco`, and passed every own check. The release runs of the
-four configurations (`signoff run --release`, run 022) had not run when
-this was written.
+and `mrr_top_eco`, and passed every own check. `signoff run --release`
+then gave `SIGNOFF PASS` on each of the four configurations, one at a time
+with nothing beside it, from a clone beside the locked limits, the record
+check comparing every figure (run 022).
 
 A slice carries 291 spares (NAND2, INV, NOR2, OAI21, AOI21, buffers, scan
 flops and ties; 1.7% of its 16,871 cells), a dense group of them at the
@@ -41,8 +42,13 @@ sign-off against its target of +150 ps. Four mappings of the patch onto the
 spares were tried (run 020, section 2), and the best stands in
 `signoff/pending`. The loop's patch joins the queue entries' operation bits
 at the slice's south edge with the decision 100 um north of them, through
-x1 spare gates, and a metal-only change may not resize them. The routed
-slice's utilisation is 52.4%, inside its 52.5% limit with little room.
+x1 spare gates, and a metal-only change may not resize them. No single
+`make signoff` gave all four verdicts: run 020 stopped at the patched
+slice, and run 021 signed off the patched configurations on the same base
+layouts. The testbench's summed time was over the sign-off's 40 s in three
+of the four sign-off runs (40.0 to 55.7 s), which ran beside other work or
+with eight jobs. The routed slice's utilisation is 52.4%, inside its 52.5%
+limit with little room.
 
 Release 1.2 (runs 018 and 019, commit 624bf92) took out the hold cells and
 repair buffers that release 1.1 spent on no function, and re-derived the
@@ -59,8 +65,9 @@ flat over the die; static IR drop; the floorplan and utilisation band;
 scan through every chain with its spare flops; the mutant, coverage and
 gate-level checks; the base revision's admit loop; the metal-only ECO as a
 scripted stage with no cell changed, its frozen base layers and its layer
-comparison; the equivalence of the patched slice; and hand-off views of
-both revisions.
+comparison; and the equivalence of the patched slice. The hand-off views
+(`make handoff`) were last built for release 1.2 and have not been built
+from the layouts of release 1.3.
 
 The RTL is frozen at commit a5f17a5. The atomic quiesce revision is the
 patch `eco/rtl.patch` on it.
