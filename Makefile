@@ -5,6 +5,9 @@
 
 BUILD     := build
 
+# Speed grades in GHz, as the SDCs take them, each with its name in files
+SPEED_GRADES := 1.0625:1062mhz 1.25:1250mhz
+
 # The ASAP7 platform of OpenROAD-flow-scripts
 export FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES ?= rtl/mrr_pkg.sv $(filter-out rtl/mrr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -201,11 +204,12 @@ admit-equiv:
 admit-compare:
 	SIM_TOOL=$(SIM_TOOL) tests/admit_compare/run.sh
 
-# The admit loop's paths on each revision's slice as its sign-off timed them
+# The admit loop's paths on each revision's slice as its sign-off timed them,
+# at both grades
 .PHONY: admit-loop
 admit-loop:
 	mkdir -p $(BUILD)/admit_loop
-	for run in mrr_slice mrr_slice_eco; do \
+	for run in mrr_slice mrr_slice_eco mrr_slice_fast mrr_slice_fast_eco; do \
 	  ADMIT_RUN=$(OUT)/$$run ADMIT_REPORT=$(BUILD)/admit_loop/$$run.rpt \
 	    openroad -no_splash -exit scripts/admit_loop_signoff.tcl > $(BUILD)/admit_loop/$$run.log 2>&1 || exit 1; \
 	  grep '^ADMIT_LOOP' $(BUILD)/admit_loop/$$run.log || exit 1; \
@@ -229,7 +233,8 @@ check-floorplan: slice-place top-place
 	  || (grep -E '^(FAIL|FLOOR)' $(BUILD)/mrr_top/logs/check_floorplan.log; exit 1)
 	grep -h '^FLOORPLAN' $(BUILD)/mrr_slice/logs/check_floorplan.log $(BUILD)/mrr_top/logs/check_floorplan.log
 
-ci-floorplan: check-floorplan check-floorplan-util-bad cell-classes-bad power-classes-bad
+ci-floorplan: check-floorplan check-floorplan-util-bad cell-classes-bad power-classes-bad \
+              check-config-grades check-config-grades-bad
 	! FLOOR_LEVEL=mrr_slice FLOOR_DEF=$(BUILD)/mrr_slice/3_place.def FLOOR_SETUP=tests/cases/slice_setup_wrong_layer.tcl \
 	  $(FLOOR_CHECK) > $(BUILD)/mrr_slice/logs/check_floorplan_bad.log 2>&1
 	grep -q '^FAIL *routing_layers' $(BUILD)/mrr_slice/logs/check_floorplan_bad.log
@@ -254,10 +259,11 @@ $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/views/$(1).lef
 	done
 	cp $(BUILD)/$(1)/final.spef         $(HANDOFF)/$(1)/$(1).spef
 	cp $(BUILD)/$(1)/final.v            $(HANDOFF)/$(1)/$(1).v
-	for mode in func shift; do \
-	  SIGNOFF_MODE=$$$$mode FLOW_SDC_OUT=$(CURDIR)/$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc \
-	    $(call run_layout_step,$(1),handoff_sdc,handoff_sdc_$$$$mode) || exit 1; \
-	done
+	for mode in func shift; do for grade in $(SPEED_GRADES); do \
+	  name=$$$${mode}_$$$${grade#*:}; \
+	  SIGNOFF_MODE=$$$$mode SPEED_GRADE=$$$${grade%:*} FLOW_SDC_OUT=$(CURDIR)/$(HANDOFF)/$(1)/$(1)_$$$$name.sdc \
+	    $(call run_layout_step,$(1),handoff_sdc,handoff_sdc_$$$$name) || exit 1; \
+	done; done
 
 endef
 
@@ -271,23 +277,26 @@ handoff: $(HANDOFF)/mrr_slice/mrr_slice.gds $(HANDOFF)/mrr_top/mrr_top.gds eco-h
 # ----------------------------------------------------------------------------
 
 # Every level of both revisions from a clean checkout to GDS, then the
-# sign-off of each, each slice before its top since the top needs the
-# slice's verdict, then the project's own checks. The layouts are built
-# first, two at a time, and the four sign-off runs then follow one another
-# with nothing beside them, since each runs the testbench's runs side by
-# side and their summed time (the sign-off asks for under 40 s) grows with
-# the load. Each run takes four jobs, where eight left the runs at 52 to
-# 62 s in run 016. OWN_CHECKS names make targets run after the sign-off;
-# SIGNOFF_FLAGS may add --record or --release.
-SIGNOFF_JOBS  ?= 4
+# sign-off of each at both speed grades, each slice before its top since
+# the top reads the slice's verdict at its grade, then the project's own
+# checks. The layouts are built first, two at a time. The eight sign-off
+# runs then follow one another with nothing beside them, since each times
+# the testbench's runs side by side and their summed time grows with the
+# load. Each run takes 14 jobs. The eight take about two and a half hours
+# (release 1.3's four took 77 minutes at 14 jobs), and the whole target
+# about three and a half hours with the layouts and own checks. OWN_CHECKS
+# names make targets run after the sign-off, and SIGNOFF_FLAGS may add
+# --record or --release.
+SIGNOFF_JOBS  ?= 14
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    ?= check-floorplan check-own check-own-bad admit-equiv admit-compare \
                  check-bench-bad update-port-equiv update-port-equiv-bad \
                  check-eco-own eco-admit-equiv eco-admit-compare top-eco-frozen \
                  top-eco-frozen-bad slice-eco-bad check-eco-frozen-list check-eco-frozen-list-bad \
-                 slice-eco-equiv eco-layers eco-layers-bad
+                 slice-eco-equiv eco-layers eco-layers-bad check-config-grades check-config-grades-bad
 
 .PHONY: signoff signoff-layouts signoff-levels signoff-slice signoff-top signoff-slice-eco signoff-top-eco
+.PHONY: signoff-slice-fast signoff-top-fast signoff-slice-fast-eco signoff-top-fast-eco
 .PHONY: own-checks
 
 # A failed level stops only what depends on it, and the own checks run in
@@ -302,7 +311,8 @@ signoff:
 signoff-layouts: slice-final slice-views top-final top-views \
                  eco-sources slice-eco-final slice-eco-views top-eco-final top-eco-views
 
-signoff-levels: signoff-slice signoff-top signoff-slice-eco signoff-top-eco
+signoff-levels: signoff-slice signoff-top signoff-slice-eco signoff-top-eco \
+                signoff-slice-fast signoff-top-fast signoff-slice-fast-eco signoff-top-fast-eco
 
 # $(1) configuration
 signoff_level = mkdir -p $(OUT) && \
@@ -319,6 +329,18 @@ signoff-slice-eco: eco-sources slice-eco-final slice-eco-views
 
 signoff-top-eco: signoff-slice-eco top-eco-final top-eco-views
 	$(call signoff_level,mrr_top_eco)
+
+signoff-slice-fast: slice-final slice-views
+	$(call signoff_level,mrr_slice_fast)
+
+signoff-top-fast: signoff-slice-fast top-final top-views
+	$(call signoff_level,mrr_top_fast)
+
+signoff-slice-fast-eco: eco-sources slice-eco-final slice-eco-views
+	$(call signoff_level,mrr_slice_fast_eco)
+
+signoff-top-fast-eco: signoff-slice-fast-eco top-eco-final top-eco-views
+	$(call signoff_level,mrr_top_fast_eco)
 
 own-checks:
 	status=0; for check in $(OWN_CHECKS); do \

@@ -12,14 +12,30 @@ if {[info exists ::SIGNOFF_MODE]} {
   set mode func
 }
 
+# SPEED_GRADE selects the grade's core clock and port budgets: 1.0625 GHz
+# unless it names 1.25 GHz (specification, section on speed grades)
+if {[info exists ::SPEED_GRADE]} {
+  set grade $::SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+  set grade $::env(SPEED_GRADE)
+} else {
+  set grade 1.0625
+}
+
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
+# The grade's core period bounds the crossings too
+switch -- $grade {
+  1.0625  { set core_period 941 }
+  1.25    { set core_period 800 }
+  default { error "SPEED_GRADE $grade is neither 1.0625 nor 1.25" }
+}
 if {$mode eq "shift"} {
   set period 10000
 } else {
-  set period 941
+  set period $core_period
 }
 
 create_clock -name clk -period $period [get_ports clk]
@@ -76,12 +92,13 @@ set_load 10 $outputs
 # Request and response ports
 # ----------------------------------------------------------------------------
 
-# The top budgets are 425 ps in and 375 ps out from its mean clock arrival.
-# Between the top pin and the slice pin lie about 40 ps of wire and one
-# buffer. The top's own flops are delayed to the slices' latency, so the
-# offset between the two mean arrivals is taken as 0 at this stage.
-#   input  = 425 + 40 + 0 = 465
-#   output = 375 + 40 + 0 = 415
+# The top budgets are 425 ps in and 375 ps out from its mean clock arrival
+# at 1.0625 GHz, and 362 and 319 ps at 1.25 GHz. Between the top pin and
+# the slice pin lie about 40 ps of wire and one buffer. The top's own flops
+# are delayed to the slices' latency, so the offset between the two mean
+# arrivals is taken as 0 at this stage.
+#   1.0625 GHz: input = 425 + 40 + 0 = 465, output = 375 + 40 + 0 = 415
+#   1.25 GHz:   input = 362 + 40 + 0 = 402, output = 319 + 40 + 0 = 359
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -89,10 +106,17 @@ set request_in   [get_ports {req_valid req_addr* req_op* req_tenant* req_tag* rs
 set response_out [get_ports {req_ready rsp_valid rsp_tag* rsp_status* rsp_endpoint*}]
 
 if {$mode eq "func"} {
-  set_input_delay  {*}$outside -max 465 $request_in
-  set_input_delay  {*}$outside -min 0   $request_in
-  set_output_delay {*}$outside -max 415 $response_out
-  set_output_delay {*}$outside -min 0   $response_out
+  if {$grade eq "1.25"} {
+    set request_budget  402
+    set response_budget 359
+  } else {
+    set request_budget  465
+    set response_budget 415
+  }
+  set_input_delay  {*}$outside -max $request_budget  $request_in
+  set_input_delay  {*}$outside -min 0                $request_in
+  set_output_delay {*}$outside -max $response_budget $response_out
+  set_output_delay {*}$outside -min 0                $response_out
 } else {
   set_input_delay  {*}$outside -max 4000 $request_in
   set_input_delay  {*}$outside -min 0    $request_in
@@ -147,7 +171,7 @@ if {$mode eq "func"} {
   # arrival, which the latency-free bound below must not count
   set_input_delay -clock clk 0 [get_ports rst_n]
   # Asynchronous reset, bounded to one period instead of timed
-  set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
   # No hold check on the asynchronous reset input
   set_false_path -hold -from [get_ports rst_n]
 } else {

@@ -12,15 +12,31 @@ if {[info exists ::SIGNOFF_MODE]} {
   set mode func
 }
 
+# SPEED_GRADE selects the grade's core clock and port budgets: 1.0625 GHz
+# unless it names 1.25 GHz (specification, section on speed grades)
+if {[info exists ::SPEED_GRADE]} {
+  set grade $::SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+  set grade $::env(SPEED_GRADE)
+} else {
+  set grade 1.0625
+}
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
 
+# The grade's core period also bounds the crossings below
+switch -- $grade {
+  1.0625  { set grade_period 941 }
+  1.25    { set grade_period 800 }
+  default { error "SPEED_GRADE $grade is neither 1.0625 nor 1.25" }
+}
 if {$mode eq "shift"} {
   set core_period 10000
   set port_period 10000
 } else {
-  set core_period 941
+  set core_period $grade_period
   set port_period 5000
 }
 
@@ -80,7 +96,12 @@ set port_outside [at_mean_arrival reg_clk]
 set request_in   [get_ports {req*_valid req*_addr* req*_op* req*_tenant* req*_tag* rsp*_credit}]
 set response_out [get_ports {req*_ready rsp*_valid rsp*_tag* rsp*_status* rsp*_endpoint*}]
 
-if {$mode eq "func"} {
+# The chip's share of the period: 425 ps in and 375 ps out at 1.0625 GHz,
+# the same share of 800 ps, rounded up, at 1.25 GHz
+if {$mode eq "func" && $grade eq "1.25"} {
+  set request_budget  362
+  set response_budget 319
+} elseif {$mode eq "func"} {
   set request_budget  425
   set response_budget 375
 } else {
@@ -132,7 +153,7 @@ set_output_delay {*}$port_outside -min 0            $port_scan_out
 set port_scan_data [get_pins -quiet {u_reg_port.reg_*/SI u_reg_port.u_ack_sync.*/SI u_port_reset.*/SI}]
 if {$mode eq "func" && [llength $port_scan_data]} {
   # The chain's crossing into the register-port flops, bounded to one period
-  set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to $port_scan_data
+  set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to $port_scan_data
   # No hold check on the chain's crossing
   set_false_path -hold -from [get_clocks clk] -to $port_scan_data
 }
@@ -142,19 +163,19 @@ if {$mode eq "func" && [llength $port_scan_data]} {
 # ----------------------------------------------------------------------------
 
 # The request enters the core through a two-flop synchroniser
-set_max_delay 941 -ignore_clock_latency -from [get_ports reg_req]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports reg_req]
 # No hold check into the request synchroniser
 set_false_path -hold -from [get_ports reg_req]
 
 # Write enable, address and data are held while the request is high and
 # are sampled by the core only after the synchronised request
-set_max_delay 941 -ignore_clock_latency -from [get_ports {reg_we reg_addr* reg_wdata*}]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports {reg_we reg_addr* reg_wdata*}]
 # No hold check on the held register-port fields
 set_false_path -hold -from [get_ports {reg_we reg_addr* reg_wdata*}]
 
 # The core acknowledge returns through a two-flop synchroniser. Like the
 # read data below, the bound starts at the core's register.
-set_max_delay 941 -ignore_clock_latency -from [get_cells {u_reg_decode.ack_core*}] \
+set_max_delay $grade_period -ignore_clock_latency -from [get_cells {u_reg_decode.ack_core*}] \
   -to [get_pins {u_reg_port.u_ack_sync.meta_q*/D}]
 # No hold check into the acknowledge synchroniser
 set_false_path -hold -from [get_cells {u_reg_decode.ack_core*}] -to [get_pins {u_reg_port.u_ack_sync.meta_q*/D}]
@@ -163,7 +184,7 @@ set_false_path -hold -from [get_cells {u_reg_decode.ack_core*}] -to [get_pins {u
 # on the rising synchronised acknowledge. The bound starts at the core's
 # read-data registers, since in shift the resets on clk reach the same
 # pins.
-set_max_delay 941 -ignore_clock_latency -from [get_cells {u_reg_decode.rdata_core*}] \
+set_max_delay $grade_period -ignore_clock_latency -from [get_cells {u_reg_decode.rdata_core*}] \
   -to [get_pins {u_reg_port.reg_rdata*/D}]
 # No hold check on the qualified read-data capture
 set_false_path -hold -from [get_cells {u_reg_decode.rdata_core*}] -to [get_pins {u_reg_port.reg_rdata*/D}]
@@ -183,7 +204,7 @@ if {$mode eq "func"} {
   set_input_delay -clock clk     0 [get_ports rst_n]
   set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
   # Asynchronous resets, bounded to one core period instead of timed
-  set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+  set_max_delay $grade_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
   # No hold check on the asynchronous reset inputs
   set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 } else {

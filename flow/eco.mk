@@ -197,10 +197,11 @@ $(ECO_HANDOFF)/$(2)/$(1).gds: $(BUILD)/$(2)/views/$(1).lef
 	done
 	cp $(BUILD)/$(2)/final.spef     $(ECO_HANDOFF)/$(2)/$(1).spef
 	cp $(BUILD)/$(2)/final.v        $(ECO_HANDOFF)/$(2)/$(1).v
-	for mode in func shift; do \
-	  SIGNOFF_MODE=$$$$mode FLOW_SDC_OUT=$(CURDIR)/$(ECO_HANDOFF)/$(2)/$(1)_$$$$mode.sdc \
-	    $(call run_layout_in,$(1),$(2),handoff_sdc,handoff_sdc_$$$$mode) || exit 1; \
-	done
+	for mode in func shift; do for grade in $(SPEED_GRADES); do \
+	  name=$$$${mode}_$$$${grade#*:}; \
+	  SIGNOFF_MODE=$$$$mode SPEED_GRADE=$$$${grade%:*} FLOW_SDC_OUT=$(CURDIR)/$(ECO_HANDOFF)/$(2)/$(1)_$$$$name.sdc \
+	    $(call run_layout_in,$(1),$(2),handoff_sdc,handoff_sdc_$$$$name) || exit 1; \
+	done; done
 	cp $(BUILD)/$(2)/scan_chains.txt $(ECO_HANDOFF)/$(2)/scan_chains.txt
 
 endef

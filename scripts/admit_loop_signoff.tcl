@@ -4,54 +4,21 @@
 # ============================================================================
 
 # Run by OpenROAD. ADMIT_RUN is the sign-off command's output folder of a
-# slice run. The session reads the same libraries, layout, parasitics and
-# effective constraints that its slow-corner timing of the func mode read,
-# and reports the paths into the registers that admission updates.
+# slice run, at either grade. The session is that run's slow-corner timing
+# of the func mode, and reports the paths into the registers that
+# admission updates.
 
-set run    $::env(ADMIT_RUN)
-set corner [file join $run timing func SS]
-set report $::env(ADMIT_REPORT)
-
-# Inputs as the sign-off's own session names them
-set script [open $corner/sta.tcl]
-set text [read $script]
-close $script
-foreach name {libs odb spef sdc} {
-  if {![regexp -line "^set ::so::$name (.*)\$" $text -> value]} {
-    puts "ADMIT_LOOP FAIL no $name in $corner/sta.tcl"
-    exit 1
-  }
-  set run_inputs($name) [eval list [string map {{[list } {} {]} {}} $value]]
-}
-
-foreach lib $run_inputs(libs) {
-  read_liberty $lib
-}
-read_db [lindex $run_inputs(odb) 0]
-set spef [lindex $run_inputs(spef) 0]
-sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-read_spef $spef
-sta::set_path_divider /
-# The project's constraints of the func mode after the tree is built, and
-# the derates that the sign-off added, which its effective SDC lists
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-foreach sdc $run_inputs(sdc) {
-  read_sdc $sdc
-}
-set effective [open $corner/effective.sdc]
-foreach line [split [read $effective] "\n"] {
-  if {[string match "set_timing_derate *" $line]} {
-    eval $line
-  }
-}
-close $effective
+set run_folder     $::env(ADMIT_RUN)
+set session_corner SS
+set run            $run_folder
+set report         $::env(ADMIT_REPORT)
+source [file join [file dirname [info script]] signoff_session.tcl]
 
 # Loop endpoints
 set loop_cells [get_cells {u_admit.read_ptr* u_admit.count* u_admit.credits* u_admit.adm_valid*}]
 set endpoints  [get_pins -of_objects $loop_cells -filter "direction == input && name == D"]
 if {[llength $endpoints] == 0} {
-  puts "ADMIT_LOOP FAIL no loop endpoints in [lindex $run_inputs(odb) 0]"
+  puts "ADMIT_LOOP FAIL no loop endpoints in [lindex $session_inputs(odb) 0]"
   exit 1
 }
 

@@ -115,31 +115,51 @@ ESTIMATES := $(foreach level,$(LEVELS),$(if $(filter final,$(call check_stage,$(
 FLAT = CHECK_TOP=$(TOP_DIR) CHECK_SLICE=$(SLICE_DIR) CHECK_ESTIMATE=$(CHECKS)/estimate \
   $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
 
+# Each corner at both grades, logged by grade and corner (1250mhz_slow.log)
 check-flat-timing: $(ESTIMATES)
 	mkdir -p $(CHECKS)/timing
-	status=0; for corner in slow fast; do \
-	  CHECK_CORNER=$$corner $(FLAT) scripts/flat_timing.tcl > $(CHECKS)/timing/$$corner.log 2>&1 || status=1; \
-	  grep -E '^(pass|FAIL|info|FLAT_TIMING)' $(CHECKS)/timing/$$corner.log; \
-	done; exit $$status
+	status=0; for grade in $(SPEED_GRADES); do for corner in slow fast; do \
+	  log=$(CHECKS)/timing/$${grade#*:}_$$corner.log; \
+	  CHECK_GRADE=$${grade%:*} CHECK_CORNER=$$corner $(FLAT) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL|info|FLAT_TIMING)' $$log; \
+	done; done; exit $$status
 
 check-clock-tree: $(ESTIMATES)
 	mkdir -p $(CHECKS)/clock
-	status=0; for corner in slow fast typical; do \
-	  CHECK_CORNER=$$corner $(FLAT) scripts/clock_tree.tcl > $(CHECKS)/clock/$$corner.log 2>&1 || status=1; \
-	  grep -E '^(pass|FAIL|info|CLOCK_TREE)' $(CHECKS)/clock/$$corner.log; \
-	done; exit $$status
+	status=0; for grade in $(SPEED_GRADES); do for corner in slow fast typical; do \
+	  log=$(CHECKS)/clock/$${grade#*:}_$$corner.log; \
+	  CHECK_GRADE=$${grade%:*} CHECK_CORNER=$$corner $(FLAT) scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL|info|CLOCK_TREE)' $$log; \
+	done; done; exit $$status
 
 check-flat-timing-bad: $(ESTIMATES)
 	mkdir -p $(CHECKS)/timing
-	! CHECK_CORNER=slow CHECK_SDC=tests/cases/flat_timing_tight.sdc $(FLAT) scripts/flat_timing.tcl \
+	! CHECK_GRADE=1.25 CHECK_CORNER=slow CHECK_SDC=tests/cases/flat_timing_tight.sdc $(FLAT) scripts/flat_timing.tcl \
 	  > $(CHECKS)/timing/bad.log 2>&1
 	$(call expect_fail,$(CHECKS)/timing/bad.log,^FAIL +setup )
 
 check-clock-tree-bad: $(ESTIMATES)
 	mkdir -p $(CHECKS)/clock
-	! CHECK_CORNER=slow CHECK_SDC=tests/cases/clock_tree_late.sdc $(FLAT) scripts/clock_tree.tcl \
+	! CHECK_GRADE=1.25 CHECK_CORNER=slow CHECK_SDC=tests/cases/clock_tree_late.sdc $(FLAT) scripts/clock_tree.tcl \
 	  > $(CHECKS)/clock/bad.log 2>&1
 	$(call expect_fail,$(CHECKS)/clock/bad.log,^FAIL +insertion_window)
+
+# ----------------------------------------------------------------------------
+# Speed grade of each sign-off configuration
+# ----------------------------------------------------------------------------
+
+.PHONY: check-config-grades check-config-grades-bad
+
+CONFIG_GRADES := python3 scripts/check_config_grades.py
+
+check-config-grades:
+	$(CONFIG_GRADES)
+
+check-config-grades-bad:
+	mkdir -p $(CHECKS)/config
+	! $(CONFIG_GRADES) --files tests/cases/mrr_slice_fast_eco_slow_limits.toml > $(CHECKS)/config/bad.log 2>&1
+	grep '^FAIL' $(CHECKS)/config/bad.log
+	$(call expect_fail,$(CHECKS)/config/bad.log,^FAIL +mrr_slice_fast_eco .*includes signoff/mrr_slice.limits.toml)
 
 # ----------------------------------------------------------------------------
 # Level figures

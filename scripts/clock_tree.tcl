@@ -11,7 +11,7 @@ set skew_limit   100.0
 set leaf_limit   150
 
 if {$failures} {
-  puts "CLOCK_TREE FAIL $corner, design not loaded"
+  puts "CLOCK_TREE FAIL $check_case, design not loaded"
   exit 1
 }
 
@@ -21,7 +21,7 @@ info_line parasitics $source_text
 # taken off and every clock is propagated, with or without a tree
 unset_timing_derate
 set_propagated_clock [all_clocks]
-info_line corner "$corner, mode func, derates off, clocks propagated"
+info_line corner "$check_case, mode func, derates off, clocks propagated"
 
 # ----------------------------------------------------------------------------
 # Sinks of the core clock
@@ -139,7 +139,7 @@ result skew [expr {$skew <= $skew_limit}] [format "%.1f ps over %d pins, limit %
 # Verdict
 # ----------------------------------------------------------------------------
 
-set figures [format "%s insertion %.1f to %.1f ps skew %.1f ps" $corner $earliest $latest $skew]
+set figures [format "%s insertion %.1f to %.1f ps skew %.1f ps" $check_case $earliest $latest $skew]
 if {[llength $no_tree]} {
   append figures ", no clock tree in [join $no_tree {, }]"
 }

@@ -1,6 +1,6 @@
 # ============================================================================
 # flat_design.tcl
-# Top and slice netlists linked flat at one corner
+# Top and slice netlists linked flat at one corner and grade
 # ============================================================================
 
 set root   [file normalize [file dirname [info script]]/..]
@@ -24,6 +24,20 @@ proc result {name ok text} {
 
 proc info_line {name text} {
   puts [format "%-6s %-26s %s" info $name $text]
+}
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The SDC falls back to 1.0625 GHz when no grade is set, so a missing or
+# unknown CHECK_GRADE fails here instead
+set check_grade [expr {[info exists ::env(CHECK_GRADE)] ? $::env(CHECK_GRADE) : ""}]
+if {$check_grade in {1.0625 1.25}} {
+  set check_case "$check_grade GHz $corner"
+} else {
+  result grade 0 "CHECK_GRADE \"$check_grade\" names neither 1.0625 nor 1.25"
+  set check_case "$corner, no grade"
 }
 
 # ----------------------------------------------------------------------------
@@ -96,6 +110,8 @@ if {$failures == 0} {
 
   set ::clock_tree_built [expr {[dict get $stages mrr_top] ni {1_floorplan 2_gpl 3_place}}]
   set ::SIGNOFF_MODE func
+  set ::SPEED_GRADE $check_grade
+  set ::env(SPEED_GRADE) $check_grade
   if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
     read_sdc $::env(CHECK_SDC)
   } else {

@@ -32,12 +32,12 @@ proc path_text {worst} {
 }
 
 if {$failures} {
-  puts "FLAT_TIMING FAIL $corner, design not loaded"
+  puts "FLAT_TIMING FAIL $check_case, design not loaded"
   exit 1
 }
 
 info_line parasitics $source_text
-info_line corner "$corner, mode func, clocks [expr {$::clock_tree_built ? "propagated" : "ideal, no tree yet"}]"
+info_line corner "$check_case, mode func, clocks [expr {$::clock_tree_built ? "propagated" : "ideal, no tree yet"}]"
 
 # ----------------------------------------------------------------------------
 # Whole design
@@ -79,7 +79,7 @@ foreach index {0 1 2 3} {
 # Verdict
 # ----------------------------------------------------------------------------
 
-set figures "$corner setup [ps [lindex $setup 0]] ps hold [ps [lindex $hold 0]] ps"
+set figures "$check_case setup [ps [lindex $setup 0]] ps hold [ps [lindex $hold 0]] ps"
 if {[llength $estimated]} {
   append figures ", placement estimates"
 }

@@ -5,5 +5,5 @@
 
 source [file dirname [info script]]/../../constraints/mrr_top.sdc
 
-# Uncertainty of most of the core period
+# Uncertainty of the whole core period at 1.25 GHz
 set_clock_uncertainty -setup 800 [get_clocks clk]

@@ -1,0 +1,34 @@
+# ============================================================================
+# mrr_slice_fast_eco.toml
+# Sign-off configuration of the lookup slice with atomic quiesce, 1.25 GHz grade
+# ============================================================================
+
+include = [
+  "signoff/mrr_slice_fast.limits.toml",
+  "signoff/mrr_slice.common.toml",
+  "signoff/mrr_slice_fast.ports.toml",
+  "signoff/mrr_slice.any_grade.toml",
+  "signoff/mrr_slice.eco.toml",
+]
+design  = "designs/mrr_slice_eco.json"
+
+[files]
+synth = "build/mrr_slice_eco/synth.v"
+def   = "build/mrr_slice_eco/final.def"
+gds   = "build/mrr_slice_eco/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# The same SDC as the 1.0625 GHz grade, with SPEED_GRADE naming 1.25 GHz:
+# the 800 ps core period and the grade's port budgets
+[[mode]]
+name = "func"
+sdc  = ["constraints/mrr_slice.sdc"]
+vars = { SPEED_GRADE = "1.25" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mrr_slice.sdc"]
+vars = { SPEED_GRADE = "1.25" }

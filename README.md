@@ -120,7 +120,8 @@ of cell (run 020: the slice 45.510 mW, 41.965 mW of it in its SRAMs).
 `mrr_slice_eco` for the atomic quiesce revision. Each folder holds the GDS,
 the LEF, Liberty at the slow, fast and typical corners, the routed netlist,
 the SPEF (one extraction serves every corner, since the kit has one set of RC
-rules), and an SDC for each mode (`_func.sdc`, `_shift.sdc`). The top's GDS
+rules), and an SDC for each mode and speed grade (for example
+`mrr_top_func_1062mhz.sdc` and `mrr_top_func_1250mhz.sdc`). The top's GDS
 contains its slices. `doc/integration.rst` gives the integration notes.
 
 ## Use
@@ -129,15 +130,15 @@ The repository builds from its own checkout and the installed tools.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks of both revisions, the update port's proof against release 1.0, the slice through global placement with its equivalence check, the early sign-off of both placed levels, and the floorplan checks with their bad inputs |
+| `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks of both revisions, the update port's proof against release 1.0, the slice through global placement with its equivalence check, the early sign-off of both placed levels, and the floorplan and configuration grade checks with their bad inputs |
 | `make slice-final top-final` | Both levels of the base revision from RTL to routed database and GDS |
 | `make slice-eco-final top-eco-final` | The atomic quiesce ECO on the base databases, from `eco/rtl.patch` |
-| `make signoff` | Both revisions of every level from a clean checkout to GDS, then the sign-off command on the four configurations one after another, and the project's own checks |
+| `make signoff` | Both revisions of every level from a clean checkout to GDS, then the sign-off command on the eight configurations (both revisions at both speed grades) one after another, and the project's own checks |
 | `make handoff` | The hand-off views of both revisions under `build/handoff/` |
 | `make check-own`, `make check-eco-layout` | Scan shift, four-state reset, flat timing, clock window and level figures, on each revision |
 | `make admit-equiv`, `make eco-admit-equiv` | Proofs that the restructured admit queue equals the plain one, and the patched one with the bit clear the base one |
 | `make eco-layers`, `make eco-layers-bad` | Each level's ECO GDS against the base, layer by layer and flat, with the placements at every level of hierarchy: only M1 to M9 and V1 to V8 may differ. Reports go to `build/checks_eco/`, and the bad case moves one inverter of the base slice |
-| `make admit-loop` | The admit loop's paths on both revisions' slices, as their sign-off timed them |
+| `make admit-loop` | The admit loop's paths on both revisions' slices at both speed grades, as their sign-off timed them |
 | `make cell-classes`, `make hold-cells`, `make power-classes` | Cells of every stage by class, hold cells by what they serve, and each level's sign-off power by class |
 
 `build/` should be a link to a scratch folder. Every stage is redone when
