@@ -17,7 +17,8 @@ or atomic against the aperture's permissions and the requester's tenant.
 Four lookup slices, one for each port group, each hold a full replica of the
 table and answer one lookup a cycle. The top level holds the update engine,
 the master table, the denied-access log and the register port. The design is
-built in ASAP7 for a core clock of 1.0625 GHz at the slow corner.
+built in ASAP7 in two speed grades, with a core clock of 1.0625 GHz or
+1.25 GHz at the slow corner (section 13).
 
 The behaviour at the ports and registers is given in "FULDA-MRR interface
 specification". This document describes how it is built. Figures marked as
@@ -137,8 +138,9 @@ Denied-access log  ``fakeram_256x64``   16.72 x 42.00  0      1    256 entries, 
 The kit gives both macros in a typical view only, so every SRAM timing and
 power figure is an estimate and carries a 10% derate. Read data appears 218 ps
 after the clock (estimate), and setup and hold at the inputs are 50 ps each
-(estimate). Each macro is taken at 4 mW (estimate). All signal and supply pins
-lie on M4, the signal pins along the west edge.
+(estimate). Each macro is taken at 4 mW (estimate), or 4.71 mW at 1.25 GHz
+(section 13.1). All signal and supply pins lie on M4, the signal pins along
+the west edge.
 
 Every SRAM input is driven from a flop, with the wrapper's update multiplexer
 as the only logic between, so that the hold delay cells sit on short paths. A
@@ -306,12 +308,13 @@ The following table gives the clocks in each mode.
 Clock      func                  shift             Relation
 =========  ====================  ================  ===================
 clk        941 ps (1.0625 GHz)   10 ns (100 MHz)   Core clock
+           800 ps (1.25 GHz)
 reg_clk    5 ns (200 MHz)        10 ns (100 MHz)   Asynchronous to clk
 =========  ====================  ================  ===================
 
 The crossings between the two domains are the register port's handshake and
 the resets, listed below. Each is bounded by a maximum delay of one core
-period (941 ps).
+period (941 ps or 800 ps, by grade).
 
 ================================  ================  =============================================
 Signal                            Direction         Method
@@ -422,9 +425,9 @@ Macro                 Count  Place                                 Orientation  
 
 A band about 6 um wide in front of each pin edge is held to a low placement
 density, so that the hold cells of section 10.2 can be placed beside the pins.
-The base revision places a dense group of spare cells beside the admit
-queue's control registers and the update port for the ECO of section 11
-(section 12).
+The base revision places dense groups of spare cells beside the admit
+queue's control registers, the update port and the queue entries'
+operation bits for the ECO of section 11 (section 12).
 
 The following figure shows the routed slice with north at the top. The SRAMs
 are drawn with their instance names, the slice's pins are the red markers on
@@ -516,13 +519,16 @@ top's branch is delayed into the same window.
 The port budgets count from the mean clock arrival at the registers. The
 slice's port budgets are derived from the top's, with the top's wire and
 buffer and the clock offset between the slice's pin and the die's mean arrival
-included, and flat timing across the hierarchy checks them. The skew counts
-every flop and SRAM of the die, so it is measured flat.
+included, and flat timing across the hierarchy checks them. Each speed grade
+has its own budgets, derived in the same way and given side by side in
+section 13.2. The skew counts every flop and SRAM of the die, so it is
+measured flat.
 
 The hold budgets of the slice's inputs are 0 ps from the mean clock arrival,
 except the update bus. Its flops in the top's engine bring it to a slice pin
 at least 29 ps after the slice's mean arrival at FF (release 1.1, flat), so
-its hold budget is 15 ps. The requests arrive from the top's ports up to 8 ps
+its hold budget is 15 ps. The launch does not depend on the period, so the
+budget holds at both grades. The requests arrive from the top's ports up to 8 ps
 before that mean, so their budget stays at 0 and their hold cells stay in the
 slice.
 
@@ -532,29 +538,37 @@ slice.
 10.1 Targets
 ------------
 
-The following table gives the targets and how each is checked. Those that
-the sign-off command does not measure are checked by the project's own
-scripts.
+The following table gives the targets at each speed grade and how each is
+checked. One layout serves both grades, so a target whose 1.25 GHz entry is
+empty is the same at both. Those that the sign-off command does not measure
+are checked by the project's own scripts.
 
-===============  =================================================================  ==========================
-Item             Target                                                             Checked by
-===============  =================================================================  ==========================
-Setup            941 ps less 28 ps uncertainty, 5% OCV, SS 0.63 V 100 C             Sign-off, both levels
-Hold             10 ps uncertainty, 5% OCV, FF                                      Sign-off, both levels
-Requests and     Input 425 ps, output 375 ps, from the mean clock arrival           Sign-off at the top,
-responses                                                                           flat timing script
-Register port    2.5 ns each way on reg_clk                                         Sign-off at the top
-Insertion delay  Every flop and SRAM within 490 to 590 ps at SS                     Own script, flat
-Skew             At most 100 ps over every flop and SRAM, at every corner           Own script, flat
-IR drop          3% a rail, shared 1% in a slice and 2% in the top                  Sign-off, both levels
-Cells            25,000 a slice and 14,000 in the top, first cut (section 10.2)     Own script, placed count
-Cell limit       Twice the above, with the synthesised netlist held to 1.5 times    Sign-off
-                 the limit
-SLVT             At most 35% of the cells at each level                             Own script
-Utilisation      52% in the routed slice, within the band of section 10.2           Own script
-Latency          At most 12 cycles without contention                               Testbench figure
-Throughput       One lookup a cycle a slice, 4.25 G lookups/s in all                Testbench figure
-===============  =================================================================  ==========================
+===============  ===============================================  ================================  ==========================
+Item             1.0625 GHz                                       1.25 GHz                          Checked by
+===============  ===============================================  ================================  ==========================
+Setup            941 ps less 28 ps uncertainty, 5% OCV,           800 ps, otherwise as 1.0625 GHz,  Sign-off, both levels
+                 SS 0.63 V 100 C                                  with at least +20 ps at SS at
+                                                                  each level of the base revision
+Hold             10 ps uncertainty, 5% OCV, FF                                                      Sign-off, both levels
+Requests and     Input 425 ps, output 375 ps, from the mean       Input 362 ps, output 319 ps       Sign-off at the top,
+responses        clock arrival                                                                      flat timing script
+Register port    2.5 ns each way on reg_clk                                                         Sign-off at the top
+Insertion delay  Every flop and SRAM within 490 to 590 ps at SS                                     Own script, flat
+Skew             At most 100 ps over every flop and SRAM, at                                        Own script, flat
+                 every corner
+IR drop          3% a rail, shared 1% in a slice and 2% in the    Shared 0.8% in a slice and 2.2%   Sign-off, both levels
+                 top, each SRAM at 4 mW                           in the top, each SRAM at 4.71 mW
+Cells            25,000 a slice and 14,000 in the top, first                                        Own script, placed count
+                 cut (section 10.2)
+Cell limit       Twice the above, with the synthesised netlist                                      Sign-off
+                 held to 1.5 times the limit
+SLVT             At most 35% of the cells at each level                                             Own script
+Utilisation      52% in the routed slice, within the band of                                        Own script
+                 section 10.2
+Latency          At most 12 cycles without contention                                               Testbench figure
+Throughput       One lookup a cycle a slice, 4.25 G lookups/s     5.0 G lookups/s in all            Testbench figure
+                 in all
+===============  ===============================================  ================================  ==========================
 
 The slice's IR run is fed only at the planned crossings of the top's M7
 straps with its M6 straps, so that the drop along M6 between crossings is
@@ -597,9 +611,12 @@ and scan-swapped area (2,482.9 um2) to the routed cells, and run 018 measured
 buffers made up a fifth of the routed slice. A growth 0.05 off the setting
 moves the routed slice by up to 2.4 points (52 x 0.05 / 1.10). The ECO of
 section 11 adds no cell, since it builds its cells from the spares of
-section 12, which add 28.8 um2 or about 0.5 points. The routed slice is held
-to 49.5% to 52.5%. Run 020 measured 52.4% routed and 50.6% placed with the
-spares, so the outline of release 1.2 stands, close to the band's top.
+section 12, which add about 0.5 points. The routed slice is held to 49.5% to
+52.5%. Run 020 measured 52.4% routed and 50.6% placed with the spares, so
+release 1.3 kept the outline of release 1.2, close to the band's top.
+Release 1.4 closes the slice at 800 ps, and its outline is derived again by
+the same method from the synthesised area of that netlist (section 13.5).
+Run 024 gives the routed utilisation of release 1.4.
 
 The placed slice has no clock tree, hold cells or routed repair yet. These
 added 1.8 points in run 018 (50.1% placed, 52.0% routed), against 7.5 points
@@ -679,7 +696,9 @@ which the plan of release 1.3 counts. Run 020 gives the counts of release
 **IR drop.** The 3% a rail is 18.9 mV at 0.63 V, and is shared 1% (6.3 mV) in
 a slice and 2% (12.6 mV) in the top, since the drops of the two levels add.
 One SRAM at 4 mW draws 6.3 mA at 0.63 V, so 1 ohm of M6 between a feed point
-and an SRAM costs the whole slice share. The slice's M6 straps must therefore
+and an SRAM costs the whole slice share. At 1.25 GHz the shares are 0.8%
+(5.0 mV) and 2.2% (13.9 mV), and an SRAM at 4.71 mW draws 7.5 mA, so the
+same ohm would cost one and a half times the slice's share. The slice's M6 straps must therefore
 carry each SRAM's current to the nearest M7 crossings through far less than
 1 ohm, and the top's M7 straps are placed over the SRAM columns and the logic
 column of each slice.
@@ -752,8 +771,8 @@ level, the 200-cell limit a slice and the 50-cell limit at the top still
 stand, and the floorplan, pins, macros and clock tree stay frozen. Setup,
 hold and slew are repaired only by wiring spare buffers and inverters into
 the patch. Both revisions are shipped, so that the memory-model review can
-choose either, and both must pass sign-off at both levels, the ECO with its
-own configurations and the same limits.
+choose either, and both must pass sign-off at both levels and both speed
+grades, the ECO with its own configurations and the same limits.
 
 11.4 Metal-only method
 ----------------------
@@ -808,19 +827,19 @@ chosen by synthesising the atomic quiesce RTL with them as the only gates.
 The following table gives the cells of the whole fan-in cones of the
 changed registers in that synthesis, and the spares placed at each level.
 
-=========================  ==============  ==============  ==============
-Type                       Whole cones     Slice spares    Top spares
-=========================  ==============  ==============  ==============
-``NAND2x1`` (LVT)          30              60              24
-``INVx2`` (LVT)            21              44              20
-``NOR2x1`` (LVT)           20              40              16
-``OAI21x1`` (LVT)          17              34              14
-``AOI21x1`` (LVT)          13              26              10
-``BUFx4`` (LVT)            0               48              24
-``SDFHx1`` scan flop       1 new           12              6
-``TIELOx1`` tie            0               27              11
-Total                      102             291             125
-=========================  ==============  ==============  ==============
+==========================  ==============  ==============  ==============
+Type                        Whole cones     Slice spares    Top spares
+==========================  ==============  ==============  ==============
+``NAND2x1`` (LVT)           30              60              24
+``INVx2`` (LVT)             21              44              20
+``NOR2x1`` (LVT)            20              40              16
+``OAI21x1`` (LVT)           17              34              14
+``AOI21x1`` (LVT)           13              26              10
+``BUFx4`` (LVT)             0               48              24
+``SDFHx3`` (LVT) scan flop  1 new           12              6
+``TIELOx1`` tie             0               27              11
+Total                       102             291             125
+==========================  ==============  ==============  ==============
 
 A slice holds twice the whole cones of each type, so that a second change
 of the same size still finds its spares even where no smaller patch
@@ -830,12 +849,23 @@ patch's cones lie on loops that were closed with the faster flavour. The
 delay cell is kept spare, so hold can be repaired only with buffers. The top holds about
 1% of its placed cells with six spare flops, though its ECO needs none.
 
+From release 1.4 the spare flops are ``SDFHx3`` LVT, the scan version of
+``DFFHQNx3`` LVT, to which the spare synthesis maps the control flop. Release
+1.3 used ``SDFHx1`` RVT. In the atomic quiesce revision that flop starts
+the admit loop, with 120 ps from clock to output into the patch's three
+loads, and the loop read -38.6 ps at 800 ps (run 023, section 13.3). A metal-only change
+cannot resize the flop, so the base layers must carry the strong one.
+
 Spares are placed after the first global placement, in clusters of ten
 gates that share one tie cell. In a slice 60% of the gates and half the
-flops form a dense group around two points that are found from the placed
+flops form dense groups around points that are found from the placed
 design: the mean place of the admit queue's control registers
-(``read_ptr``, ``count``, ``credits``, ``adm_valid``) and that of the update
-port's cells. The other clusters are spread evenly over the points of a
+(``read_ptr``, ``count``, ``credits``, ``adm_valid``), that of the update
+port's cells and, from release 1.4, that of the queue entries' operation
+bits (``entry_q[20]`` and ``entry_q[21]`` of each entry). The last group
+was found by query from the rectified patch of section 11.4, whose terms
+read those bits about 100 um from the admit decision, so that a term and a
+spare buffer for the long run can start beside them. The other clusters are spread evenly over the points of a
 square lattice that fall on logic, away from the macros and their halo.
 The lattice pitch is 16.3 um in a slice and 36.3 um at the top, and a
 slice's 11 grid clusters stand about 17 um apart along its logic column. Each grid flop stands
@@ -848,6 +878,188 @@ Spare flops are scan flops with D on the nearest tie. They join the
 level's clock before the tree is built, so each hangs on an existing leaf,
 and the chain stitch takes them into the chains by place. Spare flops are
 not dont_touch, since the tree builder refuses such a sink. Spares form a
-cell class of their own. The spares add 28.8 um2 to a slice, about 0.5
-points of utilisation (section 10.2).
+cell class of their own. The spares add 29.1 um2 to a slice (28.8 um2 with
+the flops of release 1.3), about 0.5 points of utilisation (section 10.2).
 
+
+13 Speed grades
+===============
+
+13.1 Grades
+-----------
+
+From release 1.4 the registry comes in two speed grades, 1.0625 GHz and
+1.25 GHz. Parts of both grades come from one mask set and are sorted by
+speed after test, so the layout of each revision must meet the limits of
+both grades. Both levels are closed at 800 ps and signed off at each grade
+from the same layout. The 1.0625 GHz grade is signed off by ``mrr_slice``,
+``mrr_top``, ``mrr_slice_eco`` and ``mrr_top_eco`` with the constraints'
+default grade, and the 1.25 GHz grade by ``mrr_slice_fast``,
+``mrr_top_fast``, ``mrr_slice_fast_eco`` and ``mrr_top_fast_eco`` with
+``SPEED_GRADE`` set to ``1.25``.
+
+The following table gives the items that differ between the grades. The
+clock uncertainty, the register port, scan shift, the die-area goals, the
+cell ceilings, the layers and the latency are the same at both.
+
+=================================  ====================  ====================
+Item                               1.0625 GHz            1.25 GHz
+=================================  ====================  ====================
+Core clock in func                 941 ps                800 ps
+Crossings and asynchronous inputs  Bounded to 941 ps     Bounded to 800 ps
+Static IR drop share of 3%         1% slice, 2% top      0.8% slice, 2.2% top
+SRAM power in the IR runs          4 mW                  4.71 mW
+Throughput                         4.25 G lookups/s      5.0 G lookups/s
+=================================  ====================  ====================
+
+The SRAM power is the 4 mW estimate scaled with the clock (4 x 1.25 /
+1.0625 = 4.706 mW) and rounded up. The drops of run 020, 0.44% in a slice
+and 1.65% at the top, scale in the same way to about 0.52% and 1.94%, so
+0.2 points of the slice's share pass to the top.
+
+13.2 Port budgets
+-----------------
+
+The 1.25 GHz grade leaves the chip the same share of the period as the
+1.0625 GHz grade. The top's request budget is 425 / 941 of 800 ps and its
+response budget 375 / 941 of it, rounded up to 362 ps and 319 ps. The
+slice's request and response budgets add 40 ps of top wire and one buffer
+to the top's (section 9), its update bus and log take half the period, and
+the scan ports of both levels take 40% of it. The following table gives the maximum external delay of each group of ports
+from the mean clock arrival at both grades.
+
+==========================================  =====  =========  ============  ==========  ==========
+Ports                                       Level  Direction  Clock         1.0625 GHz  1.25 GHz
+==========================================  =====  =========  ============  ==========  ==========
+req<i>_valid, req<i>_addr, req<i>_op,       Top    In         clk           425 ps      362 ps
+req<i>_tenant, req<i>_tag, rsp<i>_credit
+req<i>_ready, rsp<i>_valid, rsp<i>_tag,     Top    Out        clk           375 ps      319 ps
+rsp<i>_status, rsp<i>_endpoint
+reg_req, reg_we, reg_addr, reg_wdata        Top    In         reg_clk       2.5 ns      2.5 ns
+reg_ack, reg_rdata                          Top    Out        reg_clk       2.5 ns      2.5 ns
+req_valid, req_addr, req_op, req_tenant,    Slice  In         clk           465 ps      402 ps
+req_tag, rsp_credit
+req_ready, rsp_valid, rsp_tag, rsp_status,  Slice  Out        clk           415 ps      359 ps
+rsp_endpoint
+upd_*                                       Slice  In         clk           470.5 ps    400 ps
+log_*                                       Slice  Out        clk           470.5 ps    400 ps
+scan_in, scan_out                           Both   Both       clk, reg_clk  376.4 ps    320 ps
+Crossings, rst_n, reg_rst_n                 Both              None          941 ps      800 ps
+==========================================  =====  =========  ============  ==========  ==========
+
+The last row is a bound of one core period rather than a budget. Every
+minimum external delay is 0 ps except the update bus's, whose hold budget
+is 15 ps at both grades, since the launch from the engine's flops that sets
+it does not depend on the period (section 9).
+
+13.3 Trial timing
+-----------------
+
+Run 023 signed off the layouts of release 1.3 (run 021) at 1.25 GHz, with
+timing alone. The following table gives the setup endpoints under +20 ps at
+SS in func mode by class, each endpoint counted in the first class that it
+matches.
+
+==================  ====================  =========  ===========  ==================================================
+Configuration       Class                 Endpoints  Worst slack  Worst path and cause
+==================  ====================  =========  ===========  ==================================================
+Slice, base         Upper search compare  4          +12.3 ps     ``u_admit.adm_page[6]`` to
+                                                                  ``u_upper.second_pass_q[7][6]``. The page fans out
+                                                                  to the 8 x 8 compare of the second pass, and the
+                                                                  layout's repair stopped at its 941 ps goal.
+Slice, ECO          Admit loop            1          -38.6 ps     ``spare_flop_10/QN`` to ``u_admit.credits[4]``,
+                                                                  through the patch's spare flop, gates and long
+                                                                  run (below).
+Slice, ECO          Update bus            4          -9.7 ps      ``u_update.data[1]`` to ``u_admit.range_flag[2]``,
+                                                                  from the update port's registers into the same
+                                                                  patch.
+Slice, ECO          Upper search compare  4          +12.2 ps     As in the base slice.
+Top, base and ECO   None                  0          +29.9 ps     ``u_denial_log.turn[0]`` to
+                                                                  ``u_denial_log.write_data[5]``.
+==================  ====================  =========  ===========  ==================================================
+
+No endpoint lies under +20 ps in the other classes, which are the node and
+record SRAM reads, the request and response ports, the log, the engine, the
+crossings and, at the top, the slice pins. Hold does not depend on the
+period and reads as at 1.0625 GHz, +11.2 ps in the slice, +10.8 ps in the
+ECO slice and +6.6 ps at the top (FF).
+
+In the ECO slice the atomic quiesce bit leaves a spare flop (``SDFHx1``,
+RVT, 120 ps from clock to output into three loads). It then passes ten x1
+and x2 LVT spare gates and a long run, where an ``INVx2`` spare drives
+19.7 fF with a slew of 131 ps, before the base cone's OR3 into ``credits``.
+The hold terms are formed at the queue entries' operation bits, about
+100 um from the decision.
+
+The top's sign-off failed one slack item, the minimum period that each
+slice's timing view gives for its clock pin, 832.7 ps for the base slice and
+885.7 ps for the ECO slice. A view's minimum period is the period less the
+slice flow's own worst setup slack when the view was written (941 - 108.3
+and 941 - 55.3 ps). The flow's timer reads about 5% more delay than the
+sign-off on the same path (-7.8 ps against +30.9 ps on the ECO's admit
+loop), so the view is pessimistic by about that much.
+
+Flat timing across the hierarchy at 800 ps gives +1.3 ps at SS in the base
+revision, on the response path of ``req3_ready``. Its setup falls by 85 ps
+from the 941 ps grade, because the share inside the macro falls from
+941 - 375 to 800 - 319 ps. The ECO gives -55.1 ps on the admit loop from
+``u_slice1/spare_flop_10`` to ``u_admit.credits[4]``. At 1.0625 GHz the
+same loop of release 1.3 read +102.4 ps at sign-off and +85.9 ps flat.
+
+13.4 Closure plan
+-----------------
+
+Both levels are synthesised, placed, given their clock trees, routed and
+repaired with the constraints of the 1.25 GHz grade (800 ps and its port
+budgets). The same layout is then signed off at both grades. Each revision
+is held to the targets of section 10.1 at both grades, with hold positive
+at every corner in both modes, the die at least 1.8:1 with channels of at
+most 10 um (section 8.1) and every scan chain shifting. The admit loop of
+the atomic quiesce revision must be positive at 800 ps. The following table
+gives the fix for each item of the trial that misses its target.
+
+==========================  ==========================================================================
+Item                        Fix
+==========================  ==========================================================================
+Upper search compare        Sizing, buffering and LVT repair at 800 ps. No class needs SLVT, so none
+                            is used, and the 35% limit is kept in reserve.
+Slice view minimum period   The slice is closed at 800 ps in the flow's own timer with margin. The
+                            view's minimum period is 800 ps less that slack, so the flow's worst
+                            setup slack at 800 ps must not be negative.
+ECO admit loop and          The spare flops become ``SDFHx3`` LVT (section 12), so the atomic
+update bus                  quiesce bit leaves a strong flop. A third dense group of spares stands at
+                            the queue entries' operation bits, where the patch's terms start, so
+                            that the long run to the decision begins at a spare buffer. The spare
+                            mix stays as in release 1.3.
+==========================  ==========================================================================
+
+The clock schedule is unchanged. The insertion window, the SRAM leads (a
+slice's SRAMs 32 ps ahead of its mean flop and the top's 20 ps ahead of its
+registers) and the slice pin aim stay, and no class needs useful skew. The
+floorplan is unchanged but for the slice outline, which is derived again
+at 52% from the synthesised area by the method of section 10.2, so that
+the slice core follows the 800 ps netlist. Repair at 800 ps grows the
+routed cells more than at 941 ps, so the growth setting rises from 1.10 to
+1.13, a little above the growth measured at 800 ps, to keep the routed
+slice inside its band. The pin sides and order, the power feed scheme and
+the top's structure stay.
+
+13.5 Area and clock budgets
+---------------------------
+
+**Area.** The routed slice of release 1.3 stands at 52.4% (run 020) in its
+band of 49.5 to 52.5%, which leaves 0.1 point, about 5 um2 of cells, before
+the outline must be derived again. The outline is therefore derived again
+from the 800 ps netlist. The die-area goals then bound the slice's width. At
+the heights of release 1.3 the top's goal of 76,100 um2 lets the die widen
+by about 15.9 um, or 4.0 um a slice, which binds before the slice's own goal
+of 12,520 um2 (89.7 um wide).
+
+**Clock.** Run 020 placed every clock arrival between 497.4 and 582.5 ps at
+SS with 85.0 ps of skew. This leaves 7.4 ps below the window, 7.5 ps above
+it and 15 ps of skew. In the trials of release 1.2, leads of 30 to 50 ps
+put SRAMs at 484.5 to 488.1 ps, below the window (design review, finding
+R5-1), and the leads were cut to 32 ps in a slice and 20 ps at the top to
+keep them inside it. Any further SRAM lead or useful skew must therefore
+come out of the 7.4 ps below the window and the 15 ps of skew. The plan
+spends none of it.
