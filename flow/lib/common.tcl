@@ -83,6 +83,9 @@ proc flow_unwatch_queries {} {
 }
 
 proc flow_read_constraints {} {
+  if {![info exists ::env(SPEED_GRADE)]} {
+    set ::env(SPEED_GRADE) $::flow_speed_grade
+  }
   flow_watch_queries
   read_sdc $::flow_root/constraints/$::flow_level.sdc
   flow_unwatch_queries

@@ -80,16 +80,18 @@ set kit_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 
 # A later change is mapped onto these alone, so that it needs no new base
 # layers. Gates are LVT, since a patch's cones lie on loops that were closed
-# with the faster flavour; the flop is the scan twin of the register that
-# synthesis maps, so that a spare can join a leaf and a chain.
+# with the faster flavour. The flop is the scan twin of the register that
+# synthesis maps, so that a spare can join a leaf and a chain. It is an LVT
+# x3, since at 800 ps the atomic quiesce bit leaves a spare flop into the
+# admit loop, where an RVT x1 took 120 ps to drive its three loads.
 set kit_spare_gates {INVx2_ASAP7_75t_L BUFx4_ASAP7_75t_L NAND2x1_ASAP7_75t_L
                      NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L}
-set kit_spare_flop  SDFHx1_ASAP7_75t_R
+set kit_spare_flop  SDFHx3_ASAP7_75t_L
 set kit_spare_tie   TIELOx1_ASAP7_75t_R
 
 # Cells that a synthesis onto the spares may use: the gates, the flop's
 # plain twin and the tie cells
-set kit_spare_map_cells [concat $kit_spare_gates DFFHQNx1_ASAP7_75t_R \
+set kit_spare_map_cells [concat $kit_spare_gates DFFHQNx3_ASAP7_75t_L \
                            TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R]
 
 # ----------------------------------------------------------------------------

@@ -4,6 +4,14 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The layout is closed at the faster grade's constraints, 800 ps, and
+# signed off at both grades
+set flow_speed_grade   1.25
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
@@ -18,8 +26,10 @@ set synth_effort       medium
 set fp_target_util     0.52
 # Routed over synthesised cell area (scan swap counted apart). With the
 # SRAMs clocked ahead of their flops and delay cells for hold, the clock
-# tree, repair and about 460 hold cells took 1.10.
-set fp_growth          1.10
+# tree, repair and about 460 hold cells took 1.10 at 941 ps, and 1.12 when
+# the layout closes at 800 ps. The setting sits a little above that, so
+# that the routed slice lands inside its band rather than at its top.
+set fp_growth          1.13
 # Core height over width
 set fp_aspect          1.55
 set fp_core_margin     1.08
@@ -78,10 +88,13 @@ set spare_flops         12
 set spare_cluster       10
 set spare_clock_port    clk
 # The patch's cones lie between the admit queue's control registers and
-# the update port, so the dense group gathers at both
+# the update port, and read the entries' operation bits, which stand about
+# 100 um from the admit decision. A dense group gathers at each, so that a
+# term and a buffer for the long run can start beside those bits.
 set spare_dense_modules {
   {admit_control {u_admit.read_ptr* u_admit.count* u_admit.credits* u_admit.adm_valid*}}
   {update_port   {u_update.*}}
+  {admit_entries {u_admit.g_entry*.entry_q*20* u_admit.g_entry*.entry_q*21*}}
 }
 set spare_dense_share   0.6
 set spare_dense_pitch   6.0
