@@ -61,6 +61,7 @@ read_rtl -top $level {*}$boxes {*}$rtl
 link_design $level
 
 set ::SIGNOFF_MODE func
+set ::SPEED_GRADE $flow_speed_grade
 read_sdc -read_dir /opt/signoff $root/constraints/$level.sdc
 
 # ----------------------------------------------------------------------------
