@@ -434,10 +434,12 @@ are drawn with their instance names, the slice's pins are the red markers on
 the north and south edges, the hold cells are highlighted in magenta and the
 spare cells in yellow. Wires, fill and all other cells are hidden. The few
 hold cells lie mostly at the north edge, where the update bus enters, and
-at the request ports in the south-west. The spares' dense group stands in
-the north of the logic column beside the admit queue's control registers,
-and the grid clusters run down the column below it. The picture is drawn
-from the slice's final DEF of run 020 by ``make doc/img/mrr_slice.png``,
+at the request ports in the south-west. Two of the spares' dense groups
+stand in the north of the logic column beside the admit queue's control
+registers and the update port, the third in the south-west beside the queue
+entries, and the grid clusters run down the column between them. The
+picture is drawn from the slice's final DEF of run 024 by
+``make doc/img/mrr_slice.png``,
 which finds the hold cells and spares by the names that the flow gives
 them.
 
@@ -499,8 +501,12 @@ straps. The top's M7 straps over each slice stand at the same offsets from
 the slice's origin in every copy, and their crossings with the slice's M6
 straps are the slice's planned feed points. A VSS and a VDD strap straddle
 the middle of each slice, where the top's IR run counts the slice's current.
-The M7 pitch is 10.304 um in release 1.2 (10.56 um before), nine straps of
-each net to the slice pitch of 92.736 um.
+The M7 pitch follows the slice outline, nine straps of each net to the
+slice pitch: 10.56 um before release 1.2, 10.304 um to the 92.736 um pitch
+of releases 1.2 and 1.3, and 10.368 um to the 93.312 um pitch of release
+1.4 (run 024). The feed points in the sign-off configurations are written
+from the top's floorplan by ``make feeds``, which fails when the four
+slices do not see the same points.
 
 9 Clock distribution
 ====================

@@ -59,376 +59,376 @@ reason = "the raw reset enters the slice's two-flop reset synchroniser"
 # ----------------------------------------------------------------------------
 
 # The slice is fed only where the top's M7 straps cross its M6 supply pins.
-# The M7 pitch (10.304 um) divides the slice pitch in the row (92.736 um), so
+# The M7 pitch (10.368 um) divides the slice pitch in the row (93.312 um), so
 # the same points, in slice coordinates, hold for every copy, and the drop
 # along M6 between them is counted here. The lists below are written by
 # flow/lib/feeds.tcl from the top's floorplan, into the top's reports.
 [power]
 sources.VDD = [
-  ["M6", 11.223, 1.977],
-  ["M6", 11.223, 7.377],
-  ["M6", 11.223, 12.777],
-  ["M6", 11.223, 18.177],
-  ["M6", 11.223, 23.577],
-  ["M6", 11.223, 28.977],
-  ["M6", 11.223, 34.377],
-  ["M6", 11.223, 39.777],
-  ["M6", 11.223, 45.177],
-  ["M6", 11.223, 50.577],
-  ["M6", 11.223, 55.977],
-  ["M6", 11.223, 61.377],
-  ["M6", 11.223, 66.777],
-  ["M6", 11.223, 72.177],
-  ["M6", 11.223, 77.577],
-  ["M6", 11.223, 82.977],
-  ["M6", 11.223, 88.377],
-  ["M6", 11.223, 93.777],
-  ["M6", 11.223, 99.177],
-  ["M6", 11.223, 104.577],
-  ["M6", 11.223, 109.977],
-  ["M6", 11.223, 115.377],
-  ["M6", 11.223, 120.777],
-  ["M6", 11.223, 126.177],
-  ["M6", 11.223, 131.577],
-  ["M6", 11.223, 136.977],
-  ["M6", 21.527, 1.977],
-  ["M6", 21.527, 7.377],
-  ["M6", 21.527, 12.777],
-  ["M6", 21.527, 18.177],
-  ["M6", 21.527, 23.577],
-  ["M6", 21.527, 28.977],
-  ["M6", 21.527, 34.377],
-  ["M6", 21.527, 39.777],
-  ["M6", 21.527, 45.177],
-  ["M6", 21.527, 50.577],
-  ["M6", 21.527, 55.977],
-  ["M6", 21.527, 61.377],
-  ["M6", 21.527, 66.777],
-  ["M6", 21.527, 72.177],
-  ["M6", 21.527, 77.577],
-  ["M6", 21.527, 82.977],
-  ["M6", 21.527, 88.377],
-  ["M6", 21.527, 93.777],
-  ["M6", 21.527, 99.177],
-  ["M6", 21.527, 104.577],
-  ["M6", 21.527, 109.977],
-  ["M6", 21.527, 115.377],
-  ["M6", 21.527, 120.777],
-  ["M6", 21.527, 126.177],
-  ["M6", 21.527, 131.577],
-  ["M6", 21.527, 136.977],
-  ["M6", 31.831, 1.977],
-  ["M6", 31.831, 7.377],
-  ["M6", 31.831, 12.777],
-  ["M6", 31.831, 18.177],
-  ["M6", 31.831, 23.577],
-  ["M6", 31.831, 28.977],
-  ["M6", 31.831, 34.377],
-  ["M6", 31.831, 39.777],
-  ["M6", 31.831, 45.177],
-  ["M6", 31.831, 50.577],
-  ["M6", 31.831, 55.977],
-  ["M6", 31.831, 61.377],
-  ["M6", 31.831, 66.777],
-  ["M6", 31.831, 72.177],
-  ["M6", 31.831, 77.577],
-  ["M6", 31.831, 82.977],
-  ["M6", 31.831, 88.377],
-  ["M6", 31.831, 93.777],
-  ["M6", 31.831, 99.177],
-  ["M6", 31.831, 104.577],
-  ["M6", 31.831, 109.977],
-  ["M6", 31.831, 115.377],
-  ["M6", 31.831, 120.777],
-  ["M6", 31.831, 126.177],
-  ["M6", 31.831, 131.577],
-  ["M6", 31.831, 136.977],
-  ["M6", 42.135, 1.977],
-  ["M6", 42.135, 7.377],
-  ["M6", 42.135, 12.777],
-  ["M6", 42.135, 18.177],
-  ["M6", 42.135, 23.577],
-  ["M6", 42.135, 28.977],
-  ["M6", 42.135, 34.377],
-  ["M6", 42.135, 39.777],
-  ["M6", 42.135, 45.177],
-  ["M6", 42.135, 50.577],
-  ["M6", 42.135, 55.977],
-  ["M6", 42.135, 61.377],
-  ["M6", 42.135, 66.777],
-  ["M6", 42.135, 72.177],
-  ["M6", 42.135, 77.577],
-  ["M6", 42.135, 82.977],
-  ["M6", 42.135, 88.377],
-  ["M6", 42.135, 93.777],
-  ["M6", 42.135, 99.177],
-  ["M6", 42.135, 104.577],
-  ["M6", 42.135, 109.977],
-  ["M6", 42.135, 115.377],
-  ["M6", 42.135, 120.777],
-  ["M6", 42.135, 126.177],
-  ["M6", 42.135, 131.577],
-  ["M6", 42.135, 136.977],
-  ["M6", 52.439, 1.977],
-  ["M6", 52.439, 7.377],
-  ["M6", 52.439, 12.777],
-  ["M6", 52.439, 18.177],
-  ["M6", 52.439, 23.577],
-  ["M6", 52.439, 28.977],
-  ["M6", 52.439, 34.377],
-  ["M6", 52.439, 39.777],
-  ["M6", 52.439, 45.177],
-  ["M6", 52.439, 50.577],
-  ["M6", 52.439, 55.977],
-  ["M6", 52.439, 61.377],
-  ["M6", 52.439, 66.777],
-  ["M6", 52.439, 72.177],
-  ["M6", 52.439, 77.577],
-  ["M6", 52.439, 82.977],
-  ["M6", 52.439, 88.377],
-  ["M6", 52.439, 93.777],
-  ["M6", 52.439, 99.177],
-  ["M6", 52.439, 104.577],
-  ["M6", 52.439, 109.977],
-  ["M6", 52.439, 115.377],
-  ["M6", 52.439, 120.777],
-  ["M6", 52.439, 126.177],
-  ["M6", 52.439, 131.577],
-  ["M6", 52.439, 136.977],
-  ["M6", 62.743, 1.977],
-  ["M6", 62.743, 7.377],
-  ["M6", 62.743, 12.777],
-  ["M6", 62.743, 18.177],
-  ["M6", 62.743, 23.577],
-  ["M6", 62.743, 28.977],
-  ["M6", 62.743, 34.377],
-  ["M6", 62.743, 39.777],
-  ["M6", 62.743, 45.177],
-  ["M6", 62.743, 50.577],
-  ["M6", 62.743, 55.977],
-  ["M6", 62.743, 61.377],
-  ["M6", 62.743, 66.777],
-  ["M6", 62.743, 72.177],
-  ["M6", 62.743, 77.577],
-  ["M6", 62.743, 82.977],
-  ["M6", 62.743, 88.377],
-  ["M6", 62.743, 93.777],
-  ["M6", 62.743, 99.177],
-  ["M6", 62.743, 104.577],
-  ["M6", 62.743, 109.977],
-  ["M6", 62.743, 115.377],
-  ["M6", 62.743, 120.777],
-  ["M6", 62.743, 126.177],
-  ["M6", 62.743, 131.577],
-  ["M6", 62.743, 136.977],
-  ["M6", 73.047, 1.977],
-  ["M6", 73.047, 7.377],
-  ["M6", 73.047, 12.777],
-  ["M6", 73.047, 18.177],
-  ["M6", 73.047, 23.577],
-  ["M6", 73.047, 28.977],
-  ["M6", 73.047, 34.377],
-  ["M6", 73.047, 39.777],
-  ["M6", 73.047, 45.177],
-  ["M6", 73.047, 50.577],
-  ["M6", 73.047, 55.977],
-  ["M6", 73.047, 61.377],
-  ["M6", 73.047, 66.777],
-  ["M6", 73.047, 72.177],
-  ["M6", 73.047, 77.577],
-  ["M6", 73.047, 82.977],
-  ["M6", 73.047, 88.377],
-  ["M6", 73.047, 93.777],
-  ["M6", 73.047, 99.177],
-  ["M6", 73.047, 104.577],
-  ["M6", 73.047, 109.977],
-  ["M6", 73.047, 115.377],
-  ["M6", 73.047, 120.777],
-  ["M6", 73.047, 126.177],
-  ["M6", 73.047, 131.577],
-  ["M6", 73.047, 136.977]
+  ["M6", 11.274, 1.977],
+  ["M6", 11.274, 7.377],
+  ["M6", 11.274, 12.777],
+  ["M6", 11.274, 18.177],
+  ["M6", 11.274, 23.577],
+  ["M6", 11.274, 28.977],
+  ["M6", 11.274, 34.377],
+  ["M6", 11.274, 39.777],
+  ["M6", 11.274, 45.177],
+  ["M6", 11.274, 50.577],
+  ["M6", 11.274, 55.977],
+  ["M6", 11.274, 61.377],
+  ["M6", 11.274, 66.777],
+  ["M6", 11.274, 72.177],
+  ["M6", 11.274, 77.577],
+  ["M6", 11.274, 82.977],
+  ["M6", 11.274, 88.377],
+  ["M6", 11.274, 93.777],
+  ["M6", 11.274, 99.177],
+  ["M6", 11.274, 104.577],
+  ["M6", 11.274, 109.977],
+  ["M6", 11.274, 115.377],
+  ["M6", 11.274, 120.777],
+  ["M6", 11.274, 126.177],
+  ["M6", 11.274, 131.577],
+  ["M6", 11.274, 136.977],
+  ["M6", 21.642, 1.977],
+  ["M6", 21.642, 7.377],
+  ["M6", 21.642, 12.777],
+  ["M6", 21.642, 18.177],
+  ["M6", 21.642, 23.577],
+  ["M6", 21.642, 28.977],
+  ["M6", 21.642, 34.377],
+  ["M6", 21.642, 39.777],
+  ["M6", 21.642, 45.177],
+  ["M6", 21.642, 50.577],
+  ["M6", 21.642, 55.977],
+  ["M6", 21.642, 61.377],
+  ["M6", 21.642, 66.777],
+  ["M6", 21.642, 72.177],
+  ["M6", 21.642, 77.577],
+  ["M6", 21.642, 82.977],
+  ["M6", 21.642, 88.377],
+  ["M6", 21.642, 93.777],
+  ["M6", 21.642, 99.177],
+  ["M6", 21.642, 104.577],
+  ["M6", 21.642, 109.977],
+  ["M6", 21.642, 115.377],
+  ["M6", 21.642, 120.777],
+  ["M6", 21.642, 126.177],
+  ["M6", 21.642, 131.577],
+  ["M6", 21.642, 136.977],
+  ["M6", 32.010, 1.977],
+  ["M6", 32.010, 7.377],
+  ["M6", 32.010, 12.777],
+  ["M6", 32.010, 18.177],
+  ["M6", 32.010, 23.577],
+  ["M6", 32.010, 28.977],
+  ["M6", 32.010, 34.377],
+  ["M6", 32.010, 39.777],
+  ["M6", 32.010, 45.177],
+  ["M6", 32.010, 50.577],
+  ["M6", 32.010, 55.977],
+  ["M6", 32.010, 61.377],
+  ["M6", 32.010, 66.777],
+  ["M6", 32.010, 72.177],
+  ["M6", 32.010, 77.577],
+  ["M6", 32.010, 82.977],
+  ["M6", 32.010, 88.377],
+  ["M6", 32.010, 93.777],
+  ["M6", 32.010, 99.177],
+  ["M6", 32.010, 104.577],
+  ["M6", 32.010, 109.977],
+  ["M6", 32.010, 115.377],
+  ["M6", 32.010, 120.777],
+  ["M6", 32.010, 126.177],
+  ["M6", 32.010, 131.577],
+  ["M6", 32.010, 136.977],
+  ["M6", 42.378, 1.977],
+  ["M6", 42.378, 7.377],
+  ["M6", 42.378, 12.777],
+  ["M6", 42.378, 18.177],
+  ["M6", 42.378, 23.577],
+  ["M6", 42.378, 28.977],
+  ["M6", 42.378, 34.377],
+  ["M6", 42.378, 39.777],
+  ["M6", 42.378, 45.177],
+  ["M6", 42.378, 50.577],
+  ["M6", 42.378, 55.977],
+  ["M6", 42.378, 61.377],
+  ["M6", 42.378, 66.777],
+  ["M6", 42.378, 72.177],
+  ["M6", 42.378, 77.577],
+  ["M6", 42.378, 82.977],
+  ["M6", 42.378, 88.377],
+  ["M6", 42.378, 93.777],
+  ["M6", 42.378, 99.177],
+  ["M6", 42.378, 104.577],
+  ["M6", 42.378, 109.977],
+  ["M6", 42.378, 115.377],
+  ["M6", 42.378, 120.777],
+  ["M6", 42.378, 126.177],
+  ["M6", 42.378, 131.577],
+  ["M6", 42.378, 136.977],
+  ["M6", 52.746, 1.977],
+  ["M6", 52.746, 7.377],
+  ["M6", 52.746, 12.777],
+  ["M6", 52.746, 18.177],
+  ["M6", 52.746, 23.577],
+  ["M6", 52.746, 28.977],
+  ["M6", 52.746, 34.377],
+  ["M6", 52.746, 39.777],
+  ["M6", 52.746, 45.177],
+  ["M6", 52.746, 50.577],
+  ["M6", 52.746, 55.977],
+  ["M6", 52.746, 61.377],
+  ["M6", 52.746, 66.777],
+  ["M6", 52.746, 72.177],
+  ["M6", 52.746, 77.577],
+  ["M6", 52.746, 82.977],
+  ["M6", 52.746, 88.377],
+  ["M6", 52.746, 93.777],
+  ["M6", 52.746, 99.177],
+  ["M6", 52.746, 104.577],
+  ["M6", 52.746, 109.977],
+  ["M6", 52.746, 115.377],
+  ["M6", 52.746, 120.777],
+  ["M6", 52.746, 126.177],
+  ["M6", 52.746, 131.577],
+  ["M6", 52.746, 136.977],
+  ["M6", 63.114, 1.977],
+  ["M6", 63.114, 7.377],
+  ["M6", 63.114, 12.777],
+  ["M6", 63.114, 18.177],
+  ["M6", 63.114, 23.577],
+  ["M6", 63.114, 28.977],
+  ["M6", 63.114, 34.377],
+  ["M6", 63.114, 39.777],
+  ["M6", 63.114, 45.177],
+  ["M6", 63.114, 50.577],
+  ["M6", 63.114, 55.977],
+  ["M6", 63.114, 61.377],
+  ["M6", 63.114, 66.777],
+  ["M6", 63.114, 72.177],
+  ["M6", 63.114, 77.577],
+  ["M6", 63.114, 82.977],
+  ["M6", 63.114, 88.377],
+  ["M6", 63.114, 93.777],
+  ["M6", 63.114, 99.177],
+  ["M6", 63.114, 104.577],
+  ["M6", 63.114, 109.977],
+  ["M6", 63.114, 115.377],
+  ["M6", 63.114, 120.777],
+  ["M6", 63.114, 126.177],
+  ["M6", 63.114, 131.577],
+  ["M6", 63.114, 136.977],
+  ["M6", 73.482, 1.977],
+  ["M6", 73.482, 7.377],
+  ["M6", 73.482, 12.777],
+  ["M6", 73.482, 18.177],
+  ["M6", 73.482, 23.577],
+  ["M6", 73.482, 28.977],
+  ["M6", 73.482, 34.377],
+  ["M6", 73.482, 39.777],
+  ["M6", 73.482, 45.177],
+  ["M6", 73.482, 50.577],
+  ["M6", 73.482, 55.977],
+  ["M6", 73.482, 61.377],
+  ["M6", 73.482, 66.777],
+  ["M6", 73.482, 72.177],
+  ["M6", 73.482, 77.577],
+  ["M6", 73.482, 82.977],
+  ["M6", 73.482, 88.377],
+  ["M6", 73.482, 93.777],
+  ["M6", 73.482, 99.177],
+  ["M6", 73.482, 104.577],
+  ["M6", 73.482, 109.977],
+  ["M6", 73.482, 115.377],
+  ["M6", 73.482, 120.777],
+  ["M6", 73.482, 126.177],
+  ["M6", 73.482, 131.577],
+  ["M6", 73.482, 136.977]
 ]
 sources.VSS = [
-  ["M6", 10.551, 1.593],
-  ["M6", 10.551, 6.993],
-  ["M6", 10.551, 12.393],
-  ["M6", 10.551, 17.793],
-  ["M6", 10.551, 23.193],
-  ["M6", 10.551, 28.593],
-  ["M6", 10.551, 33.993],
-  ["M6", 10.551, 39.393],
-  ["M6", 10.551, 44.793],
-  ["M6", 10.551, 50.193],
-  ["M6", 10.551, 55.593],
-  ["M6", 10.551, 60.993],
-  ["M6", 10.551, 66.393],
-  ["M6", 10.551, 71.793],
-  ["M6", 10.551, 77.193],
-  ["M6", 10.551, 82.593],
-  ["M6", 10.551, 87.993],
-  ["M6", 10.551, 93.393],
-  ["M6", 10.551, 98.793],
-  ["M6", 10.551, 104.193],
-  ["M6", 10.551, 109.593],
-  ["M6", 10.551, 114.993],
-  ["M6", 10.551, 120.393],
-  ["M6", 10.551, 125.793],
-  ["M6", 10.551, 131.193],
-  ["M6", 10.551, 136.593],
-  ["M6", 20.855, 1.593],
-  ["M6", 20.855, 6.993],
-  ["M6", 20.855, 12.393],
-  ["M6", 20.855, 17.793],
-  ["M6", 20.855, 23.193],
-  ["M6", 20.855, 28.593],
-  ["M6", 20.855, 33.993],
-  ["M6", 20.855, 39.393],
-  ["M6", 20.855, 44.793],
-  ["M6", 20.855, 50.193],
-  ["M6", 20.855, 55.593],
-  ["M6", 20.855, 60.993],
-  ["M6", 20.855, 66.393],
-  ["M6", 20.855, 71.793],
-  ["M6", 20.855, 77.193],
-  ["M6", 20.855, 82.593],
-  ["M6", 20.855, 87.993],
-  ["M6", 20.855, 93.393],
-  ["M6", 20.855, 98.793],
-  ["M6", 20.855, 104.193],
-  ["M6", 20.855, 109.593],
-  ["M6", 20.855, 114.993],
-  ["M6", 20.855, 120.393],
-  ["M6", 20.855, 125.793],
-  ["M6", 20.855, 131.193],
-  ["M6", 20.855, 136.593],
-  ["M6", 31.159, 1.593],
-  ["M6", 31.159, 6.993],
-  ["M6", 31.159, 12.393],
-  ["M6", 31.159, 17.793],
-  ["M6", 31.159, 23.193],
-  ["M6", 31.159, 28.593],
-  ["M6", 31.159, 33.993],
-  ["M6", 31.159, 39.393],
-  ["M6", 31.159, 44.793],
-  ["M6", 31.159, 50.193],
-  ["M6", 31.159, 55.593],
-  ["M6", 31.159, 60.993],
-  ["M6", 31.159, 66.393],
-  ["M6", 31.159, 71.793],
-  ["M6", 31.159, 77.193],
-  ["M6", 31.159, 82.593],
-  ["M6", 31.159, 87.993],
-  ["M6", 31.159, 93.393],
-  ["M6", 31.159, 98.793],
-  ["M6", 31.159, 104.193],
-  ["M6", 31.159, 109.593],
-  ["M6", 31.159, 114.993],
-  ["M6", 31.159, 120.393],
-  ["M6", 31.159, 125.793],
-  ["M6", 31.159, 131.193],
-  ["M6", 31.159, 136.593],
-  ["M6", 41.463, 1.593],
-  ["M6", 41.463, 6.993],
-  ["M6", 41.463, 12.393],
-  ["M6", 41.463, 17.793],
-  ["M6", 41.463, 23.193],
-  ["M6", 41.463, 28.593],
-  ["M6", 41.463, 33.993],
-  ["M6", 41.463, 39.393],
-  ["M6", 41.463, 44.793],
-  ["M6", 41.463, 50.193],
-  ["M6", 41.463, 55.593],
-  ["M6", 41.463, 60.993],
-  ["M6", 41.463, 66.393],
-  ["M6", 41.463, 71.793],
-  ["M6", 41.463, 77.193],
-  ["M6", 41.463, 82.593],
-  ["M6", 41.463, 87.993],
-  ["M6", 41.463, 93.393],
-  ["M6", 41.463, 98.793],
-  ["M6", 41.463, 104.193],
-  ["M6", 41.463, 109.593],
-  ["M6", 41.463, 114.993],
-  ["M6", 41.463, 120.393],
-  ["M6", 41.463, 125.793],
-  ["M6", 41.463, 131.193],
-  ["M6", 41.463, 136.593],
-  ["M6", 51.767, 1.593],
-  ["M6", 51.767, 6.993],
-  ["M6", 51.767, 12.393],
-  ["M6", 51.767, 17.793],
-  ["M6", 51.767, 23.193],
-  ["M6", 51.767, 28.593],
-  ["M6", 51.767, 33.993],
-  ["M6", 51.767, 39.393],
-  ["M6", 51.767, 44.793],
-  ["M6", 51.767, 50.193],
-  ["M6", 51.767, 55.593],
-  ["M6", 51.767, 60.993],
-  ["M6", 51.767, 66.393],
-  ["M6", 51.767, 71.793],
-  ["M6", 51.767, 77.193],
-  ["M6", 51.767, 82.593],
-  ["M6", 51.767, 87.993],
-  ["M6", 51.767, 93.393],
-  ["M6", 51.767, 98.793],
-  ["M6", 51.767, 104.193],
-  ["M6", 51.767, 109.593],
-  ["M6", 51.767, 114.993],
-  ["M6", 51.767, 120.393],
-  ["M6", 51.767, 125.793],
-  ["M6", 51.767, 131.193],
-  ["M6", 51.767, 136.593],
-  ["M6", 62.071, 1.593],
-  ["M6", 62.071, 6.993],
-  ["M6", 62.071, 12.393],
-  ["M6", 62.071, 17.793],
-  ["M6", 62.071, 23.193],
-  ["M6", 62.071, 28.593],
-  ["M6", 62.071, 33.993],
-  ["M6", 62.071, 39.393],
-  ["M6", 62.071, 44.793],
-  ["M6", 62.071, 50.193],
-  ["M6", 62.071, 55.593],
-  ["M6", 62.071, 60.993],
-  ["M6", 62.071, 66.393],
-  ["M6", 62.071, 71.793],
-  ["M6", 62.071, 77.193],
-  ["M6", 62.071, 82.593],
-  ["M6", 62.071, 87.993],
-  ["M6", 62.071, 93.393],
-  ["M6", 62.071, 98.793],
-  ["M6", 62.071, 104.193],
-  ["M6", 62.071, 109.593],
-  ["M6", 62.071, 114.993],
-  ["M6", 62.071, 120.393],
-  ["M6", 62.071, 125.793],
-  ["M6", 62.071, 131.193],
-  ["M6", 62.071, 136.593],
-  ["M6", 72.375, 1.593],
-  ["M6", 72.375, 6.993],
-  ["M6", 72.375, 12.393],
-  ["M6", 72.375, 17.793],
-  ["M6", 72.375, 23.193],
-  ["M6", 72.375, 28.593],
-  ["M6", 72.375, 33.993],
-  ["M6", 72.375, 39.393],
-  ["M6", 72.375, 44.793],
-  ["M6", 72.375, 50.193],
-  ["M6", 72.375, 55.593],
-  ["M6", 72.375, 60.993],
-  ["M6", 72.375, 66.393],
-  ["M6", 72.375, 71.793],
-  ["M6", 72.375, 77.193],
-  ["M6", 72.375, 82.593],
-  ["M6", 72.375, 87.993],
-  ["M6", 72.375, 93.393],
-  ["M6", 72.375, 98.793],
-  ["M6", 72.375, 104.193],
-  ["M6", 72.375, 109.593],
-  ["M6", 72.375, 114.993],
-  ["M6", 72.375, 120.393],
-  ["M6", 72.375, 125.793],
-  ["M6", 72.375, 131.193],
-  ["M6", 72.375, 136.593]
+  ["M6", 10.602, 1.593],
+  ["M6", 10.602, 6.993],
+  ["M6", 10.602, 12.393],
+  ["M6", 10.602, 17.793],
+  ["M6", 10.602, 23.193],
+  ["M6", 10.602, 28.593],
+  ["M6", 10.602, 33.993],
+  ["M6", 10.602, 39.393],
+  ["M6", 10.602, 44.793],
+  ["M6", 10.602, 50.193],
+  ["M6", 10.602, 55.593],
+  ["M6", 10.602, 60.993],
+  ["M6", 10.602, 66.393],
+  ["M6", 10.602, 71.793],
+  ["M6", 10.602, 77.193],
+  ["M6", 10.602, 82.593],
+  ["M6", 10.602, 87.993],
+  ["M6", 10.602, 93.393],
+  ["M6", 10.602, 98.793],
+  ["M6", 10.602, 104.193],
+  ["M6", 10.602, 109.593],
+  ["M6", 10.602, 114.993],
+  ["M6", 10.602, 120.393],
+  ["M6", 10.602, 125.793],
+  ["M6", 10.602, 131.193],
+  ["M6", 10.602, 136.593],
+  ["M6", 20.970, 1.593],
+  ["M6", 20.970, 6.993],
+  ["M6", 20.970, 12.393],
+  ["M6", 20.970, 17.793],
+  ["M6", 20.970, 23.193],
+  ["M6", 20.970, 28.593],
+  ["M6", 20.970, 33.993],
+  ["M6", 20.970, 39.393],
+  ["M6", 20.970, 44.793],
+  ["M6", 20.970, 50.193],
+  ["M6", 20.970, 55.593],
+  ["M6", 20.970, 60.993],
+  ["M6", 20.970, 66.393],
+  ["M6", 20.970, 71.793],
+  ["M6", 20.970, 77.193],
+  ["M6", 20.970, 82.593],
+  ["M6", 20.970, 87.993],
+  ["M6", 20.970, 93.393],
+  ["M6", 20.970, 98.793],
+  ["M6", 20.970, 104.193],
+  ["M6", 20.970, 109.593],
+  ["M6", 20.970, 114.993],
+  ["M6", 20.970, 120.393],
+  ["M6", 20.970, 125.793],
+  ["M6", 20.970, 131.193],
+  ["M6", 20.970, 136.593],
+  ["M6", 31.338, 1.593],
+  ["M6", 31.338, 6.993],
+  ["M6", 31.338, 12.393],
+  ["M6", 31.338, 17.793],
+  ["M6", 31.338, 23.193],
+  ["M6", 31.338, 28.593],
+  ["M6", 31.338, 33.993],
+  ["M6", 31.338, 39.393],
+  ["M6", 31.338, 44.793],
+  ["M6", 31.338, 50.193],
+  ["M6", 31.338, 55.593],
+  ["M6", 31.338, 60.993],
+  ["M6", 31.338, 66.393],
+  ["M6", 31.338, 71.793],
+  ["M6", 31.338, 77.193],
+  ["M6", 31.338, 82.593],
+  ["M6", 31.338, 87.993],
+  ["M6", 31.338, 93.393],
+  ["M6", 31.338, 98.793],
+  ["M6", 31.338, 104.193],
+  ["M6", 31.338, 109.593],
+  ["M6", 31.338, 114.993],
+  ["M6", 31.338, 120.393],
+  ["M6", 31.338, 125.793],
+  ["M6", 31.338, 131.193],
+  ["M6", 31.338, 136.593],
+  ["M6", 41.706, 1.593],
+  ["M6", 41.706, 6.993],
+  ["M6", 41.706, 12.393],
+  ["M6", 41.706, 17.793],
+  ["M6", 41.706, 23.193],
+  ["M6", 41.706, 28.593],
+  ["M6", 41.706, 33.993],
+  ["M6", 41.706, 39.393],
+  ["M6", 41.706, 44.793],
+  ["M6", 41.706, 50.193],
+  ["M6", 41.706, 55.593],
+  ["M6", 41.706, 60.993],
+  ["M6", 41.706, 66.393],
+  ["M6", 41.706, 71.793],
+  ["M6", 41.706, 77.193],
+  ["M6", 41.706, 82.593],
+  ["M6", 41.706, 87.993],
+  ["M6", 41.706, 93.393],
+  ["M6", 41.706, 98.793],
+  ["M6", 41.706, 104.193],
+  ["M6", 41.706, 109.593],
+  ["M6", 41.706, 114.993],
+  ["M6", 41.706, 120.393],
+  ["M6", 41.706, 125.793],
+  ["M6", 41.706, 131.193],
+  ["M6", 41.706, 136.593],
+  ["M6", 52.074, 1.593],
+  ["M6", 52.074, 6.993],
+  ["M6", 52.074, 12.393],
+  ["M6", 52.074, 17.793],
+  ["M6", 52.074, 23.193],
+  ["M6", 52.074, 28.593],
+  ["M6", 52.074, 33.993],
+  ["M6", 52.074, 39.393],
+  ["M6", 52.074, 44.793],
+  ["M6", 52.074, 50.193],
+  ["M6", 52.074, 55.593],
+  ["M6", 52.074, 60.993],
+  ["M6", 52.074, 66.393],
+  ["M6", 52.074, 71.793],
+  ["M6", 52.074, 77.193],
+  ["M6", 52.074, 82.593],
+  ["M6", 52.074, 87.993],
+  ["M6", 52.074, 93.393],
+  ["M6", 52.074, 98.793],
+  ["M6", 52.074, 104.193],
+  ["M6", 52.074, 109.593],
+  ["M6", 52.074, 114.993],
+  ["M6", 52.074, 120.393],
+  ["M6", 52.074, 125.793],
+  ["M6", 52.074, 131.193],
+  ["M6", 52.074, 136.593],
+  ["M6", 62.442, 1.593],
+  ["M6", 62.442, 6.993],
+  ["M6", 62.442, 12.393],
+  ["M6", 62.442, 17.793],
+  ["M6", 62.442, 23.193],
+  ["M6", 62.442, 28.593],
+  ["M6", 62.442, 33.993],
+  ["M6", 62.442, 39.393],
+  ["M6", 62.442, 44.793],
+  ["M6", 62.442, 50.193],
+  ["M6", 62.442, 55.593],
+  ["M6", 62.442, 60.993],
+  ["M6", 62.442, 66.393],
+  ["M6", 62.442, 71.793],
+  ["M6", 62.442, 77.193],
+  ["M6", 62.442, 82.593],
+  ["M6", 62.442, 87.993],
+  ["M6", 62.442, 93.393],
+  ["M6", 62.442, 98.793],
+  ["M6", 62.442, 104.193],
+  ["M6", 62.442, 109.593],
+  ["M6", 62.442, 114.993],
+  ["M6", 62.442, 120.393],
+  ["M6", 62.442, 125.793],
+  ["M6", 62.442, 131.193],
+  ["M6", 62.442, 136.593],
+  ["M6", 72.810, 1.593],
+  ["M6", 72.810, 6.993],
+  ["M6", 72.810, 12.393],
+  ["M6", 72.810, 17.793],
+  ["M6", 72.810, 23.193],
+  ["M6", 72.810, 28.593],
+  ["M6", 72.810, 33.993],
+  ["M6", 72.810, 39.393],
+  ["M6", 72.810, 44.793],
+  ["M6", 72.810, 50.193],
+  ["M6", 72.810, 55.593],
+  ["M6", 72.810, 60.993],
+  ["M6", 72.810, 66.393],
+  ["M6", 72.810, 71.793],
+  ["M6", 72.810, 77.193],
+  ["M6", 72.810, 82.593],
+  ["M6", 72.810, 87.993],
+  ["M6", 72.810, 93.393],
+  ["M6", 72.810, 98.793],
+  ["M6", 72.810, 104.193],
+  ["M6", 72.810, 109.593],
+  ["M6", 72.810, 114.993],
+  ["M6", 72.810, 120.393],
+  ["M6", 72.810, 125.793],
+  ["M6", 72.810, 131.193],
+  ["M6", 72.810, 136.593]
 ]

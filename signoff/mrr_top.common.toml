@@ -84,392 +84,392 @@ reason = "the raw register-port reset enters a two-flop reset synchroniser in ea
 # they cross its M7 straps.
 [power]
 sources.VDD = [
-  ["M7", 2.023, 10.000],
-  ["M7", 2.023, 50.000],
-  ["M7", 2.023, 90.000],
-  ["M7", 2.023, 130.000],
-  ["M7", 2.023, 170.000],
-  ["M7", 12.327, 10.000],
-  ["M7", 12.327, 50.000],
-  ["M7", 12.327, 90.000],
-  ["M7", 12.327, 130.000],
-  ["M7", 12.327, 170.000],
-  ["M7", 22.631, 10.000],
-  ["M7", 22.631, 50.000],
-  ["M7", 22.631, 90.000],
-  ["M7", 22.631, 130.000],
-  ["M7", 22.631, 170.000],
-  ["M7", 32.935, 10.000],
-  ["M7", 32.935, 50.000],
-  ["M7", 32.935, 90.000],
-  ["M7", 32.935, 130.000],
-  ["M7", 32.935, 170.000],
-  ["M7", 43.239, 10.000],
-  ["M7", 43.239, 50.000],
-  ["M7", 43.239, 90.000],
-  ["M7", 43.239, 130.000],
-  ["M7", 43.239, 170.000],
-  ["M7", 53.543, 10.000],
-  ["M7", 53.543, 50.000],
-  ["M7", 53.543, 90.000],
-  ["M7", 53.543, 130.000],
-  ["M7", 53.543, 170.000],
-  ["M7", 63.847, 10.000],
-  ["M7", 63.847, 50.000],
-  ["M7", 63.847, 90.000],
-  ["M7", 63.847, 130.000],
-  ["M7", 63.847, 170.000],
-  ["M7", 74.151, 10.000],
-  ["M7", 74.151, 50.000],
-  ["M7", 74.151, 90.000],
-  ["M7", 74.151, 130.000],
-  ["M7", 74.151, 170.000],
-  ["M7", 84.455, 10.000],
-  ["M7", 84.455, 50.000],
-  ["M7", 84.455, 90.000],
-  ["M7", 84.455, 130.000],
-  ["M7", 84.455, 170.000],
-  ["M7", 88.976, 10.000],
-  ["M7", 88.976, 50.000],
-  ["M7", 88.976, 90.000],
-  ["M7", 88.976, 130.000],
-  ["M7", 94.759, 10.000],
-  ["M7", 94.759, 50.000],
-  ["M7", 94.759, 90.000],
-  ["M7", 94.759, 130.000],
-  ["M7", 94.759, 170.000],
-  ["M7", 105.063, 10.000],
-  ["M7", 105.063, 50.000],
-  ["M7", 105.063, 90.000],
-  ["M7", 105.063, 130.000],
-  ["M7", 105.063, 170.000],
-  ["M7", 115.367, 10.000],
-  ["M7", 115.367, 50.000],
-  ["M7", 115.367, 90.000],
-  ["M7", 115.367, 130.000],
-  ["M7", 115.367, 170.000],
-  ["M7", 125.671, 10.000],
-  ["M7", 125.671, 50.000],
-  ["M7", 125.671, 90.000],
-  ["M7", 125.671, 130.000],
-  ["M7", 125.671, 170.000],
-  ["M7", 135.975, 10.000],
-  ["M7", 135.975, 50.000],
-  ["M7", 135.975, 90.000],
-  ["M7", 135.975, 130.000],
-  ["M7", 135.975, 170.000],
-  ["M7", 146.279, 10.000],
-  ["M7", 146.279, 50.000],
-  ["M7", 146.279, 90.000],
-  ["M7", 146.279, 130.000],
-  ["M7", 146.279, 170.000],
-  ["M7", 156.583, 10.000],
-  ["M7", 156.583, 50.000],
-  ["M7", 156.583, 90.000],
-  ["M7", 156.583, 130.000],
-  ["M7", 156.583, 170.000],
-  ["M7", 166.887, 10.000],
-  ["M7", 166.887, 50.000],
-  ["M7", 166.887, 90.000],
-  ["M7", 166.887, 130.000],
-  ["M7", 166.887, 170.000],
-  ["M7", 177.191, 10.000],
-  ["M7", 177.191, 50.000],
-  ["M7", 177.191, 90.000],
-  ["M7", 177.191, 130.000],
-  ["M7", 177.191, 170.000],
-  ["M7", 181.712, 10.000],
-  ["M7", 181.712, 50.000],
-  ["M7", 181.712, 90.000],
-  ["M7", 181.712, 130.000],
-  ["M7", 187.495, 10.000],
-  ["M7", 187.495, 50.000],
-  ["M7", 187.495, 90.000],
-  ["M7", 187.495, 130.000],
-  ["M7", 187.495, 170.000],
-  ["M7", 197.799, 10.000],
-  ["M7", 197.799, 50.000],
-  ["M7", 197.799, 90.000],
-  ["M7", 197.799, 130.000],
-  ["M7", 197.799, 170.000],
-  ["M7", 208.103, 10.000],
-  ["M7", 208.103, 50.000],
-  ["M7", 208.103, 90.000],
-  ["M7", 208.103, 130.000],
-  ["M7", 208.103, 170.000],
-  ["M7", 218.407, 10.000],
-  ["M7", 218.407, 50.000],
-  ["M7", 218.407, 90.000],
-  ["M7", 218.407, 130.000],
-  ["M7", 218.407, 170.000],
-  ["M7", 228.711, 10.000],
-  ["M7", 228.711, 50.000],
-  ["M7", 228.711, 90.000],
-  ["M7", 228.711, 130.000],
-  ["M7", 228.711, 170.000],
-  ["M7", 239.015, 10.000],
-  ["M7", 239.015, 50.000],
-  ["M7", 239.015, 90.000],
-  ["M7", 239.015, 130.000],
-  ["M7", 239.015, 170.000],
-  ["M7", 249.319, 10.000],
-  ["M7", 249.319, 50.000],
-  ["M7", 249.319, 90.000],
-  ["M7", 249.319, 130.000],
-  ["M7", 249.319, 170.000],
-  ["M7", 259.623, 10.000],
-  ["M7", 259.623, 50.000],
-  ["M7", 259.623, 90.000],
-  ["M7", 259.623, 130.000],
-  ["M7", 259.623, 170.000],
-  ["M7", 269.927, 10.000],
-  ["M7", 269.927, 50.000],
-  ["M7", 269.927, 90.000],
-  ["M7", 269.927, 130.000],
-  ["M7", 269.927, 170.000],
-  ["M7", 274.448, 10.000],
-  ["M7", 274.448, 50.000],
-  ["M7", 274.448, 90.000],
-  ["M7", 274.448, 130.000],
-  ["M7", 280.231, 10.000],
-  ["M7", 280.231, 50.000],
-  ["M7", 280.231, 90.000],
-  ["M7", 280.231, 130.000],
-  ["M7", 280.231, 170.000],
-  ["M7", 290.535, 10.000],
-  ["M7", 290.535, 50.000],
-  ["M7", 290.535, 90.000],
-  ["M7", 290.535, 130.000],
-  ["M7", 290.535, 170.000],
-  ["M7", 300.839, 10.000],
-  ["M7", 300.839, 50.000],
-  ["M7", 300.839, 90.000],
-  ["M7", 300.839, 130.000],
-  ["M7", 300.839, 170.000],
-  ["M7", 311.143, 10.000],
-  ["M7", 311.143, 50.000],
-  ["M7", 311.143, 90.000],
-  ["M7", 311.143, 130.000],
-  ["M7", 311.143, 170.000],
-  ["M7", 321.447, 10.000],
-  ["M7", 321.447, 50.000],
-  ["M7", 321.447, 90.000],
-  ["M7", 321.447, 130.000],
-  ["M7", 321.447, 170.000],
-  ["M7", 331.751, 10.000],
-  ["M7", 331.751, 50.000],
-  ["M7", 331.751, 90.000],
-  ["M7", 331.751, 130.000],
-  ["M7", 331.751, 170.000],
-  ["M7", 342.055, 10.000],
-  ["M7", 342.055, 50.000],
-  ["M7", 342.055, 90.000],
-  ["M7", 342.055, 130.000],
-  ["M7", 342.055, 170.000],
-  ["M7", 352.359, 10.000],
-  ["M7", 352.359, 50.000],
-  ["M7", 352.359, 90.000],
-  ["M7", 352.359, 130.000],
-  ["M7", 352.359, 170.000],
-  ["M7", 362.663, 10.000],
-  ["M7", 362.663, 50.000],
-  ["M7", 362.663, 90.000],
-  ["M7", 362.663, 130.000],
-  ["M7", 362.663, 170.000]
+  ["M7", 2.010, 10.000],
+  ["M7", 2.010, 50.000],
+  ["M7", 2.010, 90.000],
+  ["M7", 2.010, 130.000],
+  ["M7", 2.010, 170.000],
+  ["M7", 12.378, 10.000],
+  ["M7", 12.378, 50.000],
+  ["M7", 12.378, 90.000],
+  ["M7", 12.378, 130.000],
+  ["M7", 12.378, 170.000],
+  ["M7", 22.746, 10.000],
+  ["M7", 22.746, 50.000],
+  ["M7", 22.746, 90.000],
+  ["M7", 22.746, 130.000],
+  ["M7", 22.746, 170.000],
+  ["M7", 33.114, 10.000],
+  ["M7", 33.114, 50.000],
+  ["M7", 33.114, 90.000],
+  ["M7", 33.114, 130.000],
+  ["M7", 33.114, 170.000],
+  ["M7", 43.482, 10.000],
+  ["M7", 43.482, 50.000],
+  ["M7", 43.482, 90.000],
+  ["M7", 43.482, 130.000],
+  ["M7", 43.482, 170.000],
+  ["M7", 53.850, 10.000],
+  ["M7", 53.850, 50.000],
+  ["M7", 53.850, 90.000],
+  ["M7", 53.850, 130.000],
+  ["M7", 53.850, 170.000],
+  ["M7", 64.218, 10.000],
+  ["M7", 64.218, 50.000],
+  ["M7", 64.218, 90.000],
+  ["M7", 64.218, 130.000],
+  ["M7", 64.218, 170.000],
+  ["M7", 74.586, 10.000],
+  ["M7", 74.586, 50.000],
+  ["M7", 74.586, 90.000],
+  ["M7", 74.586, 130.000],
+  ["M7", 74.586, 170.000],
+  ["M7", 84.954, 10.000],
+  ["M7", 84.954, 50.000],
+  ["M7", 84.954, 90.000],
+  ["M7", 84.954, 130.000],
+  ["M7", 84.954, 170.000],
+  ["M7", 89.488, 10.000],
+  ["M7", 89.488, 50.000],
+  ["M7", 89.488, 90.000],
+  ["M7", 89.488, 130.000],
+  ["M7", 95.322, 10.000],
+  ["M7", 95.322, 50.000],
+  ["M7", 95.322, 90.000],
+  ["M7", 95.322, 130.000],
+  ["M7", 95.322, 170.000],
+  ["M7", 105.690, 10.000],
+  ["M7", 105.690, 50.000],
+  ["M7", 105.690, 90.000],
+  ["M7", 105.690, 130.000],
+  ["M7", 105.690, 170.000],
+  ["M7", 116.058, 10.000],
+  ["M7", 116.058, 50.000],
+  ["M7", 116.058, 90.000],
+  ["M7", 116.058, 130.000],
+  ["M7", 116.058, 170.000],
+  ["M7", 126.426, 10.000],
+  ["M7", 126.426, 50.000],
+  ["M7", 126.426, 90.000],
+  ["M7", 126.426, 130.000],
+  ["M7", 126.426, 170.000],
+  ["M7", 136.794, 10.000],
+  ["M7", 136.794, 50.000],
+  ["M7", 136.794, 90.000],
+  ["M7", 136.794, 130.000],
+  ["M7", 136.794, 170.000],
+  ["M7", 147.162, 10.000],
+  ["M7", 147.162, 50.000],
+  ["M7", 147.162, 90.000],
+  ["M7", 147.162, 130.000],
+  ["M7", 147.162, 170.000],
+  ["M7", 157.530, 10.000],
+  ["M7", 157.530, 50.000],
+  ["M7", 157.530, 90.000],
+  ["M7", 157.530, 130.000],
+  ["M7", 157.530, 170.000],
+  ["M7", 167.898, 10.000],
+  ["M7", 167.898, 50.000],
+  ["M7", 167.898, 90.000],
+  ["M7", 167.898, 130.000],
+  ["M7", 167.898, 170.000],
+  ["M7", 178.266, 10.000],
+  ["M7", 178.266, 50.000],
+  ["M7", 178.266, 90.000],
+  ["M7", 178.266, 130.000],
+  ["M7", 178.266, 170.000],
+  ["M7", 182.800, 10.000],
+  ["M7", 182.800, 50.000],
+  ["M7", 182.800, 90.000],
+  ["M7", 182.800, 130.000],
+  ["M7", 188.634, 10.000],
+  ["M7", 188.634, 50.000],
+  ["M7", 188.634, 90.000],
+  ["M7", 188.634, 130.000],
+  ["M7", 188.634, 170.000],
+  ["M7", 199.002, 10.000],
+  ["M7", 199.002, 50.000],
+  ["M7", 199.002, 90.000],
+  ["M7", 199.002, 130.000],
+  ["M7", 199.002, 170.000],
+  ["M7", 209.370, 10.000],
+  ["M7", 209.370, 50.000],
+  ["M7", 209.370, 90.000],
+  ["M7", 209.370, 130.000],
+  ["M7", 209.370, 170.000],
+  ["M7", 219.738, 10.000],
+  ["M7", 219.738, 50.000],
+  ["M7", 219.738, 90.000],
+  ["M7", 219.738, 130.000],
+  ["M7", 219.738, 170.000],
+  ["M7", 230.106, 10.000],
+  ["M7", 230.106, 50.000],
+  ["M7", 230.106, 90.000],
+  ["M7", 230.106, 130.000],
+  ["M7", 230.106, 170.000],
+  ["M7", 240.474, 10.000],
+  ["M7", 240.474, 50.000],
+  ["M7", 240.474, 90.000],
+  ["M7", 240.474, 130.000],
+  ["M7", 240.474, 170.000],
+  ["M7", 250.842, 10.000],
+  ["M7", 250.842, 50.000],
+  ["M7", 250.842, 90.000],
+  ["M7", 250.842, 130.000],
+  ["M7", 250.842, 170.000],
+  ["M7", 261.210, 10.000],
+  ["M7", 261.210, 50.000],
+  ["M7", 261.210, 90.000],
+  ["M7", 261.210, 130.000],
+  ["M7", 261.210, 170.000],
+  ["M7", 271.578, 10.000],
+  ["M7", 271.578, 50.000],
+  ["M7", 271.578, 90.000],
+  ["M7", 271.578, 130.000],
+  ["M7", 271.578, 170.000],
+  ["M7", 276.112, 10.000],
+  ["M7", 276.112, 50.000],
+  ["M7", 276.112, 90.000],
+  ["M7", 276.112, 130.000],
+  ["M7", 281.946, 10.000],
+  ["M7", 281.946, 50.000],
+  ["M7", 281.946, 90.000],
+  ["M7", 281.946, 130.000],
+  ["M7", 281.946, 170.000],
+  ["M7", 292.314, 10.000],
+  ["M7", 292.314, 50.000],
+  ["M7", 292.314, 90.000],
+  ["M7", 292.314, 130.000],
+  ["M7", 292.314, 170.000],
+  ["M7", 302.682, 10.000],
+  ["M7", 302.682, 50.000],
+  ["M7", 302.682, 90.000],
+  ["M7", 302.682, 130.000],
+  ["M7", 302.682, 170.000],
+  ["M7", 313.050, 10.000],
+  ["M7", 313.050, 50.000],
+  ["M7", 313.050, 90.000],
+  ["M7", 313.050, 130.000],
+  ["M7", 313.050, 170.000],
+  ["M7", 323.418, 10.000],
+  ["M7", 323.418, 50.000],
+  ["M7", 323.418, 90.000],
+  ["M7", 323.418, 130.000],
+  ["M7", 323.418, 170.000],
+  ["M7", 333.786, 10.000],
+  ["M7", 333.786, 50.000],
+  ["M7", 333.786, 90.000],
+  ["M7", 333.786, 130.000],
+  ["M7", 333.786, 170.000],
+  ["M7", 344.154, 10.000],
+  ["M7", 344.154, 50.000],
+  ["M7", 344.154, 90.000],
+  ["M7", 344.154, 130.000],
+  ["M7", 344.154, 170.000],
+  ["M7", 354.522, 10.000],
+  ["M7", 354.522, 50.000],
+  ["M7", 354.522, 90.000],
+  ["M7", 354.522, 130.000],
+  ["M7", 354.522, 170.000],
+  ["M7", 364.890, 10.000],
+  ["M7", 364.890, 50.000],
+  ["M7", 364.890, 90.000],
+  ["M7", 364.890, 130.000],
+  ["M7", 364.890, 170.000]
 ]
 sources.VSS = [
-  ["M7", 1.351, 30.000],
-  ["M7", 1.351, 70.000],
-  ["M7", 1.351, 110.000],
-  ["M7", 1.351, 150.000],
-  ["M7", 1.351, 190.000],
-  ["M7", 11.655, 30.000],
-  ["M7", 11.655, 70.000],
-  ["M7", 11.655, 110.000],
-  ["M7", 11.655, 150.000],
-  ["M7", 11.655, 190.000],
-  ["M7", 21.959, 30.000],
-  ["M7", 21.959, 70.000],
-  ["M7", 21.959, 110.000],
-  ["M7", 21.959, 150.000],
-  ["M7", 21.959, 190.000],
-  ["M7", 32.263, 30.000],
-  ["M7", 32.263, 70.000],
-  ["M7", 32.263, 110.000],
-  ["M7", 32.263, 150.000],
-  ["M7", 32.263, 190.000],
-  ["M7", 42.567, 30.000],
-  ["M7", 42.567, 70.000],
-  ["M7", 42.567, 110.000],
-  ["M7", 42.567, 150.000],
-  ["M7", 42.567, 190.000],
-  ["M7", 52.871, 30.000],
-  ["M7", 52.871, 70.000],
-  ["M7", 52.871, 110.000],
-  ["M7", 52.871, 150.000],
-  ["M7", 52.871, 190.000],
-  ["M7", 63.175, 30.000],
-  ["M7", 63.175, 70.000],
-  ["M7", 63.175, 110.000],
-  ["M7", 63.175, 150.000],
-  ["M7", 63.175, 190.000],
-  ["M7", 73.479, 30.000],
-  ["M7", 73.479, 70.000],
-  ["M7", 73.479, 110.000],
-  ["M7", 73.479, 150.000],
-  ["M7", 73.479, 190.000],
-  ["M7", 83.783, 30.000],
-  ["M7", 83.783, 70.000],
-  ["M7", 83.783, 110.000],
-  ["M7", 83.783, 150.000],
-  ["M7", 83.783, 190.000],
-  ["M7", 89.680, 30.000],
-  ["M7", 89.680, 70.000],
-  ["M7", 89.680, 110.000],
-  ["M7", 89.680, 150.000],
-  ["M7", 94.087, 30.000],
-  ["M7", 94.087, 70.000],
-  ["M7", 94.087, 110.000],
-  ["M7", 94.087, 150.000],
-  ["M7", 94.087, 190.000],
-  ["M7", 104.391, 30.000],
-  ["M7", 104.391, 70.000],
-  ["M7", 104.391, 110.000],
-  ["M7", 104.391, 150.000],
-  ["M7", 104.391, 190.000],
-  ["M7", 114.695, 30.000],
-  ["M7", 114.695, 70.000],
-  ["M7", 114.695, 110.000],
-  ["M7", 114.695, 150.000],
-  ["M7", 114.695, 190.000],
-  ["M7", 124.999, 30.000],
-  ["M7", 124.999, 70.000],
-  ["M7", 124.999, 110.000],
-  ["M7", 124.999, 150.000],
-  ["M7", 124.999, 190.000],
-  ["M7", 135.303, 30.000],
-  ["M7", 135.303, 70.000],
-  ["M7", 135.303, 110.000],
-  ["M7", 135.303, 150.000],
-  ["M7", 135.303, 190.000],
-  ["M7", 145.607, 30.000],
-  ["M7", 145.607, 70.000],
-  ["M7", 145.607, 110.000],
-  ["M7", 145.607, 150.000],
-  ["M7", 145.607, 190.000],
-  ["M7", 155.911, 30.000],
-  ["M7", 155.911, 70.000],
-  ["M7", 155.911, 110.000],
-  ["M7", 155.911, 150.000],
-  ["M7", 155.911, 190.000],
-  ["M7", 166.215, 30.000],
-  ["M7", 166.215, 70.000],
-  ["M7", 166.215, 110.000],
-  ["M7", 166.215, 150.000],
-  ["M7", 166.215, 190.000],
-  ["M7", 176.519, 30.000],
-  ["M7", 176.519, 70.000],
-  ["M7", 176.519, 110.000],
-  ["M7", 176.519, 150.000],
-  ["M7", 176.519, 190.000],
-  ["M7", 182.416, 30.000],
-  ["M7", 182.416, 70.000],
-  ["M7", 182.416, 110.000],
-  ["M7", 182.416, 150.000],
-  ["M7", 186.823, 30.000],
-  ["M7", 186.823, 70.000],
-  ["M7", 186.823, 110.000],
-  ["M7", 186.823, 150.000],
-  ["M7", 186.823, 190.000],
-  ["M7", 197.127, 30.000],
-  ["M7", 197.127, 70.000],
-  ["M7", 197.127, 110.000],
-  ["M7", 197.127, 150.000],
-  ["M7", 197.127, 190.000],
-  ["M7", 207.431, 30.000],
-  ["M7", 207.431, 70.000],
-  ["M7", 207.431, 110.000],
-  ["M7", 207.431, 150.000],
-  ["M7", 207.431, 190.000],
-  ["M7", 217.735, 30.000],
-  ["M7", 217.735, 70.000],
-  ["M7", 217.735, 110.000],
-  ["M7", 217.735, 150.000],
-  ["M7", 217.735, 190.000],
-  ["M7", 228.039, 30.000],
-  ["M7", 228.039, 70.000],
-  ["M7", 228.039, 110.000],
-  ["M7", 228.039, 150.000],
-  ["M7", 228.039, 190.000],
-  ["M7", 238.343, 30.000],
-  ["M7", 238.343, 70.000],
-  ["M7", 238.343, 110.000],
-  ["M7", 238.343, 150.000],
-  ["M7", 238.343, 190.000],
-  ["M7", 248.647, 30.000],
-  ["M7", 248.647, 70.000],
-  ["M7", 248.647, 110.000],
-  ["M7", 248.647, 150.000],
-  ["M7", 248.647, 190.000],
-  ["M7", 258.951, 30.000],
-  ["M7", 258.951, 70.000],
-  ["M7", 258.951, 110.000],
-  ["M7", 258.951, 150.000],
-  ["M7", 258.951, 190.000],
-  ["M7", 269.255, 30.000],
-  ["M7", 269.255, 70.000],
-  ["M7", 269.255, 110.000],
-  ["M7", 269.255, 150.000],
-  ["M7", 269.255, 190.000],
-  ["M7", 275.152, 30.000],
-  ["M7", 275.152, 70.000],
-  ["M7", 275.152, 110.000],
-  ["M7", 275.152, 150.000],
-  ["M7", 279.559, 30.000],
-  ["M7", 279.559, 70.000],
-  ["M7", 279.559, 110.000],
-  ["M7", 279.559, 150.000],
-  ["M7", 279.559, 190.000],
-  ["M7", 289.863, 30.000],
-  ["M7", 289.863, 70.000],
-  ["M7", 289.863, 110.000],
-  ["M7", 289.863, 150.000],
-  ["M7", 289.863, 190.000],
-  ["M7", 300.167, 30.000],
-  ["M7", 300.167, 70.000],
-  ["M7", 300.167, 110.000],
-  ["M7", 300.167, 150.000],
-  ["M7", 300.167, 190.000],
-  ["M7", 310.471, 30.000],
-  ["M7", 310.471, 70.000],
-  ["M7", 310.471, 110.000],
-  ["M7", 310.471, 150.000],
-  ["M7", 310.471, 190.000],
-  ["M7", 320.775, 30.000],
-  ["M7", 320.775, 70.000],
-  ["M7", 320.775, 110.000],
-  ["M7", 320.775, 150.000],
-  ["M7", 320.775, 190.000],
-  ["M7", 331.079, 30.000],
-  ["M7", 331.079, 70.000],
-  ["M7", 331.079, 110.000],
-  ["M7", 331.079, 150.000],
-  ["M7", 331.079, 190.000],
-  ["M7", 341.383, 30.000],
-  ["M7", 341.383, 70.000],
-  ["M7", 341.383, 110.000],
-  ["M7", 341.383, 150.000],
-  ["M7", 341.383, 190.000],
-  ["M7", 351.687, 30.000],
-  ["M7", 351.687, 70.000],
-  ["M7", 351.687, 110.000],
-  ["M7", 351.687, 150.000],
-  ["M7", 351.687, 190.000],
-  ["M7", 361.991, 30.000],
-  ["M7", 361.991, 70.000],
-  ["M7", 361.991, 110.000],
-  ["M7", 361.991, 150.000],
-  ["M7", 361.991, 190.000]
+  ["M7", 1.338, 30.000],
+  ["M7", 1.338, 70.000],
+  ["M7", 1.338, 110.000],
+  ["M7", 1.338, 150.000],
+  ["M7", 1.338, 190.000],
+  ["M7", 11.706, 30.000],
+  ["M7", 11.706, 70.000],
+  ["M7", 11.706, 110.000],
+  ["M7", 11.706, 150.000],
+  ["M7", 11.706, 190.000],
+  ["M7", 22.074, 30.000],
+  ["M7", 22.074, 70.000],
+  ["M7", 22.074, 110.000],
+  ["M7", 22.074, 150.000],
+  ["M7", 22.074, 190.000],
+  ["M7", 32.442, 30.000],
+  ["M7", 32.442, 70.000],
+  ["M7", 32.442, 110.000],
+  ["M7", 32.442, 150.000],
+  ["M7", 32.442, 190.000],
+  ["M7", 42.810, 30.000],
+  ["M7", 42.810, 70.000],
+  ["M7", 42.810, 110.000],
+  ["M7", 42.810, 150.000],
+  ["M7", 42.810, 190.000],
+  ["M7", 53.178, 30.000],
+  ["M7", 53.178, 70.000],
+  ["M7", 53.178, 110.000],
+  ["M7", 53.178, 150.000],
+  ["M7", 53.178, 190.000],
+  ["M7", 63.546, 30.000],
+  ["M7", 63.546, 70.000],
+  ["M7", 63.546, 110.000],
+  ["M7", 63.546, 150.000],
+  ["M7", 63.546, 190.000],
+  ["M7", 73.914, 30.000],
+  ["M7", 73.914, 70.000],
+  ["M7", 73.914, 110.000],
+  ["M7", 73.914, 150.000],
+  ["M7", 73.914, 190.000],
+  ["M7", 84.282, 30.000],
+  ["M7", 84.282, 70.000],
+  ["M7", 84.282, 110.000],
+  ["M7", 84.282, 150.000],
+  ["M7", 84.282, 190.000],
+  ["M7", 90.192, 30.000],
+  ["M7", 90.192, 70.000],
+  ["M7", 90.192, 110.000],
+  ["M7", 90.192, 150.000],
+  ["M7", 94.650, 30.000],
+  ["M7", 94.650, 70.000],
+  ["M7", 94.650, 110.000],
+  ["M7", 94.650, 150.000],
+  ["M7", 94.650, 190.000],
+  ["M7", 105.018, 30.000],
+  ["M7", 105.018, 70.000],
+  ["M7", 105.018, 110.000],
+  ["M7", 105.018, 150.000],
+  ["M7", 105.018, 190.000],
+  ["M7", 115.386, 30.000],
+  ["M7", 115.386, 70.000],
+  ["M7", 115.386, 110.000],
+  ["M7", 115.386, 150.000],
+  ["M7", 115.386, 190.000],
+  ["M7", 125.754, 30.000],
+  ["M7", 125.754, 70.000],
+  ["M7", 125.754, 110.000],
+  ["M7", 125.754, 150.000],
+  ["M7", 125.754, 190.000],
+  ["M7", 136.122, 30.000],
+  ["M7", 136.122, 70.000],
+  ["M7", 136.122, 110.000],
+  ["M7", 136.122, 150.000],
+  ["M7", 136.122, 190.000],
+  ["M7", 146.490, 30.000],
+  ["M7", 146.490, 70.000],
+  ["M7", 146.490, 110.000],
+  ["M7", 146.490, 150.000],
+  ["M7", 146.490, 190.000],
+  ["M7", 156.858, 30.000],
+  ["M7", 156.858, 70.000],
+  ["M7", 156.858, 110.000],
+  ["M7", 156.858, 150.000],
+  ["M7", 156.858, 190.000],
+  ["M7", 167.226, 30.000],
+  ["M7", 167.226, 70.000],
+  ["M7", 167.226, 110.000],
+  ["M7", 167.226, 150.000],
+  ["M7", 167.226, 190.000],
+  ["M7", 177.594, 30.000],
+  ["M7", 177.594, 70.000],
+  ["M7", 177.594, 110.000],
+  ["M7", 177.594, 150.000],
+  ["M7", 177.594, 190.000],
+  ["M7", 183.504, 30.000],
+  ["M7", 183.504, 70.000],
+  ["M7", 183.504, 110.000],
+  ["M7", 183.504, 150.000],
+  ["M7", 187.962, 30.000],
+  ["M7", 187.962, 70.000],
+  ["M7", 187.962, 110.000],
+  ["M7", 187.962, 150.000],
+  ["M7", 187.962, 190.000],
+  ["M7", 198.330, 30.000],
+  ["M7", 198.330, 70.000],
+  ["M7", 198.330, 110.000],
+  ["M7", 198.330, 150.000],
+  ["M7", 198.330, 190.000],
+  ["M7", 208.698, 30.000],
+  ["M7", 208.698, 70.000],
+  ["M7", 208.698, 110.000],
+  ["M7", 208.698, 150.000],
+  ["M7", 208.698, 190.000],
+  ["M7", 219.066, 30.000],
+  ["M7", 219.066, 70.000],
+  ["M7", 219.066, 110.000],
+  ["M7", 219.066, 150.000],
+  ["M7", 219.066, 190.000],
+  ["M7", 229.434, 30.000],
+  ["M7", 229.434, 70.000],
+  ["M7", 229.434, 110.000],
+  ["M7", 229.434, 150.000],
+  ["M7", 229.434, 190.000],
+  ["M7", 239.802, 30.000],
+  ["M7", 239.802, 70.000],
+  ["M7", 239.802, 110.000],
+  ["M7", 239.802, 150.000],
+  ["M7", 239.802, 190.000],
+  ["M7", 250.170, 30.000],
+  ["M7", 250.170, 70.000],
+  ["M7", 250.170, 110.000],
+  ["M7", 250.170, 150.000],
+  ["M7", 250.170, 190.000],
+  ["M7", 260.538, 30.000],
+  ["M7", 260.538, 70.000],
+  ["M7", 260.538, 110.000],
+  ["M7", 260.538, 150.000],
+  ["M7", 260.538, 190.000],
+  ["M7", 270.906, 30.000],
+  ["M7", 270.906, 70.000],
+  ["M7", 270.906, 110.000],
+  ["M7", 270.906, 150.000],
+  ["M7", 270.906, 190.000],
+  ["M7", 276.816, 30.000],
+  ["M7", 276.816, 70.000],
+  ["M7", 276.816, 110.000],
+  ["M7", 276.816, 150.000],
+  ["M7", 281.274, 30.000],
+  ["M7", 281.274, 70.000],
+  ["M7", 281.274, 110.000],
+  ["M7", 281.274, 150.000],
+  ["M7", 281.274, 190.000],
+  ["M7", 291.642, 30.000],
+  ["M7", 291.642, 70.000],
+  ["M7", 291.642, 110.000],
+  ["M7", 291.642, 150.000],
+  ["M7", 291.642, 190.000],
+  ["M7", 302.010, 30.000],
+  ["M7", 302.010, 70.000],
+  ["M7", 302.010, 110.000],
+  ["M7", 302.010, 150.000],
+  ["M7", 302.010, 190.000],
+  ["M7", 312.378, 30.000],
+  ["M7", 312.378, 70.000],
+  ["M7", 312.378, 110.000],
+  ["M7", 312.378, 150.000],
+  ["M7", 312.378, 190.000],
+  ["M7", 322.746, 30.000],
+  ["M7", 322.746, 70.000],
+  ["M7", 322.746, 110.000],
+  ["M7", 322.746, 150.000],
+  ["M7", 322.746, 190.000],
+  ["M7", 333.114, 30.000],
+  ["M7", 333.114, 70.000],
+  ["M7", 333.114, 110.000],
+  ["M7", 333.114, 150.000],
+  ["M7", 333.114, 190.000],
+  ["M7", 343.482, 30.000],
+  ["M7", 343.482, 70.000],
+  ["M7", 343.482, 110.000],
+  ["M7", 343.482, 150.000],
+  ["M7", 343.482, 190.000],
+  ["M7", 353.850, 30.000],
+  ["M7", 353.850, 70.000],
+  ["M7", 353.850, 110.000],
+  ["M7", 353.850, 150.000],
+  ["M7", 353.850, 190.000],
+  ["M7", 364.218, 30.000],
+  ["M7", 364.218, 70.000],
+  ["M7", 364.218, 110.000],
+  ["M7", 364.218, 150.000],
+  ["M7", 364.218, 190.000]
 ]
 
 # ----------------------------------------------------------------------------
