@@ -18,7 +18,11 @@ same review of the atomic quiesce change, R4-1 and R4-2 from the
 sign-off of release 1.1, and R5-1 to R5-4 from the trial layouts of release
 1.2, which changed the clock plan and the port budgets. R6-1 to R6-10 come
 from a review of the spare plan and the metal-only method of release 1.3,
-held on the specification and the plan alone.
+held on the specification and the plan alone. R7-1 to R7-6 come from a
+review of the speed-grade plan of release 1.4 (specification, section 13),
+held in the same way on the specification and the plan alone. It was held
+after the trial timing of run 023 and while the layouts of run 024 were
+built, so the plan that it read already held the fixes of those layouts.
 
 1 Findings
 ==========
@@ -469,3 +473,65 @@ testbench.
      - Low
      - Both corrected; the cell plan counts spares apart.
      - Specification, sections 10.2 and 11.4.
+   * - R7-1
+     - The plan asked only for a positive admit loop at 800 ps. The slice's
+       view gives the top a minimum period of 800 ps less the flow's worst
+       slack, and the flow read the loop 38.7 ps below the sign-off (-7.8
+       against +30.9 ps), so a loop of +1 to +31 ps at sign-off still fails
+       the fast ECO top, as in run 023 (885.7 ps).
+     - High
+     - The target is the flow's own slack at 800 ps, not below zero, with
+       the sign-off and flat timing positive. A third dense group of spares
+       at the entries' operation bits lets the long run start at a spare
+       buffer. Run 024 reads +17.4 ps in the flow, +56.6 ps at sign-off and
+       +36.9 ps flat (whole design, SS).
+     - Sign-off ``slack`` of ``mrr_top_fast_eco`` (the slices' minimum
+       period); ``make check-eco-own`` at both grades; ``make admit-loop``.
+   * - R7-2
+     - The slice's port budgets allow 40 ps for the top's wire and buffer.
+       At 800 ps every port had at least +20 ps at each level, yet flat
+       timing read ``req3_ready`` at +1.3 ps, so the top's part costs at
+       least 58.7 ps there.
+     - Medium
+     - No budget change. The flat check times the whole path from the
+       top's port through the slice at both grades in every sign-off run,
+       and is the judge of the boundary. Run 024 reads +36.9 ps at SS at
+       800 ps on ``req3_valid`` into ``u_slice3``.
+     - ``make check-flat-timing`` at both grades.
+   * - R7-3
+     - The outline method leaves the spares' 0.56 points out, and with the
+       growth equal to its setting of 1.13 the routed slice could land at
+       52.7 to 53.0%, above the band.
+     - Medium
+     - The growth setting sits above the 1.12 measured at 800 ps, so the
+       slice lands below 52%. Run 024 measures 49.3% placed and 51.7% routed,
+       within 47.7 to 50.7% and 49.5 to 52.5%.
+     - ``make check-floorplan`` (placed, in CI) and the level figures of the
+       routed slice.
+   * - R7-4
+     - A wider slice with the old M7 pitch would move the top's straps by 4
+       to 12 um from one slice to the next, so the slice's planned feed
+       points would hold in ``u_slice0`` alone.
+     - Medium
+     - The top's floorplan derives the M7 pitch from the slice pitch (nine
+       straps, 10.368 um to 93.312 um in run 024). ``make feeds`` writes the
+       feed points for both configurations and fails when the four slices
+       see different points. The die is 367.3 x 199.8 um (73,377 um2).
+     - ``make feeds``; sign-off ``ir`` at both levels and grades.
+   * - R7-5
+     - The requests reach a slice up to 8 ps before its mean clock arrival
+       against a hold budget of 0 ps, and the update bus's 15 ps budget
+       rests on a launch measured in release 1.1.
+     - Medium
+     - No budget change. Flat timing at FF holds every slice pin against
+       the flops that launch into it, at both grades. Run 024 reads +7.2 ps
+       (whole design) and at least +16.3 ps into each slice.
+     - ``make check-flat-timing`` (FF) at both grades.
+   * - R7-6
+     - The interface gave only the 941 ps clock and the credit return in
+       cycles, so a receiver with a fixed 5.6 ns return takes 7 cycles at
+       800 ps and runs at 16/17 of the stated rate.
+     - Low
+     - The interface gives both clocks and the return time in ns for each
+       grade.
+     - Interface specification, sections 2.1 and 2.2.

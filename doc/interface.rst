@@ -31,7 +31,7 @@ The following table lists the clock, reset and test ports.
 =============  ====  ====  ====================================================
 Port           Dir   Bits  Description
 =============  ====  ====  ====================================================
-clk            in    1     Core clock, 1.0625 GHz (941 ps) in mission mode
+clk            in    1     Core clock, 1.0625 GHz (941 ps) or 1.25 GHz (800 ps)
 rst_n          in    1     Core reset, active low, asynchronous assertion
 reg_clk        in    1     Register-port clock, 200 MHz, asynchronous to clk
 reg_rst_n      in    1     Register-port reset, active low
@@ -78,8 +78,11 @@ never holds more than 16. A credit is out of use from the lookup's
 admission until the receiver returns it, which is the admission-to-response
 time (at most 10 cycles) plus the receiver's delay. To sustain one lookup a
 cycle, the receiver must therefore return each credit within 6 cycles of the
-response (``rsp<i>_valid`` at 1 to ``rsp<i>_credit`` at 1). A later return
-lowers the rate to at least 16 / (10 + delay) lookups a cycle.
+response (``rsp<i>_valid`` at 1 to ``rsp<i>_credit`` at 1), which is
+5.6 ns in the 1.0625 GHz grade and 4.8 ns in the 1.25 GHz grade. A later
+return lowers the rate to at least 16 / (10 + delay) lookups a cycle, and a
+receiver that needs a fixed time should count it in cycles of the faster
+grade.
 
 Without contention (credits free, no update pending and the queue empty),
 the response follows the request handshake after at most 12 cycles. The
