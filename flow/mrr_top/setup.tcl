@@ -127,12 +127,12 @@ set cts_trim_buffers        {BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7
 
 # Every flop and SRAM of the die lies within 490 to 590 ps of the clk pin
 # at the slow corner, without derates. Inside the top, a routed slice's
-# SRAMs and flops lie about 205 to 260 ps behind its clock pin, one tree
-# level less than before the spares, so the pin belongs near 300 ps. The
-# tree is built on placement estimates, which read it about 40 ps later
-# than the extracted layout, so both aims below are estimates: each slice
-# clock pin, and the middle of the top's own registers.
-set cts_slice_pin_aim       340
+# SRAMs and flops lie about 218 to 286 ps behind its clock pin when it is
+# closed at 800 ps, so the pin belongs near 288 ps. The tree is built on
+# placement estimates, which read it about 40 ps later than the extracted
+# layout, so both aims below are estimates: each slice clock pin, and the
+# middle of the top's own registers.
+set cts_slice_pin_aim       322
 set cts_branch_aim          586
 
 set cts_setup_margin        10
