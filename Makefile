@@ -293,7 +293,8 @@ OWN_CHECKS    ?= check-floorplan check-own check-own-bad admit-equiv admit-compa
                  check-bench-bad update-port-equiv update-port-equiv-bad \
                  check-eco-own eco-admit-equiv eco-admit-compare top-eco-frozen \
                  top-eco-frozen-bad slice-eco-bad check-eco-frozen-list check-eco-frozen-list-bad \
-                 slice-eco-equiv eco-layers eco-layers-bad check-config-grades check-config-grades-bad
+                 slice-eco-equiv eco-layers eco-layers-bad eco-xor eco-xor-bad \
+                 check-config-grades check-config-grades-bad
 
 .PHONY: signoff signoff-layouts signoff-levels signoff-slice signoff-top signoff-slice-eco signoff-top-eco
 .PHONY: signoff-slice-fast signoff-top-fast signoff-slice-fast-eco signoff-top-fast-eco

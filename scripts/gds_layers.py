@@ -4,10 +4,6 @@
 # Two revisions' GDS compared layer by layer
 # ============================================================================
 
-import argparse
-import glob
-import os
-import re
 import sys
 import time
 import xml.etree.ElementTree as ElementTree
@@ -15,16 +11,7 @@ from collections import Counter
 
 import klayout.db as db
 
-# ----------------------------------------------------------------------------
-# Layers the ECO may change
-# ----------------------------------------------------------------------------
-
-# V0 is left out on purpose. It joins M1 to the local interconnect (LISD and
-# LIG), which only the standard cells draw, and the router's vias start at V1
-# (VIA12), so a change on V0 is a change inside a cell.
-ROUTING = {f"M{number}" for number in range(1, 10)} | {f"V{number}" for number in range(1, 9)}
-
-POLYGONS = db.Shapes.SPolygons | db.Shapes.SBoxes | db.Shapes.SPaths
+from gds_common import POLYGONS, Failure, is_routing, kit_layer_names, read_top, revision_parser
 
 # KLayout's rotation codes 0 to 7 under their DEF names
 ORIENTATIONS = ["N", "W", "S", "E", "FS", "FW", "FN", "FE"]
@@ -33,46 +20,8 @@ ORIENTATIONS = ["N", "W", "S", "E", "FS", "FW", "FN", "FE"]
 NAME_ATTRIBUTE = 1
 
 
-class Failure(Exception):
-    pass
-
-
 def line(status, name, text):
     print(f"{status:<6} {name:<14} {text}")
-
-
-# ----------------------------------------------------------------------------
-# Layer names from the kit
-# ----------------------------------------------------------------------------
-
-def kit_layer_names(kit):
-    folder = os.path.join(kit, "KLayout")
-    properties = sorted(glob.glob(os.path.join(folder, "*.lyp")))
-    technologies = sorted(glob.glob(os.path.join(folder, "*.lyt")))
-    if not properties:
-        raise Failure(f"no layer properties (.lyp) in {folder}")
-    names = {}
-
-    # Entries are named like "19   / 0     M1 drawing"
-    for path in properties:
-        for entry in ElementTree.parse(path).getroot().iter("properties"):
-            source = re.fullmatch(r"(\d+)/(\d+)(@\d+)?", (entry.findtext("source") or "").strip())
-            name = re.sub(r"^\s*\d+\s*/\s*\d+\s*", "", entry.findtext("name") or "").strip()
-            if source and name:
-                names.setdefault((int(source[1]), int(source[2])), name)
-
-    # The LEF/DEF reader's map adds the layers that the stream-out draws
-    # itself, such as the die area on 235/0
-    for path in technologies:
-        for mapping in ElementTree.parse(path).getroot().iter("layer-map"):
-            for name, layer, datatype in re.findall(r"'([^':]+?)\s*:\s*(\d+)/(\d+)'", mapping.text or ""):
-                names.setdefault((int(layer), int(datatype)), name.strip())
-
-    return names
-
-
-def is_routing(name):
-    return name is not None and re.split(r"[\s.]", name)[0] in ROUTING
 
 
 # ----------------------------------------------------------------------------
@@ -123,22 +72,8 @@ class Revision:
     def __init__(self, label, path, top_name):
         self.label = label
         self.path = path
-        if not os.path.isfile(path):
-            raise Failure(f"{label} GDS {path} missing")
-        self.layout = db.Layout()
-        try:
-            self.layout.read(path)
-        except RuntimeError as error:
-            raise Failure(f"{label} GDS {path} unreadable: {error}")
-        self.top = self.layout.cell(top_name)
-        if self.top is None:
-            raise Failure(f"{label} GDS {path} has no cell {top_name}")
+        self.layout, self.top, self.layers = read_top(label, path, top_name)
         self.dbu = self.layout.dbu
-
-        self.layers = {}
-        for index in self.layout.layer_indexes():
-            info = self.layout.get_info(index)
-            self.layers[(info.layer, info.datatype)] = index
 
         self.cells = {self.top.name: self.top}
         for index in self.top.called_cells():
@@ -553,14 +488,8 @@ def run(args):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("base", help="GDS of the base revision")
-    parser.add_argument("eco", help="GDS of the ECO revision")
-    parser.add_argument("--top", required=True, help="top cell in both files")
-    parser.add_argument("--threads", type=int, default=4, help="threads of the flat XOR")
+    parser = revision_parser()
     parser.add_argument("--tile", type=float, default=50.0, help="tile size of the flat XOR in um")
-    parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"),
-                        help="ASAP7 platform folder with the KLayout layer map")
     parser.add_argument("--expect-change", action="store_true",
                         help="fail also when no routing layer differs")
     args = parser.parse_args()
