@@ -31,3 +31,12 @@ vars = { SPEED_GRADE = "1.25" }
 name = "shift"
 sdc  = ["constraints/mrr_slice.sdc"]
 vars = { SPEED_GRADE = "1.25" }
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload run at this grade's clock, so that power and IR drop are
+# taken at 800 ps
+[power]
+workload = "test=workload +period_ns=0.8"

@@ -44,3 +44,12 @@ lef    = "build/mrr_slice_eco/views/mrr_slice.lef"
 gds    = "build/mrr_slice_eco/final.gds"
 lib    = { slow = "build/mrr_slice_eco/views/mrr_slice_slow.lib", fast = "build/mrr_slice_eco/views/mrr_slice_fast.lib", typical = "build/mrr_slice_eco/views/mrr_slice_typical.lib" }
 report = "build/signoff/mrr_slice_fast_eco/report.json"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload run at this grade's clock, so that power and IR drop are
+# taken at 800 ps
+[power]
+workload = "test=workload +period_ns=0.8"
