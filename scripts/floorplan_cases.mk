@@ -40,8 +40,11 @@ POWER_BLOCK_MW ?= $(shell sed -n 's/^ *"power_mw": \([0-9.eE+-]*\),*$$/\1/p' $(P
 POWER_CLASSES = POWER_SLICE_LEF=$(CLASS_SLICE_LEF) POWER_BLOCK_MW=$(POWER_BLOCK_MW) \
   openroad -no_splash -exit scripts/power_classes.tcl
 
-# SRAM master and mW pairs of a level's limits file
-macro_mw = $$(sed -n 's/^macro_mw\.\([^ =]*\) *= *\([0-9.]*\).*/\1 \2/p' signoff/$(1).limits.toml)
+# SRAM master and mW pairs of a level's limits file, the 1.0625 GHz grade's
+# unless POWER_LIMITS_<level> names the other (mrr_slice_fast, mrr_top_fast)
+POWER_LIMITS_mrr_slice ?= mrr_slice
+POWER_LIMITS_mrr_top   ?= mrr_top
+macro_mw = $$(sed -n 's/^macro_mw\.\([^ =]*\) *= *\([0-9.]*\).*/\1 \2/p' signoff/$(POWER_LIMITS_$(1)).limits.toml)
 
 power-classes: $(addprefix power-classes-,$(LEVELS))
 
