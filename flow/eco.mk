@@ -144,7 +144,7 @@ FROZEN_LIST       := $(SLICE_ECO)/reports/frozen_except.txt
 FROZEN_LIST_CHECK := python3 scripts/eco_frozen_list.py
 
 check-eco-frozen-list: $(SLICE_ECO)/final.def
-	$(FROZEN_LIST_CHECK) signoff/mrr_slice_eco.toml $(FROZEN_LIST)
+	$(FROZEN_LIST_CHECK) signoff/mrr_slice.eco.toml $(FROZEN_LIST)
 
 check-eco-frozen-list-bad: $(SLICE_ECO)/final.def
 	mkdir -p $(SLICE_ECO)/logs
