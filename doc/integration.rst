@@ -11,9 +11,12 @@ FULDA-MRR integration notes
 1 Design
 ========
 
-FULDA-MRR is delivered as one hard macro, ``mrr_top``, of 365.0 x 199.8 um
-in ASAP7 (release 1.3, run 020 in the run records). It contains four hardened lookup slices and the top's own logic, and
-runs its core at 1.0625 GHz at the slow corner. Its ports, registers and
+FULDA-MRR is delivered as one hard macro, ``mrr_top``, of 367.3 x 199.8 um
+in ASAP7 (release 1.4, run 025 in the run records). It contains four
+hardened lookup slices and the top's own logic. It comes in two speed
+grades from one mask set, 1.0625 GHz and 1.25 GHz at the slow corner, and
+parts are sorted into a grade after test. Each revision's layout is closed
+at 800 ps and signed off against the limits of both grades. Its ports, registers and
 behaviour are given in "FULDA-MRR interface specification", and its design,
 floorplan and clocking in "FULDA-MRR specification". Measured figures are kept
 in the run records and in the README.
@@ -37,7 +40,8 @@ Liberty         Timing model at each corner: SS 0.63 V 100 C, TT 0.7 V
                 25 C, FF 0.77 V 0 C
 Netlist         Verilog of the routed design, slices included
 SPEF            Parasitics of the routed design at each corner
-SDC             Constraints of both modes (``func`` and ``shift``)
+SDC             Constraints of both modes (``func`` and ``shift``) at
+                each grade
 ==============  ===========================================================
 
 Both revisions of section 8 are delivered with the same set of views, under
@@ -46,22 +50,32 @@ revision and ``build/handoff/mrr_top_eco`` and ``build/handoff/mrr_slice_eco``
 for the atomic quiesce revision. The top's GDS already contains its slices,
 so the chip needs only the ``mrr_top`` views of the chosen revision.
 
+Each view serves both grades except the SDC. The hand-off holds four SDC
+files for each level, ``<level>_<mode>_1062mhz.sdc`` and
+``<level>_<mode>_1250mhz.sdc``, written from the project's constraints with
+the grade set. A chip that takes parts of the 1.25 GHz grade uses
+``mrr_top_func_1250mhz.sdc`` in mission mode, one that takes parts of the
+1.0625 GHz grade uses ``mrr_top_func_1062mhz.sdc``, and both use either
+``shift`` file for scan, since shift is the same at both grades. A chip
+that takes both grades signs off each with its own SDC.
+
 3 Clocks and resets
 ===================
 
 The chip must provide the clocks in the following table.
 
-=========  ====================  ================  ===================
-Clock      func                  shift             Relation
-=========  ====================  ================  ===================
-clk        941 ps (1.0625 GHz)   10 ns (100 MHz)   Core clock
-reg_clk    5 ns (200 MHz)        10 ns (100 MHz)   Asynchronous to clk
-=========  ====================  ================  ===================
+=========  ===========================  ================  ===================
+Clock      func                         shift             Relation
+=========  ===========================  ================  ===================
+clk        941 ps (1.0625 GHz grade)    10 ns (100 MHz)   Core clock
+           or 800 ps (1.25 GHz grade)
+reg_clk    5 ns (200 MHz)               10 ns (100 MHz)   Asynchronous to clk
+=========  ===========================  ================  ===================
 
 The ``clk`` pin reaches every flop and SRAM of the macro, slices included,
 between 490 and 590 ps after its edge at the slow corner, with at most
-100 ps of skew at every corner. Run 020 measured 497.4 to 582.5 ps with
-85.0 ps of skew at SS, spare flops included. The chip's
+100 ps of skew at every corner, at both grades. Run 025 measured 498.7 to
+584.6 ps with 85.8 ps of skew at SS, spare flops included. The chip's
 flops that exchange data with the macro should see their clock about the
 window's middle after the same edge. The window's SRAM figures rest on the
 typical-only SRAM views and are estimates.
@@ -84,7 +98,8 @@ write after ``rst_n``.
 
 Each port group answers one lookup a cycle when credits come back in time.
 The receiver must return each response credit within 6 cycles of the response
-(``rsp<i>_valid`` at 1 to ``rsp<i>_credit`` at 1). A longer delay D lowers the
+(``rsp<i>_valid`` at 1 to ``rsp<i>_credit`` at 1), 5.6 ns at 1.0625 GHz and
+4.8 ns at 1.25 GHz. A longer delay D lowers the
 rate of that port group to at least 16 / (10 + D) lookups a cycle. Without
 contention the response follows the request handshake after at most 12
 cycles. No request is accepted while the slice behind the port is in reset.
@@ -96,18 +111,20 @@ The port budgets count from the mean clock arrival at the macro's registers,
 which lies within the insertion window of 490 to 590 ps after an edge at the
 ``clk`` pin at the slow corner. The chip's clock to its own flops on these
 paths should be balanced to the same arrival. The following table gives the
-budgets, as the external delay that the chip may use.
+budgets of each grade, as the external delay that the chip may use. The
+1.25 GHz grade leaves the chip the same share of the period as the
+1.0625 GHz grade.
 
-==================================================  =========  ========  ==============
-Ports                                               Direction  Clock     External delay
-==================================================  =========  ========  ==============
-req<i>_valid, req<i>_addr, req<i>_op,               In         clk       425 ps
+==================================================  =========  ========  ==========  ========
+Ports                                               Direction  Clock     1.0625 GHz  1.25 GHz
+==================================================  =========  ========  ==========  ========
+req<i>_valid, req<i>_addr, req<i>_op,               In         clk       425 ps      362 ps
 req<i>_tenant, req<i>_tag, rsp<i>_credit
-req<i>_ready, rsp<i>_valid, rsp<i>_tag,             Out        clk       375 ps
+req<i>_ready, rsp<i>_valid, rsp<i>_tag,             Out        clk       375 ps      319 ps
 rsp<i>_status, rsp<i>_endpoint
-reg_req, reg_we, reg_addr, reg_wdata                In         reg_clk   2.5 ns
-reg_ack, reg_rdata                                  Out        reg_clk   2.5 ns
-==================================================  =========  ========  ==============
+reg_req, reg_we, reg_addr, reg_wdata                In         reg_clk   2.5 ns      2.5 ns
+reg_ack, reg_rdata                                  Out        reg_clk   2.5 ns      2.5 ns
+==================================================  =========  ========  ==========  ========
 
 The minimum external delay is 0 on every port, so the macro meets hold with
 no delay outside it. The register port's signals cross into the core domain
@@ -135,9 +152,10 @@ net that they cross. These crossings are the macro's only feed points, and
 its IR drop is signed off with them.
 
 The macro's static IR drop is at most 3% of the supply on each rail, measured
-from the M8 crossings down, and is shared 1% in a slice and 2% in the top.
-The chip's own drop down to its M8 straps is not included and must be budgeted
-by the chip. Each SRAM is taken at 4 mW (estimate).
+from the M8 crossings down. It is shared 1% in a slice and 2% in the top at
+1.0625 GHz, with each SRAM taken at 4 mW, and 0.8% and 2.2% at 1.25 GHz,
+with each SRAM at 4.71 mW (estimates). The chip's own drop down to its M8
+straps is not included and must be budgeted by the chip.
 
 7 Scan
 ======
@@ -152,7 +170,7 @@ Chain    Ports                         Flops
 =======  ============================  ==========================================
 
 Every flop but the first stage of each synchroniser is on a chain, the
-spare flops of section 9 included. In run 020 each slice chain holds 3,906
+spare flops of section 9 included. In run 025 each slice chain holds 3,906
 flops and the top's chain 3,629. Shift runs at 100 MHz on both clocks with
 ``scan_en`` and ``test_mode`` at 1.
 ``test_mode`` enables every clock gate and bypasses the reset synchronisers,
@@ -178,15 +196,18 @@ the bit at 0 both revisions answer cycle for cycle alike. A new value takes
 effect from the next batch.
 
 The atomic quiesce revision is the base layout with its metal changed. In
-each slice one spare flop takes the control bit, 24 spare gates form the new
-admit term, and 5 spare buffers and a pair of spare inverters drive its long
-wires. No cell is added, removed, moved or
+each slice one spare flop takes the control bit, 22 spare gates form the new
+admit term, and 7 spare buffers and a pair of spare inverters drive its long
+wires (run 025). No cell is added, removed, moved or
 resized at either level, and the fill is the same. Its floorplan, pins,
 clock tree, port timing and feed points are those of the base revision.
-The README gives the sign-off status of each revision and level.
+Both revisions give ``SIGNOFF PASS`` at both levels and both grades in
+run 025, so either grade may ship either revision. The README gives the
+sign-off status of each revision, level and grade.
 
 The following table gives the masks of the two revisions, from the
-comparison of their merged GDS (``make eco-layers``, run 020).
+comparison of their merged GDS (``make eco-layers``, run 025) and the
+whole-chip XOR of every layer (``make eco-xor``, run 025).
 
 ==========================================  ====================  =================
 Layers                                      Slice                 Top
@@ -209,18 +230,18 @@ metal-only changes, placed as "FULDA-MRR specification", section 12, gives.
 Their names start with ``spare_``. The following table gives the spares of
 each level and those that the atomic quiesce revision takes.
 
-==================  =============  ==============  ===============
-Type                Slice          Taken (slice)   Top
-==================  =============  ==============  ===============
-NAND2x1 (LVT)       60             8               24
-INVx2 (LVT)         44             6               20
-NOR2x1 (LVT)        40             4               16
-OAI21x1 (LVT)       34             7               14
-AOI21x1 (LVT)       26             2               10
-BUFx4 (LVT)         48             5               24
-SDFHx1 scan flop    12             1               6
-TIELOx1 tie         27             0               11
-==================  =============  ==============  ===============
+======================  =============  ==============  ===============
+Type                    Slice          Taken (slice)   Top
+======================  =============  ==============  ===============
+NAND2x1 (LVT)           60             6               24
+INVx2 (LVT)             44             4               20
+NOR2x1 (LVT)            40             4               16
+OAI21x1 (LVT)           34             7               14
+AOI21x1 (LVT)           26             3               10
+BUFx4 (LVT)             48             7               24
+SDFHx3 (LVT) scan flop  12             1               6
+TIELOx1 tie             27             0               11
+======================  =============  ==============  ===============
 
 A spare gate is free while its inputs sit on a spare tie and its output
 drives nothing, and a spare flop while its D sits on a spare tie. A later

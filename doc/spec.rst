@@ -622,7 +622,9 @@ section 12, which add about 0.5 points. The routed slice is held to 49.5% to
 release 1.3 kept the outline of release 1.2, close to the band's top.
 Release 1.4 closes the slice at 800 ps, and its outline is derived again by
 the same method from the synthesised area of that netlist (section 13.5).
-Run 024 gives the routed utilisation of release 1.4.
+Run 025 measures 51.7% routed and 49.3% placed, with a growth of 1.11 from
+the synthesised and scan-swapped area (2,447.9 um2) to the routed cells
+(2,724.1 um2).
 
 The placed slice has no clock tree, hold cells or routed repair yet. These
 added 1.8 points in run 018 (50.1% placed, 52.0% routed), against 7.5 points
@@ -687,15 +689,17 @@ router's cures against crosstalk, which no limit asks for, are off. No
 logic is added or removed to meet a count. The following table gives the
 first cut, the placed cells of each release and the plan.
 
-======  =============  ===============  ===============  ===============  ===============
-Level   First cut      Release 1.1      Release 1.2      Release 1.3      Plan of 1.3
-======  =============  ===============  ===============  ===============  ===============
-Slice   25,000         20,555           16,627           16,871           16,900
-Top     14,000         19,603           13,341           13,506           13,500
-Design  114,000        101,823          79,849           80,990           81,100
-======  =============  ===============  ===============  ===============  ===============
+======  =============  ===============  ===============  ===============  ===============  ===============
+Level   First cut      Release 1.1      Release 1.2      Release 1.3      Plan of 1.3      Release 1.4
+======  =============  ===============  ===============  ===============  ===============  ===============
+Slice   25,000         20,555           16,627           16,871           16,900           16,129
+Top     14,000         19,603           13,341           13,506           13,500           13,701
+Design  114,000        101,823          79,849           80,990           81,100           78,217
+======  =============  ===============  ===============  ===============  ===============  ===============
 
-Release 1.3 adds 291 spares to each slice and 125 to the top (section 12),
+Release 1.4 maps the slice afresh at 800 ps, which gives 4.4% fewer
+placed cells and about the same area (run 025). Release 1.3 adds 291
+spares to each slice and 125 to the top (section 12),
 which the plan of release 1.3 counts. Run 020 gives the counts of release
 1.3.
 

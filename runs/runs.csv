@@ -56,3 +56,20 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 022,19c8d78,mrr_top,release,127.3,0.0,6.6,0,0,71719.6,13506,signoff run --release: SIGNOFF PASS
 022,19c8d78,mrr_slice_eco,release,102.4,0.0,10.8,0,0,8757.0,16871,signoff run --release: SIGNOFF PASS
 022,19c8d78,mrr_top_eco,release,125.8,0.0,6.6,0,0,71719.6,13506,signoff run --release: SIGNOFF PASS
+023,c0a1de7,mrr_slice_fast,timing,12.3,0.0,11.2,0,0,8757.0,16871,release 1.3 layouts at 800 ps; --only timing; 4 endpoints under +20 ps (upper search compare); sdc FAIL on a missing log budget in the configuration
+023,c0a1de7,mrr_slice_fast_eco,timing,-38.6,,10.8,0,0,8757.0,16871,release 1.3 layouts at 800 ps; --only timing; admit loop -38.6 ps and update bus -9.7 ps
+023,c0a1de7,mrr_top_fast,timing,29.9,0.0,6.6,0,0,71719.6,13506,release 1.3 layouts at 800 ps; --only timing; FAIL slack: slices' view minimum period 832.7 ps
+023,c0a1de7,mrr_top_fast_eco,timing,29.9,0.0,6.6,0,0,71719.6,13506,release 1.3 layouts at 800 ps; --only timing; FAIL slack: slices' view minimum period 885.7 ps
+024,uncommitted,mrr_slice_eco,final,-7.8,,,0,0,,15988,build a: 800 ps SDC through synthesis; flow slack; sign-off +30.9 ps at 800 ps; fast ECO top fails minimum period 807.8 ps
+024,uncommitted,mrr_slice_eco,final,-42.7,-61.3,10.6,0,0,,16291,build b: SDFHx3 spare flop; NAND2x1 spare drives a 20 fF run; routed slice 53.3%
+024,4cd4deb,mrr_slice_eco,final,17.4,0.0,10.3,0,0,8823.8,16129,build c: dense spares at the entries' operation bits; growth 1.13; sign-off +56.6 ps at 800 ps
+024,0e632b0,mrr_top,final,51.8,0.0,3.1,0,0,72157.2,13701,build e: slice pin aim 322 ps; window 498.7 to 584.6 ps (1080 and 177 pins late in builds c and d)
+025,0e632b0,mrr_slice,signoff,191.1,0.0,6.2,0,0,8823.8,16129,SIGNOFF PASS; 1.0625 GHz; admit loop +280.5 ps; testbench runs 52.4 s
+025,0e632b0,mrr_top,signoff,163.0,0.0,3.7,0,0,72157.2,13701,SIGNOFF PASS; 1.0625 GHz; window 498.7 to 584.6 ps
+025,0e632b0,mrr_slice_eco,signoff,191.1,0.0,6.2,0,0,8823.8,16129,SIGNOFF PASS; 1.0625 GHz; 0 cells added removed moved resized; 32 spares taken; admit loop +197.6 ps
+025,0e632b0,mrr_top_eco,signoff,163.2,0.0,3.5,0,0,72157.2,13701,SIGNOFF PASS; 1.0625 GHz; make signoff stopped after this verdict
+025,0e632b0,mrr_slice_fast,signoff,,,,0,,8823.8,16129,FAIL power: workload at 0.942 ns against 0.8 ns; ir not run; stopped
+025,2a5be6b,mrr_slice_fast,signoff,91.5,0.0,6.2,0,0,8823.8,16129,SIGNOFF PASS; 1.25 GHz; admit loop +139.5 ps; 7 jobs beside another run
+025,2a5be6b,mrr_top_fast,signoff,85.0,0.0,3.7,0,0,72157.2,13701,SIGNOFF PASS; 1.25 GHz; IR 1.94%; 7 jobs beside another run
+025,2a5be6b,mrr_slice_fast_eco,signoff,56.6,0.0,6.2,0,0,8823.8,16129,SIGNOFF PASS; 1.25 GHz; admit loop +56.6 ps; 7 jobs beside another run
+025,2a5be6b,mrr_top_fast_eco,signoff,85.2,0.0,3.5,0,0,72157.2,13701,SIGNOFF PASS; 1.25 GHz; IR 1.94%; 7 jobs beside another run
