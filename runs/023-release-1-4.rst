@@ -148,6 +148,14 @@ configurations were signed off from a third clean clone of 2a5be6b on a
 copy of the same layouts, one after another with 7 jobs, beside the first.
 The layouts of both clones are byte for byte those of build e of run 024.
 
+Two earlier starts of the recording run were stopped. The first, on commit
+4cd4deb, was stopped when the IR runs' feed points were found to belong to
+release 1.3's outline (commit 42a7acf rewrote them), and the second, on
+42a7acf, when the flat clock check of build c found clock pins after
+590 ps (builds d and e followed). Both were stopped by their top commands,
+but their sign-off processes ran on for about an hour beside run 025, which
+slowed its first two sign-offs, until they were found and stopped too.
+
 ::
 
    SIGNOFF PASS mrr_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record

@@ -73,3 +73,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 025,2a5be6b,mrr_top_fast,signoff,85.0,0.0,3.7,0,0,72157.2,13701,SIGNOFF PASS; 1.25 GHz; IR 1.94%; 7 jobs beside another run
 025,2a5be6b,mrr_slice_fast_eco,signoff,56.6,0.0,6.2,0,0,8823.8,16129,SIGNOFF PASS; 1.25 GHz; admit loop +56.6 ps; 7 jobs beside another run
 025,2a5be6b,mrr_top_fast_eco,signoff,85.2,0.0,3.5,0,0,72157.2,13701,SIGNOFF PASS; 1.25 GHz; IR 1.94%; 7 jobs beside another run
+025,4cd4deb,mrr_slice,signoff,,,,,,,,recording run started and stopped: IR feed points of the release 1.3 outline; its sign-off processes ran on for about an hour
+025,42a7acf,mrr_slice,signoff,,,,,,,,recording run started and stopped: clock pins after 590 ps found by the flat clock check; its sign-off processes ran on for about an hour
