@@ -180,10 +180,10 @@ set_max_delay $grade_period -ignore_clock_latency -from [get_cells {u_reg_decode
 # No hold check into the acknowledge synchroniser
 set_false_path -hold -from [get_cells {u_reg_decode.ack_core*}] -to [get_pins {u_reg_port.u_ack_sync.meta_q*/D}]
 
-# Read data is held by the core while the acknowledge is high and captured
-# on the rising synchronised acknowledge. The bound starts at the core's
-# read-data registers, since in shift the resets on clk reach the same
-# pins.
+# Read data changes only when an access finishes and has no reset, so it is
+# held past the acknowledge and captured on the rising synchronised
+# acknowledge. The bound starts at the core's read-data registers, since in
+# shift the resets on clk reach the same pins.
 set_max_delay $grade_period -ignore_clock_latency -from [get_cells {u_reg_decode.rdata_core*}] \
   -to [get_pins {u_reg_port.reg_rdata*/D}]
 # No hold check on the qualified read-data capture

@@ -9,7 +9,7 @@ diff -u a/rtl/mrr_admit_queue.sv b/rtl/mrr_admit_queue.sv
    input  logic                reserve,
  
    output logic                adm_valid,
-@@ -210,13 +211,24 @@
+@@ -216,13 +217,24 @@
    // Admit decision
    // --------------------------------------------------------------------------
  

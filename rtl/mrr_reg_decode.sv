@@ -107,11 +107,25 @@ module mrr_reg_decode
     end
   end
 
+  // Read data has no reset. reg_clk may capture it up to two of its edges
+  // after the acknowledge was sampled, which can fall after the core reset,
+  // so it is held until the next access finishes.
+  always_ff @(posedge clk) begin
+    if (state == FINISH) begin
+      if (we_q) begin
+        rdata_core <= '0;
+      end else begin
+        rdata_core <= simple_rdata
+                    | ({32{sel_master_low | sel_log_low}} & word_latch[31:0])
+                    | ({32{sel_high}}                     & word_latch[63:32]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state           <= IDLE;
       ack_core        <= 1'b0;
-      rdata_core      <= '0;
       write_pulse     <= 1'b0;
       master_read_req <= 1'b0;
       log_read_req    <= 1'b0;
@@ -201,13 +215,6 @@ module mrr_reg_decode
 
         // An access whose request has already fallen is dropped unacknowledged.
         FINISH: begin
-          if (we_q) begin
-            rdata_core <= '0;
-          end else begin
-            rdata_core <= simple_rdata
-                        | ({32{sel_master_low | sel_log_low}} & word_latch[31:0])
-                        | ({32{sel_high}}                     & word_latch[63:32]);
-          end
           if (request_seen) begin
             ack_core <= 1'b1;
             state    <= ACKNOWLEDGE;

@@ -41,8 +41,9 @@ module mrr_reg_port (
     .q     (ack_seen)
   );
 
-  // rdata_core is held by the core while ack_core is 1, so it is captured
-  // only on the rising synchronised acknowledge.
+  // rdata_core changes only when an access finishes, and a core reset
+  // leaves it, so it is captured only on the rising synchronised
+  // acknowledge.
   always_ff @(posedge reg_clk) begin
     if (!port_rst_n) begin
       reg_ack   <= 1'b0;

@@ -50,7 +50,7 @@ reason = "held while reg_req is high and sampled only after the synchronised req
 scheme = "qualified"
 from   = ["u_reg_decode.rdata_core"]
 to     = ["u_reg_port.reg_rdata"]
-reason = "held while the acknowledge is high and captured on the synchronised acknowledge"
+reason = "changed only when an access finishes and not reset, so held past the acknowledge and captured on the synchronised acknowledge"
 
 # In func the raw resets are asynchronous; in shift test_mode passes them
 # straight to the flops and they are timed as inputs

@@ -248,6 +248,7 @@ module mrr_tb;
   longint      reg_release_tick;
   int          core_releases;
   int          ready_checks;
+  int          entry_checks;
   int          first_accesses;
   bit          credit_noise;
 
@@ -1302,6 +1303,7 @@ module mrr_tb;
     // bench ended inside a check
     $display("rst_n releases with ready checked on its exact edge: %0d of %0d", ready_checks, core_releases);
     $display("register accesses made on the first edge after a reset: %0d", first_accesses);
+    $display("rst_n entries with ready checked on the second edge: %0d", entry_checks);
     if (ready_checks != core_releases)
       fail("a release of rst_n went unchecked");
     $display("FIGURE cycles %0d", cycle);
@@ -1443,6 +1445,31 @@ module mrr_tb;
         if (e > READY_EDGE)
           ready_checks++;
       end
+    end
+  end
+
+  // req_ready after rst_n falls: 0 from the second clk edge on, since the
+  // slice is then in reset and takes no transfer. A fall within a few
+  // picoseconds of an edge leaves the edges ambiguous and is not judged.
+  initial begin : ready_on_reset_entry
+    longint since_edge_ps;
+    forever begin
+      @(negedge rst_n);
+      since_edge_ps = now_ps() - edge_ps;
+      if (!checks_live || since_edge_ps < 10 || since_edge_ps > period_ps - 10)
+        continue;
+      repeat (2)
+        @(posedge clk);
+      #(quarter_ns);
+      if (rst_n !== 1'b0)
+        continue;
+      for (int i = 0; i < PORTS; i++) begin
+        if (trace)
+          $display("TRACE %0d ready %0d edge 2 after rst_n fell: %b", cycle, i, req_ready[i]);
+        if (req_ready[i] !== 1'b0)
+          fail($sformatf("port %0d ready on edge 2 after rst_n fell", i));
+      end
+      entry_checks++;
     end
   end
 
@@ -2610,6 +2637,25 @@ module mrr_tb;
     credit_noise = 0;
     check_after_core_reset();
 
+    // rst_n alone at a sweep of times from reg_req rising to past the
+    // acknowledge of an ID read: an acknowledged read returns ID
+    quiet_ports();
+    for (offset = 0; offset < 24; offset++) begin
+      done = 0;
+      fork
+        reg_raw(0, A_ID, 32'd0, data, t_request, t_ack, done);
+        begin
+          #(0.05 + offset * 1.5);
+          core_reset(16);
+        end
+      join
+      if (!done || data != ID_VALUE)
+        fail($sformatf("ID read with rst_n %0.2f ns after reg_req rose gave 0x%08h", 0.05 + offset * 1.5, data));
+      check_after_core_reset();
+    end
+    if (entry_checks == 0)
+      fail("no fall of rst_n had ready checked on its second edge");
+
     // rst_n alone, then a request and an access in the first cycle after it
     for (int round = 0; round < 3; round++) begin
       wait_cycles(int'(rng.range(5, 60)));
@@ -3109,6 +3155,7 @@ module mrr_tb;
     reg_edge_ps         = 0;
     core_releases       = 0;
     ready_checks        = 0;
+    entry_checks        = 0;
     first_accesses      = 0;
     admit_watch         = 0;
     admit_batches       = 0;
