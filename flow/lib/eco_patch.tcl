@@ -545,10 +545,11 @@ proc eco_centre {inst} {
 }
 
 # Places each new cell at the mean of the placed cells beside it, over a
-# few passes so that chains of new cells settle between their ends. Nets of
-# over 30 pins (clock, scan enable, resets) are left out. A new register
-# counts only the cells that it drives, since its input has a whole cycle
-# and its output may feed a loop (the admit decision).
+# few passes so that chains of new cells settle between their ends, each
+# link counted with its weight. Nets of over 30 pins (clock, scan enable,
+# resets) are left out. A new register counts only the cells that it
+# drives, since its input has a whole cycle and its output may feed a loop
+# (the admit decision).
 proc eco_initial_places {insts} {
   set placed [dict create]
   for {set pass 0} {$pass < 12} {incr pass} {
@@ -565,12 +566,12 @@ proc eco_initial_places {insts} {
         if {$register && [$iterm isInputSignal]} {
           continue
         }
-        set weight [eco_weight $net]
         foreach other [$net getITerms] {
           set neighbour [$other getInst]
           if {$neighbour eq $inst} {
             continue
           }
+          set weight [eco_link_weight $net $iterm $other]
           if {[lsearch -exact $insts $neighbour] >= 0 && ![dict exists $placed $neighbour]} {
             continue
           }
@@ -582,6 +583,7 @@ proc eco_initial_places {insts} {
           set sum_y [expr {$sum_y + $weight * $y}]
           set count [expr {$count + $weight}]
         }
+        set weight [eco_weight $net]
         foreach bterm [$net getBTerms] {
           set box [$bterm getBBox]
           set sum_x [expr {$sum_x + $weight * ([$box xMin] + [$box xMax]) / 2}]
@@ -1240,45 +1242,32 @@ proc eco_map_spares {temps} {
   return $rows
 }
 
-# Half-perimeter of the nets of a cell, nets of over 30 pins left out
+# Weighted length of the links of a cell to every other pin of its nets,
+# nets of over 30 pins left out. A link takes the weight of its less
+# critical end, so that a register's slack feedback does not hold it away
+# from the loads of the admit loop.
 proc eco_wire {inst} {
   set total 0
+  lassign [eco_centre $inst] x0 y0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getITermCount] > 30} {
       continue
     }
-    set x0 ""
     foreach other [$net getITerms] {
       set cell [$other getInst]
-      if {[$cell getPlacementStatus] in {NONE UNPLACED}} {
+      if {$cell eq $inst || [$cell getPlacementStatus] in {NONE UNPLACED}} {
         continue
       }
       lassign [eco_centre $cell] x y
-      if {$x0 eq ""} {
-        lassign [list $x $y $x $y] x0 y0 x1 y1
-      } else {
-        set x0 [expr {min($x0, $x)}]
-        set y0 [expr {min($y0, $y)}]
-        set x1 [expr {max($x1, $x)}]
-        set y1 [expr {max($y1, $y)}]
-      }
+      set total [expr {$total + [eco_link_weight $net $iterm $other] * (abs($x - $x0) + abs($y - $y0))}]
     }
+    set weight [eco_weight $net]
     foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$x0 eq ""} {
-        lassign [list $x $y $x $y] x0 y0 x1 y1
-      } else {
-        set x0 [expr {min($x0, $x)}]
-        set y0 [expr {min($y0, $y)}]
-        set x1 [expr {max($x1, $x)}]
-        set y1 [expr {max($y1, $y)}]
-      }
-    }
-    if {$x0 ne ""} {
-      set total [expr {$total + [eco_weight $net] * ($x1 - $x0 + $y1 - $y0)}]
+      set total [expr {$total + $weight * (abs($x - $x0) + abs($y - $y0))}]
     }
   }
   return $total
@@ -1291,9 +1280,24 @@ proc eco_wire {inst} {
 # and the wires of early inputs take the length
 set eco_net_weights [dict create]
 
+set eco_pin_weights [dict create]
+
 proc eco_weight {net} {
   set name [$net getName]
   expr {[dict exists $::eco_net_weights $name] ? [dict get $::eco_net_weights $name] : 1.0}
+}
+
+proc eco_pin_weight {net iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  expr {[dict exists $::eco_pin_weights $name] ? [dict get $::eco_pin_weights $name] : [eco_weight $net]}
+}
+
+proc eco_link_weight {net iterm other} {
+  expr {min([eco_pin_weight $net $iterm], [eco_pin_weight $net $other])}
+}
+
+proc eco_slack_weight {slack} {
+  expr {1.0 + pow(max(0.0, (200.0 - $slack) / 20.0), 2)}
 }
 
 proc eco_measure_weights {insts} {
@@ -1308,10 +1312,33 @@ proc eco_measure_weights {insts} {
       if {![string is double -strict $slack]} {
         continue
       }
-      set weight [expr {1.0 + pow(max(0.0, (200.0 - $slack) / 20.0), 2)}]
+      set weight [eco_slack_weight $slack]
       set name [$net getName]
       if {![dict exists $weights $name] || $weight > [dict get $weights $name]} {
         dict set weights $name $weight
+      }
+    }
+  }
+
+  # Each pin of those nets keeps its own weight as well
+  set ::eco_pin_weights [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] > 30} {
+        continue
+      }
+      foreach pin [$net getITerms] {
+        set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        if {[dict exists $::eco_pin_weights $name]} {
+          continue
+        }
+        if {[catch {get_property [get_pins $name] slack_max} slack]} {
+          continue
+        }
+        if {[string is double -strict $slack]} {
+          dict set ::eco_pin_weights $name [eco_slack_weight $slack]
+        }
       }
     }
   }
@@ -1632,9 +1659,41 @@ if {$edit} {
     lappend lines [format "%-34s %9d" "old gates left driving them" $dead]
     lappend lines [format "%-34s %9d" "old gate inputs tied" $tied]
 
+    # A new register has no clock until it takes its spare, which would
+    # leave its paths untimed. It borrows the clock net of a free spare flop
+    # of its type while the weights are measured.
+    set borrowed {}
+    set free_spares [eco_free_spares]
+    foreach flop $eco_new_flops {
+      set master [[$flop getMaster] getName]
+      if {![dict exists $free_spares $master] || [llength [dict get $free_spares $master]] == 0} {
+        error "no free spare $master for [$flop getName]"
+      }
+      set clock [[[lindex [dict get $free_spares $master] 0] findITerm CLK] getNet]
+      set pin [$flop findITerm CLK]
+      $pin connect $clock
+      lappend borrowed $pin
+    }
     set eco_net_weights [eco_measure_weights $eco_new_insts]
+    foreach pin $borrowed {
+      $pin disconnect
+    }
     foreach {name weight} [lrange [lsort -stride 2 -index 1 -real -decreasing $eco_net_weights] 0 19] {
       puts [format "eco: weight %-24s %7.1f" $name $weight]
+    }
+    puts "eco: [dict size $eco_pin_weights] pin weights"
+    foreach inst $eco_new_insts {
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+            continue
+          }
+          foreach other [$net getITerms] {
+            puts [format "eco: link %-40s %7.1f" "[[$other getInst] getName]/[[$other getMTerm] getName]" [eco_link_weight $net $iterm $other]]
+          }
+        }
+      }
     }
     eco_initial_places $eco_new_insts
     set eco_spare_rows [eco_map_spares $eco_new_insts]
