@@ -114,6 +114,16 @@ proc flow_repair_hold {margin percent} {
   set_dont_use $::kit_hold_cells
 }
 
+# Electrical repair with the mode ports released. The func SDC holds
+# scan_en and test_mode at 0, so their nets carry no transition and their
+# slew goes unrepaired, while sign-off judges those nets as switching.
+proc flow_repair_design {args} {
+  set ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $ports
+  repair_design {*}$args
+  set_case_analysis 0 $ports
+}
+
 # Extraction reaches timing only through a SPEF, read once for each corner
 proc flow_extract {name} {
   extract_parasitics -ext_model_file $::kit_rcx_rules

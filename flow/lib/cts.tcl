@@ -39,7 +39,7 @@ clock_report $flow_report/cts_clock_before_repair.rpt
 # Timing repair at both corners
 # ----------------------------------------------------------------------------
 
-repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+flow_repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin
 flow_repair_hold $cts_hold_margin $cts_hold_buffer_percent
 detailed_placement

@@ -22,7 +22,7 @@ foreach region [[ord::get_db_block] getRegions] {
 # ----------------------------------------------------------------------------
 
 buffer_ports -inputs -outputs
-repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+flow_repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 repair_tie_fanout -separation 2 [lindex $kit_tie_low 0]/[lindex $kit_tie_low 1]
 repair_tie_fanout -separation 2 [lindex $kit_tie_high 0]/[lindex $kit_tie_high 1]
 detailed_placement

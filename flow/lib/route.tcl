@@ -28,7 +28,7 @@ global_route -congestion_iterations 100 \
 
 estimate_parasitics -global_routing
 # Slew and capacitance repair on the routes acts on violations alone
-repair_design -slew_margin 0 -cap_margin 0
+flow_repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin $route_setup_margin
 flow_repair_hold $route_hold_margin $cts_hold_buffer_percent
 detailed_placement
