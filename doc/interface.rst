@@ -85,9 +85,10 @@ receiver that needs a fixed time should count it in cycles of the faster
 grade.
 
 Without contention (credits free, no update pending and the queue empty),
-the response follows the request handshake after at most 12 cycles. The
-latency is fixed by the RTL and reported by the testbench as
-``FIGURE latency_cycles``.
+the response follows the request handshake after at most 12 cycles.
+Latency is counted in ``clk`` edges from the edge that transfers the request
+to the edge after which ``rsp<i>_valid`` is 1. The latency is fixed by the
+RTL and reported by the testbench as ``FIGURE latency_cycles``.
 
 2.3 Register port
 -----------------
@@ -117,8 +118,8 @@ An access proceeds in four steps:
 4. ``reg_ack`` falls. The master may start the next access on the edge after
    it sees ``reg_ack`` at 0.
 
-Every access completes in at most 20 ``reg_clk`` cycles from ``reg_req``
-rising, since register accesses take priority over the update engine and
+``reg_ack`` rises at most 20 ``reg_clk`` cycles after ``reg_req`` rises,
+since register accesses take priority over the update engine and
 the log writer. An access to an undefined or unaligned address is acknowledged, reads 0
 and has no effect. ``reg_rdata`` keeps its value after ``reg_ack`` falls.
 
@@ -199,7 +200,7 @@ base, the new limit and the old limit, so ``STATUS`` reports the first of
 these that fails. The new limit is checked whether or not the new record is
 valid. A ``COMMIT`` is accepted when no batch is being checked or written,
 and an accepted ``COMMIT`` clears ``DONE``, ``REJECTED`` and ``REFUSED`` even
-if the batch is then rejected.
+if the batch is then rejected. Staging keeps its entries after a batch.
 
 4.2 Outcomes where requests meet
 --------------------------------
@@ -227,8 +228,8 @@ second ``COMMIT`` while a batch is         the batch goes on unchanged
 checked or written
 ``COMMIT``, staging write or range write   Accepted. The batch starts when the
 while the master table and log are         clear ends, and a staging or range
-cleared after reset                        write after that ``COMMIT`` is
-                                           refused
+cleared after reset                        write or a second ``COMMIT`` after
+                                           the first is refused
 ``CONTROL`` write during a batch           Register updated at once; sent to
                                            the slices after the batch's
                                            release (see 6.1)
@@ -239,8 +240,8 @@ Register read of the log while the writer  Returns a whole entry as it was
 wraps                                      when its low half was read
 Denials from all four slices in one cycle  Each queued in its slice's
                                            four-entry queue, and drained in
-                                           round-robin order from slice 0;
-                                           a denial that finds its queue full
+                                           round-robin order (section 5). A
+                                           denial that finds its queue full
                                            is dropped and counted
 =========================================  ===================================
 
@@ -310,7 +311,12 @@ answered with no aperture.
 
 The log holds the last 256 denials in a circular buffer. Each slice's
 denials enter a four-entry queue in the top, and one entry a cycle is
-written from the queues in round-robin order. A register read of the log
+written from the queues in round-robin order. The writer takes the first
+non-empty queue from a pointer that starts at slice 0 after ``rst_n`` and
+moves past each slice written. A denial is queued at the end of its
+response's cycle, and is dropped if its queue holds four entries in that
+cycle, even if an entry leaves in the same cycle. The writer can take it
+from the next cycle on. A register read of the log
 takes the SRAM's port first, and the writer waits. The following table
 gives the entry's fields.
 
@@ -356,6 +362,9 @@ LOG_LO[n]          0x8000  RO   Log entry n at 0x8000 + 8n, bits 31:0;
 LOG_HI[n]          0x8004  RO   Bits 63:32 of the latched entry
 =================  ======  ===  =============================================
 
+Bits that the table does not list read 0 and ignore writes. ``COMMIT`` reads
+0. Writes to read-only registers are ignored and never set ``REFUSED``.
+
 A ``*_HI`` read returns the word latched by the last ``*_LO`` read of either
 region, whatever its own address. ``ATOMIC_QUIESCE`` is stored and sent to
 the slices in both revisions, and acted on only in the atomic quiesce
@@ -371,7 +380,7 @@ then. The new value is in force for every lookup whose request is
 transferred at least 16 ``clk`` cycles after it is sent, so every request
 made 16 ``clk`` cycles or more after the acknowledge of a ``STATUS`` read
 that follows the write and shows ``BUSY`` and ``CTRL_PENDING`` both 0 uses
-it. A request between the write and that point may be answered with either
+it. A request transferred before that point may be answered with either
 value. A change of ``ATOMIC_QUIESCE`` takes effect by batch instead, and each
 batch is governed by the last value written before its ``COMMIT``.
 
@@ -395,6 +404,9 @@ Bits     Field         Description
 19:16    ENTRY         First failing entry of a rejected batch
 =======  ============  =======================================================
 
+``CAUSE`` and ``ENTRY`` are 0 unless ``REJECTED`` is 1, and ``ENTRY`` is 0
+for cause 1.
+
 7 Resets
 ========
 
@@ -410,23 +422,30 @@ rst_n       16 cycles of clk     Slices drop all queued and in-flight lookups,
             and 2 of reg_clk     restore 16 credits, clear LOOKUP_EN and the
                                  generation; the engine ends any batch,
                                  clears STATUS, CONTROL, the range, the
-                                 generation and the log pointers, then clears
-                                 the master table and the log (BUSY for
-                                 256 cycles). Slice keys and records are kept
+                                 generation, the log pointers and LOG_DROPS,
+                                 then clears the master table and the log
+                                 (BUSY for 256 cycles). Slice keys and
+                                 records are kept
 reg_rst_n   4 cycles of reg_clk  ``reg_ack`` and ``reg_rdata`` go to 0. An
                                  access in progress is either performed whole
-                                 or not at all, and is never acknowledged
+                                 or not at all, and is not acknowledged after
+                                 the second ``reg_clk`` edge after
+                                 ``reg_rst_n`` falls
 ==========  ===================  =============================================
 
 Each reset takes effect two edges of its clock after it is asserted, and
 ends two edges after it is released, because it is synchronised in every
-block that it resets. No port accepts a transfer while the logic behind it is
-in reset: ``req<i>_ready`` is 0 and no credit is counted from the second
-``clk`` edge after ``rst_n`` falls until the first cycle after the
-synchronised reset ends, and no register access is started while either
+block that it resets. ``rsp<i>_valid``, ``reg_ack`` and ``reg_rdata`` reach
+their reset values at the third edge of their clock after the reset is
+asserted. No port accepts a transfer while the logic behind it is
+in reset: ``req<i>_ready`` is 0 from the second ``clk`` edge after ``rst_n``
+falls, and no register access is started while either
 reset is in effect in the core. Counted from the release of ``rst_n``,
 ``req<i>_ready`` is therefore 0 after the first and second ``clk`` edges and 1
-after the third. A request transferred in the two cycles before the reset
+after the third. No credit is counted from the second ``clk`` edge after
+``rst_n`` falls to the second edge after it rises. A credit at the third
+edge after the release is counted, though ``req<i>_ready`` is still 0 in
+that cycle. A request transferred in the two cycles before the reset
 takes effect is dropped with the other queued lookups and gets no response.
 An access whose ``reg_req`` is still 1 when ``rst_n`` ends is performed then
 and acknowledged, even if it had been performed and acknowledged before the
