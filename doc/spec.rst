@@ -25,12 +25,12 @@ specification". This document describes how it is built. Figures marked as
 estimates rest on the kit's typical-only SRAM views. Measured figures are kept
 in the run records under ``runs/`` and in the README.
 
-The RTL of the base revision is frozen at commit a5f17a5. That commit
-writes the update port's merge lane select as a write of each lane at a
-constant slice, since the variable-index form could not be simulated by the
-sign-off's mutant check (design review, finding R3-4). It gives the same
-netlist as the freeze before it, commit 15b75e2. A later change to the RTL
-cites the sign-off report, review finding or failing test that needs it.
+The RTL of the base revision is frozen at commit 349df0a. That commit
+gates each slice's ``req<i>_ready`` with the synchronised reset and keeps
+the register read data out of the core reset, which the testbench's tests
+``credits``, ``log`` and ``resets`` need (interface specification, section
+7). A later change to the RTL cites the sign-off report, review finding or
+failing test that needs it.
 
 The following table gives the fixed names of the design.
 
@@ -323,7 +323,8 @@ reg_req                           reg_clk to clk    Two-flop synchroniser
 reg_addr, reg_we, reg_wdata       reg_clk to clk    Held stable while reg_req is high, sampled
                                                     after the synchronised request
 Core acknowledge                  clk to reg_clk    Two-flop synchroniser
-Read data                         clk to reg_clk    Held stable, captured on the synchronised
+Read data                         clk to reg_clk    Written only when an access finishes and
+                                                    not reset, captured on the synchronised
                                                     acknowledge
 rst_n, reg_rst_n                  To each domain    Reset synchroniser
 ================================  ================  =============================================
@@ -335,8 +336,8 @@ rst_n, reg_rst_n                  To each domain    Reset synchroniser
 ``reg_rst_n`` is synchronised in the register-port domain and also into
 ``clk``, so that the core starts no access while the register port is in
 reset. Logic uses the synchronised reset synchronously, because the kit's scan
-flops have no asynchronous reset. Keys, queue payload, staging and SRAM
-contents are not reset.
+flops have no asynchronous reset. Keys, queue payload, staging, the
+register read data and SRAM contents are not reset.
 
 Each reset can be applied alone. What each does, its minimum length in cycles
 of every clock that it must clear, and the rule that no port accepts a
