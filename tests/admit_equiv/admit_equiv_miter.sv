@@ -204,11 +204,12 @@ module admit_equiv_miter
 
   always_comb begin
     if (started) begin
-      assert ({1'b0, count} + {3'b0, u_plain.u_plain.in_valid} + {3'b0, plain_ready} <= 4'(QUEUE_DEPTH));
+      assert ({1'b0, count} + {3'b0, u_plain.u_plain.in_valid} + {3'b0, u_plain.u_plain.ready_q} <= 4'(QUEUE_DEPTH));
       assert (u_plain.u_plain.write_ptr == read_ptr + count[1:0]);
       assert (u_new.count     == count);
       assert (u_new.read_ptr  == read_ptr);
       assert (u_new.write_ptr == u_plain.u_plain.write_ptr);
+      assert (u_new.ready_q   == u_plain.u_plain.ready_q);
       assert (u_new.in_valid  == u_plain.u_plain.in_valid);
       assert (u_new.in_entry  == u_plain.u_plain.in_entry);
       assert (u_new.credits   == u_plain.u_plain.credits);

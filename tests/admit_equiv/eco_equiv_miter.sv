@@ -210,11 +210,12 @@ module eco_equiv_miter
       if (u_update.cmd_valid && u_update.cmd == CMD_CONTROL)
         assert (!u_update.data[CTRL_ATOMIC_QUIESCE_BIT]);
 `endif
-      assert ({1'b0, count} + {3'b0, u_base.in_valid} + {3'b0, base_ready} <= 4'(QUEUE_DEPTH));
+      assert ({1'b0, count} + {3'b0, u_base.in_valid} + {3'b0, u_base.ready_q} <= 4'(QUEUE_DEPTH));
       assert (u_base.write_ptr == read_ptr + count[1:0]);
       assert (u_eco.count     == count);
       assert (u_eco.read_ptr  == read_ptr);
       assert (u_eco.write_ptr == u_base.write_ptr);
+      assert (u_eco.ready_q   == u_base.ready_q);
       assert (u_eco.in_valid  == u_base.in_valid);
       assert (u_eco.in_entry  == u_base.in_entry);
       assert (u_eco.credits   == u_base.credits);

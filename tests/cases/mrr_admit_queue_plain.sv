@@ -97,12 +97,17 @@ module mrr_admit_queue_plain
 
   // Ready ignores this cycle's admission to keep the admit loop out of it.
   // A full-rate stream still sees ready, since it holds one queue entry.
+  logic ready_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      req_ready <= 1'b0;
+      ready_q <= 1'b0;
     else
-      req_ready <= ({1'b0, count} + {3'b0, in_valid} + {3'b0, handshake}) < 4'(QUEUE_DEPTH);
+      ready_q <= ({1'b0, count} + {3'b0, in_valid} + {3'b0, handshake}) < 4'(QUEUE_DEPTH);
   end
+
+  // No transfer in the cycle after the reset asserts
+  assign req_ready = ready_q & rst_n;
 
   // --------------------------------------------------------------------------
   // Response credits
