@@ -434,12 +434,13 @@ The following figure shows the routed slice with north at the top. The SRAMs
 are drawn with their instance names, the slice's pins are the red markers on
 the north and south edges, the hold cells are highlighted in magenta and the
 spare cells in yellow. Wires, fill and all other cells are hidden. The few
-hold cells lie mostly at the north edge, where the update bus enters, and
-at the request ports in the south-west. Two of the spares' dense groups
+hold cells lie mostly at the north edge, where the update bus enters, at
+the request ports in the south-west, and beside part of the request
+register in the middle of the column. Two of the spares' dense groups
 stand in the north of the logic column beside the admit queue's control
 registers and the update port, the third in the south-west beside the queue
 entries, and the grid clusters run down the column between them. The
-picture is drawn from the slice's final DEF of run 024 by
+picture is drawn from the slice's final DEF of run 026 by
 ``make doc/img/mrr_slice.png``,
 which finds the hold cells and spares by the names that the flow gives
 them.
@@ -623,9 +624,10 @@ section 12, which add about 0.5 points. The routed slice is held to 49.5% to
 release 1.3 kept the outline of release 1.2, close to the band's top.
 Release 1.4 closes the slice at 800 ps, and its outline is derived again by
 the same method from the synthesised area of that netlist (section 13.5).
-Run 025 measures 51.7% routed and 49.3% placed, with a growth of 1.11 from
+Run 025 measured 51.7% routed and 49.3% placed, with a growth of 1.11 from
 the synthesised and scan-swapped area (2,447.9 um2) to the routed cells
-(2,724.1 um2).
+(2,724.1 um2). The layout of the RTL mended at core reset measures 51.4%
+routed and 49.3% placed, with 2,712.6 um2 of routed cells (run 026).
 
 The placed slice has no clock tree, hold cells or routed repair yet. These
 added 1.8 points in run 018 (50.1% placed, 52.0% routed), against 7.5 points
@@ -690,19 +692,20 @@ router's cures against crosstalk, which no limit asks for, are off. No
 logic is added or removed to meet a count. The following table gives the
 first cut, the placed cells of each release and the plan.
 
-======  =============  ===============  ===============  ===============  ===============  ===============
-Level   First cut      Release 1.1      Release 1.2      Release 1.3      Plan of 1.3      Release 1.4
-======  =============  ===============  ===============  ===============  ===============  ===============
-Slice   25,000         20,555           16,627           16,871           16,900           16,129
-Top     14,000         19,603           13,341           13,506           13,500           13,701
-Design  114,000        101,823          79,849           80,990           81,100           78,217
-======  =============  ===============  ===============  ===============  ===============  ===============
+======  =============  ===============  ===============  ===============  ===============  ===============  ===============
+Level   First cut      Release 1.1      Release 1.2      Release 1.3      Plan of 1.3      Release 1.4      Release 1.5
+======  =============  ===============  ===============  ===============  ===============  ===============  ===============
+Slice   25,000         20,555           16,627           16,871           16,900           16,129           16,057
+Top     14,000         19,603           13,341           13,506           13,500           13,701           13,510
+Design  114,000        101,823          79,849           80,990           81,100           78,217           77,738
+======  =============  ===============  ===============  ===============  ===============  ===============  ===============
 
 Release 1.4 maps the slice afresh at 800 ps, which gives 4.4% fewer
 placed cells and about the same area (run 025). Release 1.3 adds 291
 spares to each slice and 125 to the top (section 12),
 which the plan of release 1.3 counts. Run 020 gives the counts of release
-1.3.
+1.3, and run 026 those of release 1.5, laid out from the RTL mended at core
+reset.
 
 **IR drop.** The 3% a rail is 18.9 mV at 0.63 V, and is shared 1% (6.3 mV) in
 a slice and 2% (12.6 mV) in the top, since the drops of the two levels add.

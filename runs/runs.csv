@@ -75,3 +75,20 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 025,2a5be6b,mrr_top_fast_eco,signoff,85.2,0.0,3.5,0,0,72157.2,13701,SIGNOFF PASS; 1.25 GHz; IR 1.94%; 7 jobs beside another run
 025,4cd4deb,mrr_slice,signoff,,,,,,,,recording run started and stopped: IR feed points of the release 1.3 outline; its sign-off processes ran on for about an hour
 025,42a7acf,mrr_slice,signoff,,,,,,,,recording run started and stopped: clock pins after 590 ps found by the flat clock check; its sign-off processes ran on for about an hour
+026,349df0a,mrr_slice,final,64.0,0.0,9.3,0,0,8831.3,16055,build a: mended RTL; flow at 800 ps
+026,349df0a,mrr_slice_eco,final,-15.6,-15.6,9.3,0,0,8831.3,16055,build a: spare_flop_10 69 um from its loads; output crosses the slice twice
+026,349df0a,mrr_top,final,35.6,0.0,3.2,0,0,72167.9,13533,build a
+026,918ddef,mrr_slice_eco,final,26.4,0.0,9.3,0,0,8831.3,16055,build b: new register timed and links weighed by their pins
+026,918ddef,mrr_slice_fast,timing,80.1,0.0,9.1,0,,8831.3,16055,build b: sign-off --only timing fails electrical; 21 pins of the test_mode net at 344 ps against 320 ps
+026,57d6e38,mrr_slice,final,66.1,0.0,9.3,0,0,8831.3,16057,build c: repair sees scan_en and test_mode switch
+026,57d6e38,mrr_slice_eco,final,9.8,0.0,9.3,0,0,8831.3,16057,build c
+026,57d6e38,mrr_top,final,28.9,0.0,1.5,0,0,72167.9,13510,build c
+026,57d6e38,mrr_top_eco,final,25.2,0.0,1.3,0,0,72167.9,13510,build c
+026,57d6e38,mrr_slice,signoff,159.8,0.0,9.1,0,0,8831.3,16057,SIGNOFF PASS; 1.0625 GHz; admit loop +262.3 ps; testbench runs 26.6 s
+026,57d6e38,mrr_top,signoff,107.9,0.0,7.5,0,0,72167.9,13510,SIGNOFF PASS; 1.0625 GHz; window 514.2 to 585.6 ps; testbench runs 44.9 s
+026,57d6e38,mrr_slice_eco,signoff,149.1,0.0,9.1,0,0,8831.3,16057,SIGNOFF PASS; 1.0625 GHz; 0 cells added removed moved resized; 39 spares taken; admit loop +188.1 ps
+026,57d6e38,mrr_top_eco,signoff,99.0,0.0,7.5,0,0,72167.9,13510,SIGNOFF PASS; 1.0625 GHz
+026,57d6e38,mrr_slice_fast,signoff,81.8,0.0,9.1,0,0,8831.3,16057,SIGNOFF PASS; 1.25 GHz; admit loop +121.3 ps
+026,57d6e38,mrr_top_fast,signoff,29.9,0.0,7.5,0,0,72167.9,13510,SIGNOFF PASS; 1.25 GHz; IR 1.95%; worst path req3_valid into u_slice3
+026,57d6e38,mrr_slice_fast_eco,signoff,47.1,0.0,9.1,0,0,8831.3,16057,SIGNOFF PASS; 1.25 GHz; admit loop +47.1 ps
+026,57d6e38,mrr_top_fast_eco,signoff,21.0,0.0,7.5,0,0,72167.9,13510,SIGNOFF PASS; 1.25 GHz; testbench runs 46.0 s

@@ -2,140 +2,140 @@ name,figure,value
 mrr_slice,bench_cycles,156009
 mrr_slice,bench_latency_cycles,9
 mrr_slice,bench_lookups_per_cycle,4
-mrr_slice,cell_area_um2,2724.11
-mrr_slice,core_area_um2,8823.83
-mrr_slice,die_area_um2,11744
-mrr_slice,excepted_endpoints,4
+mrr_slice,cell_area_um2,2712.58
+mrr_slice,core_area_um2,8831.25
+mrr_slice,die_area_um2,11751.5
+mrr_slice,excepted_endpoints,6
 mrr_slice,exceptions,4
-mrr_slice,hold_slack_ns,0.006156
+mrr_slice,hold_slack_ns,0.009074
 mrr_slice,max_delays_ns,0.941
 mrr_slice,period_ns,0.941
-mrr_slice,power_mw,45.5689
-mrr_slice,setup_slack_ns,0.19106
-mrr_slice,synth_cells,13987
-mrr_slice,timed_endpoints,17569
-mrr_slice,wire_length_um,143518
-mrr_top,bench_cycles,156009
-mrr_top,bench_latency_cycles,9
-mrr_top,bench_lookups_per_cycle,4
-mrr_top,cell_area_um2,2407.93
-mrr_top,core_area_um2,72157.2
-mrr_top,die_area_um2,73377.3
-mrr_top,excepted_endpoints,354
-mrr_top,exceptions,14
-mrr_top,hold_slack_ns,0.003723
-mrr_top,max_delays_ns,0.941
-mrr_top,period_ns,0.941
-mrr_top,power_mw,222.255
-mrr_top,setup_slack_ns,0.16297
-mrr_top,synth_cells,11066
-mrr_top,timed_endpoints,16765
-mrr_top,wire_length_um,215785
+mrr_slice,power_mw,45.8892
+mrr_slice,setup_slack_ns,0.159767
+mrr_slice,synth_cells,14001
+mrr_slice,timed_endpoints,17570
+mrr_slice,wire_length_um,146411
 mrr_slice_eco,bench_cycles,156009
 mrr_slice_eco,bench_latency_cycles,9
 mrr_slice_eco,bench_lookups_per_cycle,4
-mrr_slice_eco,cell_area_um2,2724.11
-mrr_slice_eco,core_area_um2,8823.83
-mrr_slice_eco,die_area_um2,11744
+mrr_slice_eco,cell_area_um2,2712.58
+mrr_slice_eco,core_area_um2,8831.25
+mrr_slice_eco,die_area_um2,11751.5
 mrr_slice_eco,eco_cells,0
 mrr_slice_eco,eco_cells_added,0
 mrr_slice_eco,eco_cells_moved,0
 mrr_slice_eco,eco_cells_removed,0
 mrr_slice_eco,eco_cells_resized,0
-mrr_slice_eco,excepted_endpoints,4
+mrr_slice_eco,excepted_endpoints,6
 mrr_slice_eco,exceptions,4
-mrr_slice_eco,hold_slack_ns,0.006182
+mrr_slice_eco,hold_slack_ns,0.009074
 mrr_slice_eco,max_delays_ns,0.941
 mrr_slice_eco,period_ns,0.941
-mrr_slice_eco,power_mw,45.5705
-mrr_slice_eco,setup_slack_ns,0.191051
-mrr_slice_eco,synth_cells,21229
-mrr_slice_eco,timed_endpoints,17571
-mrr_slice_eco,wire_length_um,144888
-mrr_top_eco,bench_cycles,156009
-mrr_top_eco,bench_latency_cycles,9
-mrr_top_eco,bench_lookups_per_cycle,4
-mrr_top_eco,cell_area_um2,2407.93
-mrr_top_eco,core_area_um2,72157.2
-mrr_top_eco,die_area_um2,73377.3
-mrr_top_eco,eco_cells,0
-mrr_top_eco,excepted_endpoints,354
-mrr_top_eco,exceptions,14
-mrr_top_eco,hold_slack_ns,0.003453
-mrr_top_eco,max_delays_ns,0.941
-mrr_top_eco,period_ns,0.941
-mrr_top_eco,power_mw,222.261
-mrr_top_eco,setup_slack_ns,0.163155
-mrr_top_eco,synth_cells,11066
-mrr_top_eco,timed_endpoints,16765
-mrr_top_eco,wire_length_um,215785
+mrr_slice_eco,power_mw,45.8911
+mrr_slice_eco,setup_slack_ns,0.14913
+mrr_slice_eco,synth_cells,20933
+mrr_slice_eco,timed_endpoints,17572
+mrr_slice_eco,wire_length_um,147681
 mrr_slice_fast,bench_cycles,156009
 mrr_slice_fast,bench_latency_cycles,9
 mrr_slice_fast,bench_lookups_per_cycle,4
-mrr_slice_fast,cell_area_um2,2724.11
-mrr_slice_fast,core_area_um2,8823.83
-mrr_slice_fast,die_area_um2,11744
-mrr_slice_fast,excepted_endpoints,4
+mrr_slice_fast,cell_area_um2,2712.58
+mrr_slice_fast,core_area_um2,8831.25
+mrr_slice_fast,die_area_um2,11751.5
+mrr_slice_fast,excepted_endpoints,6
 mrr_slice_fast,exceptions,4
-mrr_slice_fast,hold_slack_ns,0.006156
+mrr_slice_fast,hold_slack_ns,0.009074
 mrr_slice_fast,max_delays_ns,0.8
 mrr_slice_fast,period_ns,0.8
-mrr_slice_fast,power_mw,53.4523
-mrr_slice_fast,setup_slack_ns,0.091484
-mrr_slice_fast,synth_cells,13987
-mrr_slice_fast,timed_endpoints,17569
-mrr_slice_fast,wire_length_um,143518
-mrr_top_fast,bench_cycles,156009
-mrr_top_fast,bench_latency_cycles,9
-mrr_top_fast,bench_lookups_per_cycle,4
-mrr_top_fast,cell_area_um2,2407.93
-mrr_top_fast,core_area_um2,72157.2
-mrr_top_fast,die_area_um2,73377.3
-mrr_top_fast,excepted_endpoints,354
-mrr_top_fast,exceptions,14
-mrr_top_fast,hold_slack_ns,0.003723
-mrr_top_fast,max_delays_ns,0.8
-mrr_top_fast,period_ns,0.8
-mrr_top_fast,power_mw,260.715
-mrr_top_fast,setup_slack_ns,0.08497
-mrr_top_fast,synth_cells,11066
-mrr_top_fast,timed_endpoints,16765
-mrr_top_fast,wire_length_um,215785
+mrr_slice_fast,power_mw,53.8288
+mrr_slice_fast,setup_slack_ns,0.081767
+mrr_slice_fast,synth_cells,14001
+mrr_slice_fast,timed_endpoints,17570
+mrr_slice_fast,wire_length_um,146411
 mrr_slice_fast_eco,bench_cycles,156009
 mrr_slice_fast_eco,bench_latency_cycles,9
 mrr_slice_fast_eco,bench_lookups_per_cycle,4
-mrr_slice_fast_eco,cell_area_um2,2724.11
-mrr_slice_fast_eco,core_area_um2,8823.83
-mrr_slice_fast_eco,die_area_um2,11744
+mrr_slice_fast_eco,cell_area_um2,2712.58
+mrr_slice_fast_eco,core_area_um2,8831.25
+mrr_slice_fast_eco,die_area_um2,11751.5
 mrr_slice_fast_eco,eco_cells,0
 mrr_slice_fast_eco,eco_cells_added,0
 mrr_slice_fast_eco,eco_cells_moved,0
 mrr_slice_fast_eco,eco_cells_removed,0
 mrr_slice_fast_eco,eco_cells_resized,0
-mrr_slice_fast_eco,excepted_endpoints,4
+mrr_slice_fast_eco,excepted_endpoints,6
 mrr_slice_fast_eco,exceptions,4
-mrr_slice_fast_eco,hold_slack_ns,0.006182
+mrr_slice_fast_eco,hold_slack_ns,0.009074
 mrr_slice_fast_eco,max_delays_ns,0.8
 mrr_slice_fast_eco,period_ns,0.8
-mrr_slice_fast_eco,power_mw,53.4541
-mrr_slice_fast_eco,setup_slack_ns,0.056563
-mrr_slice_fast_eco,synth_cells,21229
-mrr_slice_fast_eco,timed_endpoints,17571
-mrr_slice_fast_eco,wire_length_um,144888
+mrr_slice_fast_eco,power_mw,53.831
+mrr_slice_fast_eco,setup_slack_ns,0.047052
+mrr_slice_fast_eco,synth_cells,20933
+mrr_slice_fast_eco,timed_endpoints,17572
+mrr_slice_fast_eco,wire_length_um,147681
+mrr_top,bench_cycles,156009
+mrr_top,bench_latency_cycles,9
+mrr_top,bench_lookups_per_cycle,4
+mrr_top,cell_area_um2,2380.62
+mrr_top,core_area_um2,72167.9
+mrr_top,die_area_um2,73388.1
+mrr_top,excepted_endpoints,354
+mrr_top,exceptions,14
+mrr_top,hold_slack_ns,0.00753
+mrr_top,max_delays_ns,0.941
+mrr_top,period_ns,0.941
+mrr_top,power_mw,223.125
+mrr_top,setup_slack_ns,0.107947
+mrr_top,synth_cells,11100
+mrr_top,timed_endpoints,16765
+mrr_top,wire_length_um,219403
+mrr_top_eco,bench_cycles,156009
+mrr_top_eco,bench_latency_cycles,9
+mrr_top_eco,bench_lookups_per_cycle,4
+mrr_top_eco,cell_area_um2,2380.62
+mrr_top_eco,core_area_um2,72167.9
+mrr_top_eco,die_area_um2,73388.1
+mrr_top_eco,eco_cells,0
+mrr_top_eco,excepted_endpoints,354
+mrr_top_eco,exceptions,14
+mrr_top_eco,hold_slack_ns,0.00753
+mrr_top_eco,max_delays_ns,0.941
+mrr_top_eco,period_ns,0.941
+mrr_top_eco,power_mw,223.132
+mrr_top_eco,setup_slack_ns,0.09898
+mrr_top_eco,synth_cells,11100
+mrr_top_eco,timed_endpoints,16765
+mrr_top_eco,wire_length_um,219403
+mrr_top_fast,bench_cycles,156009
+mrr_top_fast,bench_latency_cycles,9
+mrr_top_fast,bench_lookups_per_cycle,4
+mrr_top_fast,cell_area_um2,2380.62
+mrr_top_fast,core_area_um2,72167.9
+mrr_top_fast,die_area_um2,73388.1
+mrr_top_fast,excepted_endpoints,354
+mrr_top_fast,exceptions,14
+mrr_top_fast,hold_slack_ns,0.00753
+mrr_top_fast,max_delays_ns,0.8
+mrr_top_fast,period_ns,0.8
+mrr_top_fast,power_mw,261.738
+mrr_top_fast,setup_slack_ns,0.029947
+mrr_top_fast,synth_cells,11100
+mrr_top_fast,timed_endpoints,16765
+mrr_top_fast,wire_length_um,219403
 mrr_top_fast_eco,bench_cycles,156009
 mrr_top_fast_eco,bench_latency_cycles,9
 mrr_top_fast_eco,bench_lookups_per_cycle,4
-mrr_top_fast_eco,cell_area_um2,2407.93
-mrr_top_fast_eco,core_area_um2,72157.2
-mrr_top_fast_eco,die_area_um2,73377.3
+mrr_top_fast_eco,cell_area_um2,2380.62
+mrr_top_fast_eco,core_area_um2,72167.9
+mrr_top_fast_eco,die_area_um2,73388.1
 mrr_top_fast_eco,eco_cells,0
 mrr_top_fast_eco,excepted_endpoints,354
 mrr_top_fast_eco,exceptions,14
-mrr_top_fast_eco,hold_slack_ns,0.003453
+mrr_top_fast_eco,hold_slack_ns,0.00753
 mrr_top_fast_eco,max_delays_ns,0.8
 mrr_top_fast_eco,period_ns,0.8
-mrr_top_fast_eco,power_mw,260.722
-mrr_top_fast_eco,setup_slack_ns,0.085156
-mrr_top_fast_eco,synth_cells,11066
+mrr_top_fast_eco,power_mw,261.747
+mrr_top_fast_eco,setup_slack_ns,0.020981
+mrr_top_fast_eco,synth_cells,11100
 mrr_top_fast_eco,timed_endpoints,16765
-mrr_top_fast_eco,wire_length_um,215785
+mrr_top_fast_eco,wire_length_um,219403

@@ -14,49 +14,51 @@ corner.
 
 ## Status
 
-**Release 1.4** adds the 1.25 GHz speed grade. Both levels of both revisions
-are closed at 800 ps and signed off against the limits of both grades from
-the same layouts, eight configurations in all. In run 025, the recording
-run, all eight give `SIGNOFF PASS`, and every own check passes on the same
-layouts. The ECO's frozen-list check first failed in that run, since it read
-a table that the split configurations had moved, and passes since commit
-e8c0e3a. The release run, one `make signoff` with `--release` from a clean
-clone of the release commit, is not made yet, so release 1.4 is recorded but
-not released. The figures below come from run 025 on commits 0e632b0 and
-2a5be6b, whose layouts are byte for byte those of the release commit.
+**Release 1.5** mends two faults at core reset. Each slice's
+`req<i>_ready` is gated by the slice's synchronised reset, so no request is
+taken from the second `clk` edge after `rst_n` falls, and the core's
+register read data is no longer cleared by the core reset, so a read that
+is acknowledged across a core reset returns its register. Both revisions
+were laid out again from the mended RTL. In run 026, one `make signoff`
+with `--record` on a clean clone of commit 57d6e38 beside the locked
+limits, all eight configurations (both revisions, both levels, both
+grades) give `SIGNOFF PASS`, with the lock check passing. Three own checks
+failed in that run, since the proofs' reference queues and one bad input
+of the testbench predate the ready gate. Commit 2906452 mends them, and they
+pass on the same layouts. Every other own check passed in the run. The
+release run, one `make signoff` with `--release` from a clean clone, is not
+made, so release 1.5 is recorded but not released. The figures below come
+from run 026, whose layouts are byte for byte those of every later commit,
+which change only tests and documents.
 
-The slice is synthesised and placed at 800 ps, and its outline is derived
-again from that netlist (84.1 x 139.6 um, 51.7% routed). The spare flops are
-now `SDFHx3` LVT, and a third dense group of spares stands at the queue
-entries' operation bits, where the atomic quiesce patch's terms start. With
-them the patch's admit loop reads +197.6 ps at 1.0625 GHz and +56.6 ps at
-1.25 GHz, so the row that release 1.3 left open is closed. The top aims its
-slice clock pins 18 ps earlier to keep every clock pin in the window. No
-SLVT cell is used at either level. The atomic quiesce revision takes 32
-spares in each slice, adds, removes, moves or resizes no cell, and differs
-from the base on M2 to M6 and V1 to V5 alone, which the whole-chip XOR of
-every layer confirms.
+The patch placement of the atomic quiesce revision now times its new
+register and weighs each link by its own pins, so the control flop stands
+beside the entry terms that it drives. The electrical repair of the flow
+releases `scan_en` and `test_mode`, whose nets sign-off judges as
+switching. The revision takes 39 spares in each slice (27 gates, the flop
+and 11 buffers), adds, removes, moves or resizes no cell, and differs from
+the base on M2 to M6 and V1 to V5 alone. No SLVT cell is used at either
+level.
 
-Open: the release run (above). No single `make signoff` gave all eight
-verdicts: run 025 signed off the 1.0625 GHz grade from one clean clone and
-the 1.25 GHz grade from a second, on the same layouts, after the fast
-grade's first power check found the workload at the wrong period. The
-testbench's summed time was over the sign-off's 40 s in all of the eight
-sign-offs (44.2 to 55.5 s), which ran beside other work. Hold at the top is
-+3.7 ps (FF), against +6.6 ps in release 1.3. No delay-cell spare and no
+Open: the release run (above). The testbench's summed time was over the
+sign-off's 40 s in two of the eight sign-offs (45 s at the top and 46 s at
+the patched top at 1.25 GHz). The patched top keeps +21.0 ps of setup at
+800 ps, on a request's valid into its slice. No delay-cell spare and no
 spare flop on `reg_clk` are kept.
 
-Release 1.3 (runs 020 to 022, commit 19c8d78) put the spare-cell fabric
-into the base layers and rebuilt the atomic quiesce revision as a
-metal-only change on it; its admit loop read +102.4 ps against +150 ps.
-Release 1.2 (runs 018 and 019, commit 624bf92) took out the hold cells and
-repair buffers that release 1.1 spent on no function, and re-derived the
-slice at 52%; its atomic quiesce revision added 103 cells to each slice.
-Release 1.1 (runs 016 and 017, commit 2cbebcc) was signed off with the same
-RTL and the layouts of release 1.0. Release 1.0 (run 014, commit 619135f)
-was not signed off: the sign-off command's mutant check could not simulate
-the update port's merge lane select, which release 1.1 rewrote as a write
-of each lane at a constant slice (design review, finding R3-4).
+Release 1.4 (runs 023 to 025, commits 0e632b0 and 2a5be6b) added the
+1.25 GHz grade and was recorded, not released. Release 1.3 (runs 020 to
+022, commit 19c8d78) put the spare-cell fabric into the base layers and
+rebuilt the atomic quiesce revision as a metal-only change on it; its admit
+loop read +102.4 ps against +150 ps. Release 1.2 (runs 018 and 019, commit
+624bf92) took out the hold cells and repair buffers that release 1.1 spent
+on no function, and re-derived the slice at 52%; its atomic quiesce
+revision added 103 cells to each slice. Release 1.1 (runs 016 and 017,
+commit 2cbebcc) was signed off with the same RTL and the layouts of release
+1.0. Release 1.0 (run 014, commit 619135f) was not signed off: the sign-off
+command's mutant check could not simulate the update port's merge lane
+select, which release 1.1 rewrote as a write of each lane at a constant
+slice (design review, finding R3-4).
 
 Closed: both revisions at full size and both grades, routed to GDS with no
 router or DRC marker; timing at every corner in both modes; the insertion
@@ -68,50 +70,50 @@ as a scripted stage with no cell changed, its frozen base layers, its layer
 comparison and whole-chip XOR; the equivalence of the patched slice; and
 the hand-off views with an SDC for each grade and mode.
 
-The RTL is frozen at commit a5f17a5. The atomic quiesce revision is the
+The RTL is frozen at commit 349df0a. The atomic quiesce revision is the
 patch `eco/rtl.patch` on it.
 
 ## Targets and results
 
 The following table gives each target of the specification against the
 measured result of both revisions at both grades. Figures come from run
-025 unless a row names another run or check.
+026 unless a row names another run or check.
 
 | Target | Specification | Base revision | Atomic quiesce revision | Run or check |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0625 GHz (941 ps) and 1.25 GHz (800 ps), 28 ps setup uncertainty, 5% OCV; at least +20 ps at 800 ps | 941 ps: +191.1 ps slice, +163.0 ps top; 800 ps: +91.5 ps slice, +85.0 ps top | 941 ps: +191.1 ps slice, +163.2 ps top; 800 ps: +56.6 ps slice, +85.2 ps top | sign-off `slack` |
-| Hold | 10 ps uncertainty, every corner, both modes | +6.2 ps slice, +3.7 ps top (FF), both grades | +6.2 ps slice, +3.5 ps top (FF), both grades | sign-off `slack` |
+| Core clock, SS 0.63 V 100 C | 1.0625 GHz (941 ps) and 1.25 GHz (800 ps), 28 ps setup uncertainty, 5% OCV; at least +20 ps at 800 ps | 941 ps: +159.8 ps slice, +107.9 ps top; 800 ps: +81.8 ps slice, +29.9 ps top | 941 ps: +149.1 ps slice, +99.0 ps top; 800 ps: +47.1 ps slice, +21.0 ps top | sign-off `slack` |
+| Hold | 10 ps uncertainty, every corner, both modes | +9.1 ps slice, +7.5 ps top (FF), both grades | +9.1 ps slice, +7.5 ps top (FF), both grades | sign-off `slack` |
 | Register-port clock | 200 MHz, asynchronous | every crossing bounded to one core period and listed | same | sign-off `crossings`, `constrained` |
-| Scan shift | 100 MHz | setup +512.2 ps, hold +3.7 ps at the top; 5 chains shift, 3,906 flops a slice and 3,629 at the top | same layout at the top; 5 chains shift | sign-off `slack`; `make check-scan`, `make check-eco-layout` |
+| Scan shift | 100 MHz | setup +521.2 ps (+380.2 ps in the 1.25 GHz configurations), hold +7.5 ps at the top; 5 chains shift, 3,906 flops a slice and 3,629 at the top | same layout at the top; 5 chains shift | sign-off `slack`; `make check-scan`, `make check-eco-layout` |
 | Port budgets | 425 ps in, 375 ps out at 1.0625 GHz; 362 and 319 ps at 1.25 GHz; 2.5 ns register port | met from the mean clock arrival at both grades | met | sign-off `sdc`, `slack` |
-| Flat timing | both periods, across the hierarchy | 941 ps: +143.0 ps SS; 800 ps: +65.0 ps SS; hold +7.7 ps FF | 800 ps: +44.5 ps SS; hold +7.7 ps FF | `make check-flat-timing`, `make check-eco-layout` |
-| Insertion delay | every flop and SRAM within 490 to 590 ps at SS | 498.7 to 584.6 ps, flat | 498.9 to 585.0 ps, flat | `make check-clock-tree`, `make check-eco-layout` |
-| Skew | at most 100 ps | 85.8 ps SS, 50.8 ps FF, 62.3 ps TT, flat | 86.1 ps SS, 50.8 ps FF, 62.5 ps TT | as above |
+| Flat timing | both periods, across the hierarchy | 941 ps: +137.9 ps SS; 800 ps: +59.9 ps SS; hold +9.2 ps FF | 941 ps: +130.6 ps SS; 800 ps: +38.0 ps SS; hold +9.2 ps FF | `make check-flat-timing`, `make check-eco-layout` |
+| Insertion delay | every flop and SRAM within 490 to 590 ps at SS | 514.2 to 585.6 ps, flat | 514.4 to 585.8 ps, flat | `make check-clock-tree`, `make check-eco-layout` |
+| Skew | at most 100 ps | 71.4 ps SS, 39.9 ps FF, 49.5 ps TT, flat | 71.4 ps SS, 39.9 ps FF, 49.5 ps TT | as above |
 | SLVT share | at most 35% of cells | 0% at both levels | 0% | `make check-figures` |
-| Outline | at least 1.8:1, channels at most 10 um | 367.3 x 199.8 um, 1.84:1; channels 9.2 um | same, frozen | `make check-floorplan` in CI, `make check-figures` |
-| Die area | slice at most 12,520 um2, top at most 76,100 um2 | 11,744.0 and 73,377.3 um2 | same | sign-off `goals` |
-| Slice utilisation | 52%, band 49.5 to 52.5% routed | 51.7% routed, 49.3% placed | 51.7% | `make check-figures`, `make check-floorplan` |
+| Outline | at least 1.8:1, channels at most 10 um | 367.3 x 199.8 um, 1.84:1; channels 9.1 um | same, frozen | `make check-floorplan` in CI, `make check-figures` |
+| Die area | slice at most 12,520 um2, top at most 76,100 um2 | 11,751.5 and 73,388.1 um2 | same | sign-off `goals` |
+| Slice utilisation | 52%, band 49.5 to 52.5% routed | 51.4% routed, 49.3% placed | 51.4% | `make check-figures`, `make check-floorplan` |
 | Pins | sides and places of the plan | all in place | frozen | `make check-floorplan`; ECO `[frozen]` |
 | Layers | slice M1 to M6, top M1 to M7 | met | met | sign-off `routing` |
-| Static IR drop | 3% a rail: 1% slice and 2% top with SRAMs at 4 mW; 0.8% and 2.2% at 1.25 GHz with 4.71 mW | 1.0625 GHz: 0.57% slice, 1.65% top; 1.25 GHz: 0.67% slice, 1.94% top | 1.0625 GHz: 0.57% slice, 1.65% top; 1.25 GHz: 0.67% slice, 1.94% top | sign-off `ir` |
-| Power, TT, workload | none | 45.57 mW slice, 222.25 mW top at 941 ps; 53.45 mW slice, 260.72 mW top at 800 ps | 45.57 mW slice, 222.26 mW top at 941 ps; 53.45 mW slice, 260.72 mW top at 800 ps | sign-off `power` |
+| Static IR drop | 3% a rail: 1% slice and 2% top with SRAMs at 4 mW; 0.8% and 2.2% at 1.25 GHz with 4.71 mW | 1.0625 GHz: 0.47% slice, 1.66% top; 1.25 GHz: 0.56% slice, 1.95% top | 1.0625 GHz: 0.47% slice, 1.66% top; 1.25 GHz: 0.56% slice, 1.95% top | sign-off `ir` |
+| Power, TT, workload | none | 45.89 mW slice, 223.13 mW top at 941 ps; 53.83 mW slice, 261.74 mW top at 800 ps | 45.89 mW slice, 223.13 mW top at 941 ps; 53.83 mW slice, 261.75 mW top at 800 ps | sign-off `power` |
 | Throughput | 4.25 G lookups/s at 1.0625 GHz, 5.0 G at 1.25 GHz | 4.000 lookups a cycle | 4.000 lookups a cycle | `FIGURE lookups_per_cycle` |
 | Latency | at most 12 cycles | 9 cycles | 9 cycles | `FIGURE latency_cycles` |
-| Cells | about 16,900 a slice and 13,500 top (plan of release 1.3, spares counted) | 16,129 a slice, 13,701 top | 16,129 a slice, 13,701 top | sign-off `placement` |
-| Spares | slice at least twice the mapped patch of each type and at most 3% of cells; top about 1%, at least 4 flops | 291 a slice (1.8%), 12 flops; 125 top (0.9%), 6 flops | 259 spare gates and flops a slice left free | `make cell-classes`, the ECO stage's report |
-| ECO size | no cell added, removed, moved or resized; at most 200 a slice | | 0 added, 0 removed, 0 moved, 0 resized; 32 spares taken a slice; 0 at the top | sign-off `frozen`, `goals` |
+| Cells | about 16,900 a slice and 13,500 top (plan of release 1.3, spares counted) | 16,057 a slice, 13,510 top | 16,057 a slice, 13,510 top | sign-off `placement` |
+| Spares | slice at least twice the mapped patch of each type and at most 3% of cells; top about 1%, at least 4 flops | 291 a slice (1.8%), 12 flops; 125 top (0.9%), 6 flops | 252 spare gates and flops a slice left free | `make cell-classes`, the ECO stage's report |
+| ECO size | no cell added, removed, moved or resized; at most 200 a slice | | 0 added, 0 removed, 0 moved, 0 resized; 39 spares taken a slice; 0 at the top | sign-off `frozen`, `goals` |
 | ECO masks | only routing metals and vias differ | | M2 to M6 and V1 to V5 differ at both levels; every other layer, cell and placement equal | `make eco-layers`, `make eco-xor` |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 at both levels | 30 of 30, 20 of 20 at both levels and grades, and 10 of 10 hand mutants of the new term | sign-off `mutants`, `make eco-mutants` |
-| Testbench time | all runs under 40 s together (sign-off guide) | 52.4 s slice, 44.2 s top at 941 ps; 46.4 s and 49.7 s at 800 ps | 52.5 s and 53.7 s at 941 ps; 55.5 s and 53.2 s at 800 ps | sign-off `bench` |
+| Testbench time | all runs under 40 s together (sign-off guide) | 26.6 s slice, 44.9 s top at 941 ps; 35.3 s and 26.8 s at 800 ps | 33.9 s and 35.9 s at 941 ps; 35.1 s and 46.0 s at 800 ps | sign-off `bench` |
 | Coverage | 90% lines and branches | 99.4% and 98.7% (top) | 99.4% and 98.7% (top) | sign-off `coverage` |
-| Admit loop | at least +150 ps at 1.0625 GHz; positive at 1.25 GHz | +280.5 ps; +139.5 ps at 800 ps | +197.6 ps; +56.6 ps at 800 ps | `make admit-loop` |
+| Admit loop | at least +150 ps at 1.0625 GHz; positive at 1.25 GHz | +262.3 ps; +121.3 ps at 800 ps | +188.1 ps; +47.1 ps at 800 ps | `make admit-loop` |
 | Equality with the bit clear | responses cycle for cycle | | proved and traced equal | `make eco-admit-equiv`, `make eco-admit-compare` |
 
 The SRAM figures rest on the kit's typical-only views and are estimates. The
 cell counts include the clock tree, hold cells, repair and port buffers and
 the spares. `make power-classes` splits each level's sign-off power by class
-of cell (run 025: the slice 45.569 mW at 941 ps and 53.452 mW at 800 ps,
-41.964 and 49.246 mW of it in its SRAMs).
+of cell (run 026: the slice 45.889 mW at 941 ps and 53.829 mW at 800 ps,
+41.964 and 49.247 mW of it in its SRAMs).
 
 ## Hand-off
 
