@@ -143,8 +143,9 @@ Commit 2906452 gives the plain queue the same gate, pairs the ready flops
 in both miters and writes the bad input afresh (the flop loses its reset
 under the gate). In the same clone at that commit, on the same layouts,
 ``make admit-equiv admit-compare check-bench-bad eco-admit-equiv
-eco-admit-compare`` passed, each bad input failing as it must. The other
-own checks passed in the run::
+eco-admit-compare`` passed, each bad input failing as it must, and then
+the whole ``make own-checks`` passed (1,221 s, beside a CI run). The other
+own checks had passed in run 026 itself, with these lines::
 
    SCAN PASS 5 chains, chain0=3906 chain1=3906 chain2=3906 chain3=3906 chain4=3629
    XPROP PASS 9 control outputs known over 168 clk and 29 reg_clk cycles
@@ -218,12 +219,15 @@ feeds the ready flop's next state. The slice's own input path reads
 
 - The release run, ``make signoff`` with ``--release`` from a clean clone,
   was not made.
-- Three own checks failed in run 026 itself and passed on its layouts only
-  after commit 2906452, in a rerun of those five targets, not of the whole
-  own-check list.
+- Three own checks failed in run 026 itself. They, and the whole own-check
+  list, passed on its layouts only after commit 2906452, in a second run of
+  ``make own-checks`` in the same clone, not in one ``make signoff``.
 - The testbench's summed time was over 40 s in two of the eight
   sign-offs (45 s and 46 s).
 - The patched top keeps +21.0 ps of setup at 800 ps, the thinnest margin of
   the eight configurations.
 - The slice's hold cells rose from 198 to 296, about 30 of them beside
   part of the request register in the middle of the column.
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of commit
+f5b1110 in 1,113 s.

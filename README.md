@@ -23,9 +23,9 @@ were laid out again from the mended RTL. In run 026, one `make signoff`
 with `--record` on a clean clone of commit 57d6e38 beside the locked
 limits, all eight configurations (both revisions, both levels, both
 grades) give `SIGNOFF PASS`, with the lock check passing. Three own checks
-failed in that run, since the proofs' reference queues and one bad input
-of the testbench predate the ready gate. Commit 2906452 mends them, and they
-pass on the same layouts. Every other own check passed in the run. The
+failed in that run, since the two admit queue proofs and one bad input
+of the testbench predate the ready gate. Commit 2906452 mends them, and at
+that commit the whole `make own-checks` passes on the same layouts. The
 release run, one `make signoff` with `--release` from a clean clone, is not
 made, so release 1.5 is recorded but not released. The figures below come
 from run 026, whose layouts are byte for byte those of every later commit,
