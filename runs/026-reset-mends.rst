@@ -4,9 +4,9 @@
    Layouts of the RTL mended at core reset
    ============================================================================
 
-================================================
-Run 026: the RTL mended at core reset, laid out
-================================================
+===============================================
+Runs 026 and 027: the RTL mended at core reset
+===============================================
 
 The testbench gained two checks at core reset: ``req<i>_ready`` must be 0 on
 the second ``clk`` edge after each fall of ``rst_n``, and ``+test=resets``
@@ -214,16 +214,39 @@ is the AND of valid, the ready flop and the synchronised reset, which
 feeds the ready flop's next state. The slice's own input path reads
 +81.8 ps at 800 ps.
 
-5 What was not met or not run
+5 Release run
+=============
+
+Run 027 is ``make signoff`` with ``SIGNOFF_FLAGS=--release`` on a clean
+clone of commit 38dbc4e beside the locked limits, with an empty ``build/``
+and an empty ``HOME``, alone on the machine. Its layouts are byte for byte
+those of run 026, and it took 7,183 s with its own checks. Every own
+check passed in it, each bad input failing as it must, and ``make handoff``
+then ran in the same clone (23 s).
+The testbench's summed time was over 40 s in three of the sign-offs (52 s
+in ``mrr_slice``, 43 s in ``mrr_slice_eco`` and 52 s in ``mrr_top_eco``)::
+
+   SIGNOFF PASS mrr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mrr_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrr_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mrr_slice_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrr_top_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mrr_slice_fast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrr_top_fast_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record check compared each configuration's figures with
+``runs/signoff.csv`` as run 026 recorded it, and passed.
+
+6 What was not met or not run
 =============================
 
-- The release run, ``make signoff`` with ``--release`` from a clean clone,
-  was not made.
 - Three own checks failed in run 026 itself. They, and the whole own-check
   list, passed on its layouts only after commit 2906452, in a second run of
   ``make own-checks`` in the same clone, not in one ``make signoff``.
 - The testbench's summed time was over 40 s in two of the eight
-  sign-offs (45 s and 46 s).
+  sign-offs of run 026 (45 s and 46 s) and in three of run 027 (43 s to
+  52 s), though run 027 ran alone.
 - The patched top keeps +21.0 ps of setup at 800 ps, the thinnest margin of
   the eight configurations.
 - The slice's hold cells rose from 198 to 296, about 30 of them beside

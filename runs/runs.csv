@@ -92,3 +92,11 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 026,57d6e38,mrr_top_fast,signoff,29.9,0.0,7.5,0,0,72167.9,13510,SIGNOFF PASS; 1.25 GHz; IR 1.95%; worst path req3_valid into u_slice3
 026,57d6e38,mrr_slice_fast_eco,signoff,47.1,0.0,9.1,0,0,8831.3,16057,SIGNOFF PASS; 1.25 GHz; admit loop +47.1 ps
 026,57d6e38,mrr_top_fast_eco,signoff,21.0,0.0,7.5,0,0,72167.9,13510,SIGNOFF PASS; 1.25 GHz; testbench runs 46.0 s
+027,38dbc4e,mrr_slice,signoff,159.8,0.0,9.1,0,0,8831.3,16057,release run: SIGNOFF PASS with --release; layouts those of run 026; testbench runs 52 s
+027,38dbc4e,mrr_top,signoff,107.9,0.0,7.5,0,0,72167.9,13510,release run: SIGNOFF PASS with --release
+027,38dbc4e,mrr_slice_eco,signoff,149.1,0.0,9.1,0,0,8831.3,16057,release run: SIGNOFF PASS with --release; testbench runs 43 s
+027,38dbc4e,mrr_top_eco,signoff,99.0,0.0,7.5,0,0,72167.9,13510,release run: SIGNOFF PASS with --release; testbench runs 52 s
+027,38dbc4e,mrr_slice_fast,signoff,81.8,0.0,9.1,0,0,8831.3,16057,release run: SIGNOFF PASS with --release
+027,38dbc4e,mrr_top_fast,signoff,29.9,0.0,7.5,0,0,72167.9,13510,release run: SIGNOFF PASS with --release
+027,38dbc4e,mrr_slice_fast_eco,signoff,47.1,0.0,9.1,0,0,8831.3,16057,release run: SIGNOFF PASS with --release
+027,38dbc4e,mrr_top_fast_eco,signoff,21.0,0.0,7.5,0,0,72167.9,13510,release run: SIGNOFF PASS with --release; own checks pass; 7183 s

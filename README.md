@@ -25,11 +25,13 @@ limits, all eight configurations (both revisions, both levels, both
 grades) give `SIGNOFF PASS`, with the lock check passing. Three own checks
 failed in that run, since the two admit queue proofs and one bad input
 of the testbench predate the ready gate. Commit 2906452 mends them, and at
-that commit the whole `make own-checks` passes on the same layouts. The
-release run, one `make signoff` with `--release` from a clean clone, is not
-made, so release 1.5 is recorded but not released. The figures below come
-from run 026, whose layouts are byte for byte those of every later commit,
-which change only tests and documents.
+that commit the whole `make own-checks` passes on the same layouts. Run
+027, the release run, is one `make signoff` with `--release` on a clean
+clone of commit 38dbc4e beside the locked limits. It gives `SIGNOFF PASS`
+at all eight configurations, with the lock and record checks passing, and
+every own check passes in it, so release 1.5 is released at 38dbc4e. The
+figures below come from run 026, whose layouts are byte for byte those of
+run 027.
 
 The patch placement of the atomic quiesce revision now times its new
 register and weighs each link by its own pins, so the control flop stands
@@ -40,9 +42,9 @@ and 11 buffers), adds, removes, moves or resizes no cell, and differs from
 the base on M2 to M6 and V1 to V5 alone. No SLVT cell is used at either
 level.
 
-Open: the release run (above). The testbench's summed time was over the
-sign-off's 40 s in two of the eight sign-offs (45 s at the top and 46 s at
-the patched top at 1.25 GHz). The patched top keeps +21.0 ps of setup at
+Open: the testbench's summed time was over the
+sign-off's 40 s in two of the eight sign-offs of run 026 and in three of
+run 027 (43 to 52 s). The patched top keeps +21.0 ps of setup at
 800 ps, on a request's valid into its slice. No delay-cell spare and no
 spare flop on `reg_clk` are kept.
 
