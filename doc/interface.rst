@@ -419,7 +419,7 @@ gives what each does and its minimum length.
 Reset       Minimum length       Effect
 ==========  ===================  =============================================
 rst_n       16 cycles of clk     Slices drop all queued and in-flight lookups,
-            and 2 of reg_clk     restore 16 credits, clear LOOKUP_EN and the
+            and 4 of reg_clk     restore 16 credits, clear LOOKUP_EN and the
                                  generation; the engine ends any batch,
                                  clears STATUS, CONTROL, the range, the
                                  generation, the log pointers and LOG_DROPS,
@@ -447,9 +447,18 @@ after the third. No credit is counted from the second ``clk`` edge after
 edge after the release is counted, though ``req<i>_ready`` is still 0 in
 that cycle. A request transferred in the two cycles before the reset
 takes effect is dropped with the other queued lookups and gets no response.
-An access whose ``reg_req`` is still 1 when ``rst_n`` ends is performed then
-and acknowledged, even if it had been performed and acknowledged before the
-reset.
+The core first samples ``reg_req`` at the third ``clk`` edge after ``rst_n``
+is released. An access whose ``reg_req`` is 1 there is started again, even
+if it had been performed and acknowledged before the reset. It is performed
+whole and acknowledged if ``reg_req`` is still 1 at the sixth edge (later
+for a read of the master table or the log, which waits for its word), and a
+write then takes effect at the ninth edge. If ``reg_req`` falls between the
+third and the sixth edges, the access is not performed and not
+acknowledged. An access is performed only with the lines that the master
+presented with ``reg_req`` at 1. The 4 ``reg_clk`` cycles of ``rst_n`` let
+the acknowledge of an access that the core finished as the reset took effect
+reach ``reg_ack`` before the release, so that every ``reg_ack`` that rises
+after the release acknowledges an access performed after it.
 
 The first access after either reset may start on the first ``reg_clk`` edge
 after it ends, and is then performed and acknowledged. After ``reg_rst_n``

@@ -97,8 +97,15 @@ module mrr_reg_decode
   assign master_read_slot = addr_q[12:3];
   assign log_read_index   = addr_q[10:3];
 
-  // Address, data and direction are stable while the request is high, so
-  // they are sampled once the synchronised request has been seen.
+  // Address, data and direction are stable while reg_req is 1, and are
+  // captured on the first edge in IDLE at which the synchronised request is
+  // seen. The synchroniser samples reg_req at every edge, and once reg_req
+  // falls it stays 0 for at least one reg_clk cycle, longer than two clk
+  // cycles. An access therefore goes on only while request_seen stays 1:
+  // when it is seen at 0 in any state before ACKNOWLEDGE, the access ends
+  // with no effect. A write is performed in FINISH, when the request has
+  // been seen at 1 on every edge up to one edge after the capture, so the
+  // lines captured were presented with reg_req at 1.
   always_ff @(posedge clk) begin
     if (state == IDLE && request_seen) begin
       addr_q     <= reg_addr;
@@ -109,9 +116,9 @@ module mrr_reg_decode
 
   // Read data has no reset. reg_clk may capture it up to two of its edges
   // after the acknowledge was sampled, which can fall after the core reset,
-  // so it is held until the next access finishes.
+  // so it is held until the next access is acknowledged.
   always_ff @(posedge clk) begin
-    if (state == FINISH) begin
+    if (state == FINISH && request_seen) begin
       if (we_q) begin
         rdata_core <= '0;
       end else begin
@@ -175,51 +182,61 @@ module mrr_reg_decode
           sel_high        <= ((addr_q[15:13] == 3'b010) || (addr_q[15:11] == 5'b10000))
                              && (addr_q[2:0] == 3'b100);
           stage_word      <= stage_read_data;
-          state           <= EXECUTE;
+          state           <= request_seen ? EXECUTE : IDLE;
         end
 
         EXECUTE: begin
-          write_pulse     <= we_q;
-          master_read_req <= !we_q && sel_master_low;
-          log_read_req    <= !we_q && sel_log_low;
-
-          simple_rdata <= ({32{sel_id}}           & ID_VALUE)
-                        | ({32{sel_capacity}}     & 32'(CAPACITY))
-                        | ({32{sel_control}}      & {30'd0, control})
-                        | ({32{sel_status}}       & status)
-                        | ({32{sel_range_base}}   & range_base)
-                        | ({32{sel_range_limit}}  & range_limit)
-                        | ({32{sel_log_pointer}}  & log_pointer)
-                        | ({32{sel_log_drops}}    & log_drops)
-                        | ({32{sel_stage}}        & stage_word);
-
-          if (!we_q && (sel_master_low || sel_log_low)) begin
-            state <= WAIT_WORD;
+          if (!request_seen) begin
+            state <= IDLE;
           end else begin
-            state <= FINISH;
+            master_read_req <= !we_q && sel_master_low;
+            log_read_req    <= !we_q && sel_log_low;
+
+            simple_rdata <= ({32{sel_id}}           & ID_VALUE)
+                          | ({32{sel_capacity}}     & 32'(CAPACITY))
+                          | ({32{sel_control}}      & {30'd0, control})
+                          | ({32{sel_status}}       & status)
+                          | ({32{sel_range_base}}   & range_base)
+                          | ({32{sel_range_limit}}  & range_limit)
+                          | ({32{sel_log_pointer}}  & log_pointer)
+                          | ({32{sel_log_drops}}    & log_drops)
+                          | ({32{sel_stage}}        & stage_word);
+
+            if (!we_q && (sel_master_low || sel_log_low)) begin
+              state <= WAIT_WORD;
+            end else begin
+              state <= FINISH;
+            end
           end
         end
 
         // Register reads own the SRAM ports, so the word returns after a
-        // fixed two cycles.
+        // fixed two cycles. A word that returns after the access has ended
+        // is not taken.
         WAIT_WORD: begin
-          if (master_read_valid) begin
-            word_latch <= master_read_word;
-            state      <= FINISH;
-          end
-          if (log_read_valid) begin
-            word_latch <= log_read_word;
-            state      <= FINISH;
+          if (!request_seen) begin
+            state <= IDLE;
+          end else begin
+            if (master_read_valid) begin
+              word_latch <= master_read_word;
+              state      <= FINISH;
+            end
+            if (log_read_valid) begin
+              word_latch <= log_read_word;
+              state      <= FINISH;
+            end
           end
         end
 
-        // An access whose request has already fallen is dropped unacknowledged.
+        // The write and the acknowledge, on one edge, only for a request
+        // that is still seen
         FINISH: begin
           if (request_seen) begin
-            ack_core <= 1'b1;
-            state    <= ACKNOWLEDGE;
+            write_pulse <= we_q;
+            ack_core    <= 1'b1;
+            state       <= ACKNOWLEDGE;
           end else begin
-            state    <= IDLE;
+            state       <= IDLE;
           end
         end
 

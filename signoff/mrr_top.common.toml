@@ -44,7 +44,7 @@ reason = "the core acknowledge returns to reg_clk through a two-flop synchronise
 [[crossing]]
 scheme = "qualified"
 from   = ["reg_addr", "reg_we", "reg_wdata"]
-reason = "held while reg_req is high and sampled only after the synchronised request"
+reason = "held while reg_req is high, sampled only after the synchronised request, and acted on only while the request is still seen one edge after the sample"
 
 [[crossing]]
 scheme = "qualified"

@@ -716,7 +716,10 @@ module mrr_tb;
         fail("reg_ack unknown");
       if (ack_now && !previous_ack && !reg_req)
         fail("reg_ack rose without reg_req");
-      if (!ack_now && previous_ack && reg_req)
+      // rst_n alone clears the core's acknowledge, so reg_ack can fall with
+      // reg_req still 1 until the crossing has settled after the release
+      if (!ack_now && previous_ack && reg_req && !core_in_reset
+          && now_ps() > core_reset_end_ps + longint'(REG_PERIOD_NS * 4000.0))
         fail("reg_ack fell while reg_req was 1");
       if (ack_now && previous_ack && reg_rdata !== ack_data && !reg_we)
         fail($sformatf("reg_rdata changed while reg_ack was 1 (0x%08h to 0x%08h)", ack_data, reg_rdata));
@@ -2655,6 +2658,45 @@ module mrr_tb;
     end
     if (entry_checks == 0)
       fail("no fall of rst_n had ready checked on its second edge");
+
+    // A write whose acknowledge the master has seen, with reg_req held
+    // across rst_n and lowered on the first reg_clk edge after the release
+    // as the next access's lines (a RANGE_LIMIT write) are presented. The
+    // release moves by one clk period a round against reg_clk. Lines
+    // presented with reg_req at 0 are never performed.
+    for (offset = 0; offset < 24; offset++) begin
+      new_value = rng.word() | 32'h1;
+      old_value = rng.word() | 32'h8000_0000;
+      reg_addr  = A_RANGE_BASE;
+      reg_we    = 1'b1;
+      reg_wdata = new_value;
+      reg_req   = 1'b1;
+      kind      = 0;
+      do begin
+        reg_tick();
+        kind++;
+        if (kind > 400)
+          fail("no reg_ack for the held RANGE_BASE write");
+      end while (reg_ack !== 1'b1);
+      wait_cycles(offset);
+      core_reset(16);
+      reg_tick();
+      reg_req   = 1'b0;
+      reg_addr  = A_RANGE_LIMIT;
+      reg_wdata = old_value;
+      reg_ticks_wait(6);
+      if (reg_ack !== 1'b0)
+        fail("reg_ack still 1 after the held write's reg_req fell");
+      reg_read_raw(A_RANGE_LIMIT, data, t_unused, t_unused);
+      if (data != 32'd0)
+        fail($sformatf("RANGE_LIMIT 0x%08h after rst_n: lines presented with reg_req at 0 were performed (round %0d)",
+                       data, offset));
+      reg_read_raw(A_RANGE_BASE, data, t_unused, t_unused);
+      if (data != 32'd0 && data != new_value)
+        fail($sformatf("RANGE_BASE 0x%08h after a write held across rst_n, expected 0 or 0x%08h", data, new_value));
+      model.range_base = data;
+      check_after_core_reset();
+    end
 
     // rst_n alone, then a request and an access in the first cycle after it
     for (int round = 0; round < 3; round++) begin
