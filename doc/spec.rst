@@ -25,11 +25,11 @@ specification". This document describes how it is built. Figures marked as
 estimates rest on the kit's typical-only SRAM views. Measured figures are kept
 in the run records under ``runs/`` and in the README.
 
-The RTL of the base revision is frozen at commit 349df0a. That commit
-gates each slice's ``req<i>_ready`` with the synchronised reset and keeps
-the register read data out of the core reset, which the testbench's tests
-``credits``, ``log`` and ``resets`` need (interface specification, section
-7). A later change to the RTL cites the sign-off report, review finding or
+The RTL of the base revision is frozen at commit 48e7dd6. That commit
+lets the register decode act on an access only while its synchronised
+request is still seen, which the testbench's test ``resets`` needs for a
+write held across ``rst_n`` whose ``reg_req`` falls after the release
+(interface specification, section 7). A later change to the RTL cites the sign-off report, review finding or
 failing test that needs it.
 
 The following table gives the fixed names of the design.
@@ -321,7 +321,8 @@ Signal                            Direction         Method
 ================================  ================  =============================================
 reg_req                           reg_clk to clk    Two-flop synchroniser
 reg_addr, reg_we, reg_wdata       reg_clk to clk    Held stable while reg_req is high, sampled
-                                                    after the synchronised request
+                                                    after the synchronised request, acted on
+                                                    only while the request is still seen
 Core acknowledge                  clk to reg_clk    Two-flop synchroniser
 Read data                         clk to reg_clk    Written only when an access finishes and
                                                     not reset, captured on the synchronised
