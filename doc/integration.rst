@@ -12,7 +12,7 @@ FULDA-MRR integration notes
 ========
 
 FULDA-MRR is delivered as one hard macro, ``mrr_top``, of 367.3 x 199.8 um
-in ASAP7 (release 1.5, run 026 in the run records). It contains four
+in ASAP7 (release 1.6, run 028 in the run records). It contains four
 hardened lookup slices and the top's own logic. It comes in two speed
 grades from one mask set, 1.0625 GHz and 1.25 GHz at the slow corner, and
 parts are sorted into a grade after test. Each revision's layout is closed
@@ -74,8 +74,8 @@ reg_clk    5 ns (200 MHz)               10 ns (100 MHz)   Asynchronous to clk
 
 The ``clk`` pin reaches every flop and SRAM of the macro, slices included,
 between 490 and 590 ps after its edge at the slow corner, with at most
-100 ps of skew at every corner, at both grades. Run 026 measured 514.2 to
-585.6 ps with 71.4 ps of skew at SS, spare flops included. The chip's
+100 ps of skew at every corner, at both grades. Run 028 measured 508.3 to
+585.6 ps with 77.3 ps of skew at SS, spare flops included. The chip's
 flops that exchange data with the macro should see their clock about the
 window's middle after the same edge. The window's SRAM figures rest on the
 typical-only SRAM views and are estimates.
@@ -170,7 +170,7 @@ Chain    Ports                         Flops
 =======  ============================  ==========================================
 
 Every flop but the first stage of each synchroniser is on a chain, the
-spare flops of section 9 included. In run 026 each slice chain holds 3,906
+spare flops of section 9 included. In run 028 each slice chain holds 3,906
 flops and the top's chain 3,629. Shift runs at 100 MHz on both clocks with
 ``scan_en`` and ``test_mode`` at 1.
 ``test_mode`` enables every clock gate and bypasses the reset synchronisers,
@@ -197,16 +197,16 @@ effect from the next batch.
 
 The atomic quiesce revision is the base layout with its metal changed. In
 each slice one spare flop takes the control bit, 27 spare gates form the new
-admit term, and 11 spare buffers drive its long wires (run 026). No cell is added, removed, moved or
+admit term, and 11 spare buffers drive its long wires (run 028). No cell is added, removed, moved or
 resized at either level, and the fill is the same. Its floorplan, pins,
 clock tree, port timing and feed points are those of the base revision.
 Both revisions give ``SIGNOFF PASS`` at both levels and both grades in
-run 026, so either grade may ship either revision. The README gives the
+run 028, so either grade may ship either revision. The README gives the
 sign-off status of each revision, level and grade.
 
 The following table gives the masks of the two revisions, from the
-comparison of their merged GDS (``make eco-layers``, run 026) and the
-whole-chip XOR of every layer (``make eco-xor``, run 026).
+comparison of their merged GDS (``make eco-layers``, run 028) and the
+whole-chip XOR of every layer (``make eco-xor``, run 028).
 
 ==========================================  ====================  =================
 Layers                                      Slice                 Top

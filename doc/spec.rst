@@ -693,20 +693,21 @@ router's cures against crosstalk, which no limit asks for, are off. No
 logic is added or removed to meet a count. The following table gives the
 first cut, the placed cells of each release and the plan.
 
-======  =============  ===============  ===============  ===============  ===============  ===============  ===============
-Level   First cut      Release 1.1      Release 1.2      Release 1.3      Plan of 1.3      Release 1.4      Release 1.5
-======  =============  ===============  ===============  ===============  ===============  ===============  ===============
-Slice   25,000         20,555           16,627           16,871           16,900           16,129           16,057
-Top     14,000         19,603           13,341           13,506           13,500           13,701           13,510
-Design  114,000        101,823          79,849           80,990           81,100           78,217           77,738
-======  =============  ===============  ===============  ===============  ===============  ===============  ===============
+======  =============  ===============  ===============  ===============  ===============  ===============  ===============  ===============
+Level   First cut      Release 1.1      Release 1.2      Release 1.3      Plan of 1.3      Release 1.4      Release 1.5      Release 1.6
+======  =============  ===============  ===============  ===============  ===============  ===============  ===============  ===============
+Slice   25,000         20,555           16,627           16,871           16,900           16,129           16,057           16,057
+Top     14,000         19,603           13,341           13,506           13,500           13,701           13,510           13,532
+Design  114,000        101,823          79,849           80,990           81,100           78,217           77,738           77,760
+======  =============  ===============  ===============  ===============  ===============  ===============  ===============  ===============
 
 Release 1.4 maps the slice afresh at 800 ps, which gives 4.4% fewer
 placed cells and about the same area (run 025). Release 1.3 adds 291
 spares to each slice and 125 to the top (section 12),
 which the plan of release 1.3 counts. Run 020 gives the counts of release
-1.3, and run 026 those of release 1.5, laid out from the RTL mended at core
-reset.
+1.3, run 026 those of release 1.5, laid out from the RTL mended at core
+reset, and run 028 those of release 1.6, whose top carries the mended
+register decode and whose slices are those of release 1.5.
 
 **IR drop.** The 3% a rail is 18.9 mV at 0.63 V, and is shared 1% (6.3 mV) in
 a slice and 2% (12.6 mV) in the top, since the drops of the two levels add.

@@ -100,3 +100,13 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 027,38dbc4e,mrr_top_fast,signoff,29.9,0.0,7.5,0,0,72167.9,13510,release run: SIGNOFF PASS with --release
 027,38dbc4e,mrr_slice_fast_eco,signoff,47.1,0.0,9.1,0,0,8831.3,16057,release run: SIGNOFF PASS with --release
 027,38dbc4e,mrr_top_fast_eco,signoff,21.0,0.0,7.5,0,0,72167.9,13510,release run: SIGNOFF PASS with --release; own checks pass; 7183 s
+028,48e7dd6,mrr_top,final,25.3,0.0,4.7,0,0,72167.9,13532,decode acts only on a request still seen; flow at 800 ps
+028,48e7dd6,mrr_top_eco,final,16.3,0.0,4.5,0,0,72167.9,13532,patched top on the new base
+028,a24d452,mrr_slice,signoff,159.8,0.0,9.1,0,0,8831.3,16057,SIGNOFF PASS; 1.0625 GHz; layout of run 026; testbench runs 48 s
+028,a24d452,mrr_top,signoff,109.2,0.0,2.3,0,0,72167.9,13532,SIGNOFF PASS; 1.0625 GHz; window 508.3 to 585.6 ps; hold on req1_tag[8] into u_slice1
+028,a24d452,mrr_slice_eco,signoff,149.1,0.0,9.1,0,0,8831.3,16057,SIGNOFF PASS; 1.0625 GHz; 0 cells added removed moved resized; 39 spares taken
+028,a24d452,mrr_top_eco,signoff,100.3,0.0,2.2,0,0,72167.9,13532,SIGNOFF PASS; 1.0625 GHz
+028,a24d452,mrr_slice_fast,signoff,81.8,0.0,9.1,0,0,8831.3,16057,SIGNOFF PASS; 1.25 GHz
+028,a24d452,mrr_top_fast,signoff,31.2,0.0,2.3,0,0,72167.9,13532,SIGNOFF PASS; 1.25 GHz; IR 1.95%; worst path req3_valid into u_slice3
+028,a24d452,mrr_slice_fast_eco,signoff,47.1,0.0,9.1,0,0,8831.3,16057,SIGNOFF PASS; 1.25 GHz
+028,a24d452,mrr_top_fast_eco,signoff,22.3,0.0,2.2,0,0,72167.9,13532,SIGNOFF PASS; 1.25 GHz; testbench runs 59 s; own checks pass

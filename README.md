@@ -14,41 +14,36 @@ corner.
 
 ## Status
 
-**Release 1.5** mends two faults at core reset. Each slice's
-`req<i>_ready` is gated by the slice's synchronised reset, so no request is
-taken from the second `clk` edge after `rst_n` falls, and the core's
-register read data is no longer cleared by the core reset, so a read that
-is acknowledged across a core reset returns its register. Both revisions
-were laid out again from the mended RTL. In run 026, one `make signoff`
-with `--record` on a clean clone of commit 57d6e38 beside the locked
-limits, all eight configurations (both revisions, both levels, both
-grades) give `SIGNOFF PASS`, with the lock check passing. Three own checks
-failed in that run, since the two admit queue proofs and one bad input
-of the testbench predate the ready gate. Commit 2906452 mends them, and at
-that commit the whole `make own-checks` passes on the same layouts. Run
-027, the release run, is one `make signoff` with `--release` on a clean
-clone of commit 38dbc4e beside the locked limits. It gives `SIGNOFF PASS`
-at all eight configurations, with the lock and record checks passing, and
-every own check passes in it, so release 1.5 is released at 38dbc4e. The
-figures below come from run 026, whose layouts are byte for byte those of
-run 027.
+**Release 1.6**: the register decode acts on an access only while its
+synchronised request is still seen, so no access is performed with lines
+that the master presented with `reg_req` at 0, and `rst_n` lasts at least
+4 `reg_clk` cycles ("FULDA-MRR interface specification", section 7). The
+change is in the top's `clk` domain alone: both revisions of the top were
+laid out again from RTL, and the slices' layouts are byte for byte those
+of release 1.5. `runs/028-request-seen.rst` records the fault and the runs.
+In run 028, one `make signoff` with `--record` on a clean
+clone of commit a24d452 beside the locked limits, all eight configurations
+(both revisions, both levels, both grades) give `SIGNOFF PASS`, with the
+lock check passing, and every own check passes. Release 1.6 is
+recorded, not yet released. The figures below come from run 028.
 
-The patch placement of the atomic quiesce revision now times its new
-register and weighs each link by its own pins, so the control flop stands
-beside the entry terms that it drives. The electrical repair of the flow
-releases `scan_en` and `test_mode`, whose nets sign-off judges as
-switching. The revision takes 39 spares in each slice (27 gates, the flop
-and 11 buffers), adds, removes, moves or resizes no cell, and differs from
-the base on M2 to M6 and V1 to V5 alone. No SLVT cell is used at either
-level.
+The atomic quiesce revision takes 39 spares in each slice (27 gates, the
+flop and 11 buffers), adds, removes, moves or resizes no cell, and differs
+from the base on M2 to M6 and V1 to V5 alone. No SLVT cell is used at
+either level.
 
-Open: the testbench's summed time was over the
-sign-off's 40 s in two of the eight sign-offs of run 026 and in three of
-run 027 (43 to 52 s). The patched top keeps +21.0 ps of setup at
-800 ps, on a request's valid into its slice. No delay-cell spare and no
-spare flop on `reg_clk` are kept.
+Open: the testbench's summed time was over the sign-off's 40 s in all
+eight sign-offs of run 028 (45 to 61 s). The testbench applies `rst_n` for
+16 `clk` cycles, shorter than the 4 `reg_clk` cycles that the interface now
+states, so no test applies `rst_n` at exactly its minimum. The top's hold
+at FF is +2.3 ps (+2.2 ps patched), on input ports into the slices. The
+patched top keeps +22.3 ps of setup at 800 ps. No test lowers `reg_req`
+during a table or log read started after `rst_n`. No delay-cell spare and
+no spare flop on `reg_clk` are kept.
 
-Release 1.4 (runs 023 to 025, commits 0e632b0 and 2a5be6b) added the
+Release 1.5 (runs 026 and 027, commit 38dbc4e) gated each slice's
+`req<i>_ready` with its synchronised reset and kept the register read data
+out of the core reset, and was released. Release 1.4 (runs 023 to 025, commits 0e632b0 and 2a5be6b) added the
 1.25 GHz grade and was recorded, not released. Release 1.3 (runs 020 to
 022, commit 19c8d78) put the spare-cell fabric into the base layers and
 rebuilt the atomic quiesce revision as a metal-only change on it; its admit
@@ -72,25 +67,25 @@ as a scripted stage with no cell changed, its frozen base layers, its layer
 comparison and whole-chip XOR; the equivalence of the patched slice; and
 the hand-off views with an SDC for each grade and mode.
 
-The RTL is frozen at commit 349df0a. The atomic quiesce revision is the
+The RTL is frozen at commit 48e7dd6. The atomic quiesce revision is the
 patch `eco/rtl.patch` on it.
 
 ## Targets and results
 
 The following table gives each target of the specification against the
 measured result of both revisions at both grades. Figures come from run
-026 unless a row names another run or check.
+028 unless a row names another run or check.
 
 | Target | Specification | Base revision | Atomic quiesce revision | Run or check |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0625 GHz (941 ps) and 1.25 GHz (800 ps), 28 ps setup uncertainty, 5% OCV; at least +20 ps at 800 ps | 941 ps: +159.8 ps slice, +107.9 ps top; 800 ps: +81.8 ps slice, +29.9 ps top | 941 ps: +149.1 ps slice, +99.0 ps top; 800 ps: +47.1 ps slice, +21.0 ps top | sign-off `slack` |
-| Hold | 10 ps uncertainty, every corner, both modes | +9.1 ps slice, +7.5 ps top (FF), both grades | +9.1 ps slice, +7.5 ps top (FF), both grades | sign-off `slack` |
+| Core clock, SS 0.63 V 100 C | 1.0625 GHz (941 ps) and 1.25 GHz (800 ps), 28 ps setup uncertainty, 5% OCV; at least +20 ps at 800 ps | 941 ps: +159.8 ps slice, +109.2 ps top; 800 ps: +81.8 ps slice, +31.2 ps top | 941 ps: +149.1 ps slice, +100.3 ps top; 800 ps: +47.1 ps slice, +22.3 ps top | sign-off `slack` |
+| Hold | 10 ps uncertainty, every corner, both modes | +9.1 ps slice, +2.3 ps top (FF), both grades | +9.1 ps slice, +2.2 ps top (FF), both grades | sign-off `slack` |
 | Register-port clock | 200 MHz, asynchronous | every crossing bounded to one core period and listed | same | sign-off `crossings`, `constrained` |
-| Scan shift | 100 MHz | setup +521.2 ps (+380.2 ps in the 1.25 GHz configurations), hold +7.5 ps at the top; 5 chains shift, 3,906 flops a slice and 3,629 at the top | same layout at the top; 5 chains shift | sign-off `slack`; `make check-scan`, `make check-eco-layout` |
+| Scan shift | 100 MHz | setup +575.4 ps (+434.4 ps in the 1.25 GHz configurations), hold +2.3 ps at the top; 5 chains shift, 3,906 flops a slice and 3,629 at the top | same layout at the top; 5 chains shift | sign-off `slack`; `make check-scan`, `make check-eco-layout` |
 | Port budgets | 425 ps in, 375 ps out at 1.0625 GHz; 362 and 319 ps at 1.25 GHz; 2.5 ns register port | met from the mean clock arrival at both grades | met | sign-off `sdc`, `slack` |
-| Flat timing | both periods, across the hierarchy | 941 ps: +137.9 ps SS; 800 ps: +59.9 ps SS; hold +9.2 ps FF | 941 ps: +130.6 ps SS; 800 ps: +38.0 ps SS; hold +9.2 ps FF | `make check-flat-timing`, `make check-eco-layout` |
-| Insertion delay | every flop and SRAM within 490 to 590 ps at SS | 514.2 to 585.6 ps, flat | 514.4 to 585.8 ps, flat | `make check-clock-tree`, `make check-eco-layout` |
-| Skew | at most 100 ps | 71.4 ps SS, 39.9 ps FF, 49.5 ps TT, flat | 71.4 ps SS, 39.9 ps FF, 49.5 ps TT | as above |
+| Flat timing | both periods, across the hierarchy | 941 ps: +142.7 ps SS; 800 ps: +64.7 ps SS; hold +5.7 ps FF | 941 ps: +135.4 ps SS; 800 ps: +38.0 ps SS; hold +5.7 ps FF | `make check-flat-timing`, `make check-eco-layout` |
+| Insertion delay | every flop and SRAM within 490 to 590 ps at SS | 508.3 to 585.6 ps, flat | 508.3 to 585.8 ps, flat | `make check-clock-tree`, `make check-eco-layout` |
+| Skew | at most 100 ps | 77.3 ps SS, 42.9 ps FF, 54.0 ps TT, flat | 77.5 ps SS, 43.0 ps FF, 54.1 ps TT | as above |
 | SLVT share | at most 35% of cells | 0% at both levels | 0% | `make check-figures` |
 | Outline | at least 1.8:1, channels at most 10 um | 367.3 x 199.8 um, 1.84:1; channels 9.1 um | same, frozen | `make check-floorplan` in CI, `make check-figures` |
 | Die area | slice at most 12,520 um2, top at most 76,100 um2 | 11,751.5 and 73,388.1 um2 | same | sign-off `goals` |
@@ -98,24 +93,25 @@ measured result of both revisions at both grades. Figures come from run
 | Pins | sides and places of the plan | all in place | frozen | `make check-floorplan`; ECO `[frozen]` |
 | Layers | slice M1 to M6, top M1 to M7 | met | met | sign-off `routing` |
 | Static IR drop | 3% a rail: 1% slice and 2% top with SRAMs at 4 mW; 0.8% and 2.2% at 1.25 GHz with 4.71 mW | 1.0625 GHz: 0.47% slice, 1.66% top; 1.25 GHz: 0.56% slice, 1.95% top | 1.0625 GHz: 0.47% slice, 1.66% top; 1.25 GHz: 0.56% slice, 1.95% top | sign-off `ir` |
-| Power, TT, workload | none | 45.89 mW slice, 223.13 mW top at 941 ps; 53.83 mW slice, 261.74 mW top at 800 ps | 45.89 mW slice, 223.13 mW top at 941 ps; 53.83 mW slice, 261.75 mW top at 800 ps | sign-off `power` |
+| Power, TT, workload | none | 45.88 mW slice, 223.07 mW top at 941 ps; 53.81 mW slice, 261.64 mW top at 800 ps | 45.88 mW slice, 223.08 mW top at 941 ps; 53.81 mW slice, 261.65 mW top at 800 ps | sign-off `power` |
 | Throughput | 4.25 G lookups/s at 1.0625 GHz, 5.0 G at 1.25 GHz | 4.000 lookups a cycle | 4.000 lookups a cycle | `FIGURE lookups_per_cycle` |
 | Latency | at most 12 cycles | 9 cycles | 9 cycles | `FIGURE latency_cycles` |
-| Cells | about 16,900 a slice and 13,500 top (plan of release 1.3, spares counted) | 16,057 a slice, 13,510 top | 16,057 a slice, 13,510 top | sign-off `placement` |
+| Cells | about 16,900 a slice and 13,500 top (plan of release 1.3, spares counted) | 16,057 a slice, 13,532 top | 16,057 a slice, 13,532 top | sign-off `placement` |
 | Spares | slice at least twice the mapped patch of each type and at most 3% of cells; top about 1%, at least 4 flops | 291 a slice (1.8%), 12 flops; 125 top (0.9%), 6 flops | 252 spare gates and flops a slice left free | `make cell-classes`, the ECO stage's report |
 | ECO size | no cell added, removed, moved or resized; at most 200 a slice | | 0 added, 0 removed, 0 moved, 0 resized; 39 spares taken a slice; 0 at the top | sign-off `frozen`, `goals` |
 | ECO masks | only routing metals and vias differ | | M2 to M6 and V1 to V5 differ at both levels; every other layer, cell and placement equal | `make eco-layers`, `make eco-xor` |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 20 of 20 at both levels | 30 of 30, 20 of 20 at both levels and grades, and 10 of 10 hand mutants of the new term | sign-off `mutants`, `make eco-mutants` |
-| Testbench time | all runs under 40 s together (sign-off guide) | 26.6 s slice, 44.9 s top at 941 ps; 35.3 s and 26.8 s at 800 ps | 33.9 s and 35.9 s at 941 ps; 35.1 s and 46.0 s at 800 ps | sign-off `bench` |
-| Coverage | 90% lines and branches | 99.4% and 98.7% (top) | 99.4% and 98.7% (top) | sign-off `coverage` |
+| Testbench time | all runs under 40 s together (sign-off guide) | 48 s slice, 47 s top at 941 ps; 45 s and 45 s at 800 ps (missed) | 61 s and 45 s at 941 ps; 61 s and 59 s at 800 ps (missed) | sign-off `bench` |
+| Coverage | 90% lines and branches | 99.4% and 98.4% (top) | 99.4% and 98.4% (top) | sign-off `coverage` |
 | Admit loop | at least +150 ps at 1.0625 GHz; positive at 1.25 GHz | +262.3 ps; +121.3 ps at 800 ps | +188.1 ps; +47.1 ps at 800 ps | `make admit-loop` |
 | Equality with the bit clear | responses cycle for cycle | | proved and traced equal | `make eco-admit-equiv`, `make eco-admit-compare` |
 
 The SRAM figures rest on the kit's typical-only views and are estimates. The
 cell counts include the clock tree, hold cells, repair and port buffers and
 the spares. `make power-classes` splits each level's sign-off power by class
-of cell (run 026: the slice 45.889 mW at 941 ps and 53.829 mW at 800 ps,
-41.964 and 49.247 mW of it in its SRAMs).
+of cell (run 028 at 941 ps: the slice 45.882 mW, 41.962 mW of it in its
+SRAMs; the top 223.069 mW, 183.529 mW of it in its slices and 34.924 mW in
+its SRAMs).
 
 ## Hand-off
 
