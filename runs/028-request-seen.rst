@@ -4,9 +4,9 @@
    Layouts of the register decode that acts only on a request still seen
    ============================================================================
 
-============================================
-Run 028: the register decode mended at rst_n
-============================================
+======================================================
+Runs 028 and 029: the register decode mended at rst_n
+======================================================
 
 The testbench's test ``resets`` gained a case in which a write that the
 master has seen acknowledged is held across ``rst_n``, and ``reg_req`` is
@@ -156,11 +156,38 @@ The top's worst hold path at FF is now an input port into its slice
 budget; the same port paths read +7.5 ps in run 026. Flat timing, which
 times the slice's own register behind the pin, reads +5.7 ps of hold.
 
-5 What was not met or not run
+5 Release run
+=============
+
+Run 029 is ``make signoff`` with ``SIGNOFF_FLAGS=--release`` on a clean
+clone of commit faa6433, which holds the figures that run 028 recorded,
+beside the locked limits, with an empty ``build/`` and an empty ``HOME``.
+It started while run 028's own checks ran, and ran alone after them. Its
+layouts are byte for byte those of run 028. It exited 0 after 9,074 s with its own checks. Every own
+check passed in it, each bad input failing as it must, and ``make
+handoff`` then ran in the same clone (29 s).
+The testbench's summed time was over 40 s in four of the sign-offs (67 s
+in ``mrr_slice``, 42 s in ``mrr_slice_eco``, 60 s in ``mrr_top`` and 54 s
+in ``mrr_top_eco``)::
+
+   SIGNOFF PASS mrr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mrr_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrr_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mrr_slice_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrr_top_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mrr_slice_fast_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mrr_top_fast_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lock check passed in every configuration, and the record check
+compared each configuration's figures with ``runs/signoff.csv`` as run 028
+recorded it, and passed.
+
+6 What was not met or not run
 =============================
 
 - The testbench's summed time was over 40 s in all eight sign-offs of run
-  028 (45 to 61 s). The locked testbench's new case adds 24 rounds of
+  028 (45 to 61 s) and in four of run 029 (42 to 67 s). The locked testbench's new case adds 24 rounds of
   ``rst_n`` with register accesses to ``resets``.
 - The locked testbench applies ``rst_n`` for 16 ``clk`` cycles, 15.1 ns at
   941 ps and 12.8 ns at 800 ps, which is now below the interface's minimum

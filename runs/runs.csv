@@ -110,3 +110,11 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 028,a24d452,mrr_top_fast,signoff,31.2,0.0,2.3,0,0,72167.9,13532,SIGNOFF PASS; 1.25 GHz; IR 1.95%; worst path req3_valid into u_slice3
 028,a24d452,mrr_slice_fast_eco,signoff,47.1,0.0,9.1,0,0,8831.3,16057,SIGNOFF PASS; 1.25 GHz
 028,a24d452,mrr_top_fast_eco,signoff,22.3,0.0,2.2,0,0,72167.9,13532,SIGNOFF PASS; 1.25 GHz; testbench runs 59 s; own checks pass
+029,faa6433,mrr_slice,signoff,159.8,0.0,9.1,0,0,8831.3,16057,release run: SIGNOFF PASS with --release
+029,faa6433,mrr_top,signoff,109.2,0.0,2.3,0,0,72167.9,13532,release run: SIGNOFF PASS with --release
+029,faa6433,mrr_slice_eco,signoff,149.1,0.0,9.1,0,0,8831.3,16057,release run: SIGNOFF PASS with --release
+029,faa6433,mrr_top_eco,signoff,100.3,0.0,2.2,0,0,72167.9,13532,release run: SIGNOFF PASS with --release
+029,faa6433,mrr_slice_fast,signoff,81.8,0.0,9.1,0,0,8831.3,16057,release run: SIGNOFF PASS with --release
+029,faa6433,mrr_top_fast,signoff,31.2,0.0,2.3,0,0,72167.9,13532,release run: SIGNOFF PASS with --release
+029,faa6433,mrr_slice_fast_eco,signoff,47.1,0.0,9.1,0,0,8831.3,16057,release run: SIGNOFF PASS with --release
+029,faa6433,mrr_top_fast_eco,signoff,22.3,0.0,2.2,0,0,72167.9,13532,release run: SIGNOFF PASS with --release; own checks pass; 9074 s

@@ -24,8 +24,12 @@ of release 1.5. `runs/028-request-seen.rst` records the fault and the runs.
 In run 028, one `make signoff` with `--record` on a clean
 clone of commit a24d452 beside the locked limits, all eight configurations
 (both revisions, both levels, both grades) give `SIGNOFF PASS`, with the
-lock check passing, and every own check passes. Release 1.6 is
-recorded, not yet released. The figures below come from run 028.
+lock check passing, and every own check passes. Run 029,
+the release run, is one `make signoff` with `--release` on a clean clone
+of commit faa6433 beside the locked limits. It gives `SIGNOFF PASS` at all
+eight configurations, with the lock and record checks passing, and every
+own check passes in it, so release 1.6 is released at faa6433. The figures
+below come from run 028, whose layouts are byte for byte those of run 029.
 
 The atomic quiesce revision takes 39 spares in each slice (27 gates, the
 flop and 11 buffers), adds, removes, moves or resizes no cell, and differs
@@ -33,7 +37,8 @@ from the base on M2 to M6 and V1 to V5 alone. No SLVT cell is used at
 either level.
 
 Open: the testbench's summed time was over the sign-off's 40 s in all
-eight sign-offs of run 028 (45 to 61 s). The testbench applies `rst_n` for
+eight sign-offs of run 028 (45 to 61 s) and in four of run 029 (42 to
+67 s). The testbench applies `rst_n` for
 16 `clk` cycles, shorter than the 4 `reg_clk` cycles that the interface now
 states, so no test applies `rst_n` at exactly its minimum. The top's hold
 at FF is +2.3 ps (+2.2 ps patched), on input ports into the slices. The
@@ -92,7 +97,7 @@ measured result of both revisions at both grades. Figures come from run
 | Slice utilisation | 52%, band 49.5 to 52.5% routed | 51.4% routed, 49.3% placed | 51.4% | `make check-figures`, `make check-floorplan` |
 | Pins | sides and places of the plan | all in place | frozen | `make check-floorplan`; ECO `[frozen]` |
 | Layers | slice M1 to M6, top M1 to M7 | met | met | sign-off `routing` |
-| Static IR drop | 3% a rail: 1% slice and 2% top with SRAMs at 4 mW; 0.8% and 2.2% at 1.25 GHz with 4.71 mW | 1.0625 GHz: 0.47% slice, 1.66% top; 1.25 GHz: 0.56% slice, 1.95% top | 1.0625 GHz: 0.47% slice, 1.66% top; 1.25 GHz: 0.56% slice, 1.95% top | sign-off `ir` |
+| Static IR drop | 3% a rail: 1% slice and 2% top with SRAMs at 4 mW; 0.8% and 2.2% at 1.25 GHz with 4.71 mW | 1.0625 GHz: 0.47% slice, 1.66% top; 1.25 GHz: 0.55% slice, 1.95% top | 1.0625 GHz: 0.47% slice, 1.66% top; 1.25 GHz: 0.55% slice, 1.95% top | sign-off `ir` |
 | Power, TT, workload | none | 45.88 mW slice, 223.07 mW top at 941 ps; 53.81 mW slice, 261.64 mW top at 800 ps | 45.88 mW slice, 223.08 mW top at 941 ps; 53.81 mW slice, 261.65 mW top at 800 ps | sign-off `power` |
 | Throughput | 4.25 G lookups/s at 1.0625 GHz, 5.0 G at 1.25 GHz | 4.000 lookups a cycle | 4.000 lookups a cycle | `FIGURE lookups_per_cycle` |
 | Latency | at most 12 cycles | 9 cycles | 9 cycles | `FIGURE latency_cycles` |
