@@ -118,10 +118,12 @@ set_output_delay {*}$core_outside -min 0                $response_out
 # Register port (reg_clk)
 # ----------------------------------------------------------------------------
 
-# The inputs reach only the core, through the crossings below, so their
-# bound there replaces a budget against reg_clk. Like the resets they take a
-# plain zero, since a reference pin would add the mean clock arrival to a
-# bound that counts no clock latency.
+# The inputs reach the core through the crossings below, so their bound
+# there replaces a budget against reg_clk. Like the resets they take a plain
+# zero, since a reference pin would add the mean clock arrival to a bound
+# that counts no clock latency. reg_req also feeds the port's own history of
+# it on reg_clk, and that path keeps the one-period bound, well inside the
+# 2.5 ns budget.
 set register_in  [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set register_out [get_ports {reg_ack reg_rdata*}]
 
@@ -164,8 +166,9 @@ if {$mode eq "func" && [llength $port_scan_data]} {
 
 # The request enters the core through a two-flop synchroniser
 set_max_delay $grade_period -ignore_clock_latency -from [get_ports reg_req]
-# No hold check into the request synchroniser
-set_false_path -hold -from [get_ports reg_req]
+# No hold check into the request synchroniser. The history on reg_clk keeps
+# its hold check.
+set_false_path -hold -from [get_ports reg_req] -to [get_pins {u_reg_port.u_request_sync.meta_q*/D}]
 
 # Write enable, address and data are held while the request is high and
 # are sampled by the core only after the synchronised request

@@ -120,7 +120,8 @@ An access proceeds in four steps:
 
 ``reg_ack`` rises at most 20 ``reg_clk`` cycles after ``reg_req`` rises,
 since register accesses take priority over the update engine and
-the log writer. An access to an undefined or unaligned address is acknowledged, reads 0
+the log writer. It rises only on a ``reg_clk`` edge that samples ``reg_req``
+at 1, as the two edges before it did. An access to an undefined or unaligned address is acknowledged, reads 0
 and has no effect. ``reg_rdata`` keeps its value after ``reg_ack`` falls.
 
 3 Table and lookup
@@ -450,11 +451,16 @@ takes effect is dropped with the other queued lookups and gets no response.
 The core first samples ``reg_req`` at the third ``clk`` edge after ``rst_n``
 is released. An access whose ``reg_req`` is 1 there is started again, even
 if it had been performed and acknowledged before the reset. It is performed
-whole and acknowledged if ``reg_req`` is still 1 at the sixth edge (later
-for a read of the master table or the log, which waits for its word), and a
-write then takes effect at the ninth edge. If ``reg_req`` falls between the
-third and the sixth edges, the access is not performed and not
-acknowledged. An access is performed only with the lines that the master
+whole if ``reg_req`` is still 1 at the sixth edge (later for a read of the
+master table or the log, which waits for its word), and a write then takes
+effect at the ninth edge. If ``reg_req`` falls between the third and the
+sixth edges, the access is not performed. The core acknowledges a
+performed access at the eighth edge (later for a table or log read), and
+``reg_ack`` rises on the third ``reg_clk`` edge after that only if
+``reg_req`` is still 1 there. Otherwise no ``reg_ack`` rises for the access.
+Once the master has lowered ``reg_req`` and seen ``reg_ack`` at 0, the next
+``reg_ack`` answers its next access, which may start as section 2.3 states.
+An access is performed only with the lines that the master
 presented with ``reg_req`` at 1. The 4 ``reg_clk`` cycles of ``rst_n`` let
 the acknowledge of an access that the core finished as the reset took effect
 reach ``reg_ack`` before the release, so that every ``reg_ack`` that rises

@@ -292,7 +292,12 @@ Register reads of the master table and the log take priority over the engine
 and the log writer on the SRAM ports, so every register access has a fixed
 longest time. An access whose synchronised request falls before it completes
 is dropped without an acknowledge, so a reset of the register port alone
-leaves the core ready for the next access. The log writes one entry a cycle,
+leaves the core ready for the next access. The port raises ``reg_ack`` only
+after it has sampled ``reg_req`` at 1 on three ``reg_clk`` edges in a row.
+An access that the core performs again after ``rst_n`` can acknowledge after
+the master has ended its handshake, and that acknowledge has cleared the
+synchroniser by the second edge after ``reg_req`` is sampled at 0, so it is
+never taken for the next access. The log writes one entry a cycle,
 so denials from more than one slice at full rate fill the queues, and the
 excess is dropped and counted.
 

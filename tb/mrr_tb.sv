@@ -1400,15 +1400,20 @@ module mrr_tb;
   // Core and register-port resets
   // --------------------------------------------------------------------------
 
+  // rst_n lasts at least length_cycles of clk and 4 cycles of reg_clk
   task automatic core_reset(int length_cycles);
     mrr_state reset_state;
+    real      length_ns;
     rst_n = 1'b0;
     core_reset_start_ps = now_ps();
     core_in_reset       = 1;
     core_flush_cycle    = cycle + CORE_GRACE;
     core_flush_pending  = 1;
     model.core_reset(core_reset_start_ps);
-    #(length_cycles * period_ns);
+    length_ns = length_cycles * period_ns;
+    if (length_ns < 4.0 * REG_PERIOD_NS)
+      length_ns = 4.0 * REG_PERIOD_NS;
+    #(length_ns);
     release_core();
     reset_state = model.current();
     reset_state.latest = now_ps();
@@ -2597,6 +2602,7 @@ module mrr_tb;
     longint      t_unused;
     bit          done;
     bit          written;
+    bit          held_write;
     int          kind;
     int          offset;
     logic [63:0] entry;
@@ -2659,16 +2665,20 @@ module mrr_tb;
     if (entry_checks == 0)
       fail("no fall of rst_n had ready checked on its second edge");
 
-    // A write whose acknowledge the master has seen, with reg_req held
-    // across rst_n and lowered on the first reg_clk edge after the release
-    // as the next access's lines (a RANGE_LIMIT write) are presented. The
-    // release moves by one clk period a round against reg_clk. Lines
-    // presented with reg_req at 0 are never performed.
-    for (offset = 0; offset < 24; offset++) begin
+    // A RANGE_BASE write or a master table read whose acknowledge the
+    // master has seen, with reg_req held across rst_n and lowered on the
+    // first or the second reg_clk edge after the release as the next
+    // access's lines (a RANGE_LIMIT write) are presented. The master then
+    // waits for reg_ack at 0 and reads ID from the edge after. The release
+    // moves by one clk period every four rounds against reg_clk. Lines
+    // presented with reg_req at 0 are never performed, and the read after
+    // the handshake returns ID.
+    for (offset = 0; offset < 64; offset++) begin
       new_value = rng.word() | 32'h1;
       old_value = rng.word() | 32'h8000_0000;
-      reg_addr  = A_RANGE_BASE;
-      reg_we    = 1'b1;
+      held_write = (offset / 2) % 2 == 0;
+      reg_addr   = held_write ? A_RANGE_BASE : A_MASTER + 16'(8 * (offset % CAPACITY));
+      reg_we     = held_write;
       reg_wdata = new_value;
       reg_req   = 1'b1;
       kind      = 0;
@@ -2676,24 +2686,35 @@ module mrr_tb;
         reg_tick();
         kind++;
         if (kind > 400)
-          fail("no reg_ack for the held RANGE_BASE write");
+          fail("no reg_ack for the held access");
       end while (reg_ack !== 1'b1);
-      wait_cycles(offset);
+      wait_cycles(offset / 4);
       core_reset(16);
-      reg_tick();
+      reg_ticks_wait(1 + offset % 2);
       reg_req   = 1'b0;
       reg_addr  = A_RANGE_LIMIT;
+      reg_we    = 1'b1;
       reg_wdata = old_value;
-      reg_ticks_wait(6);
-      if (reg_ack !== 1'b0)
-        fail("reg_ack still 1 after the held write's reg_req fell");
+      kind      = 0;
+      do begin
+        reg_tick();
+        kind++;
+        if (kind > 400)
+          fail("reg_ack stuck after the held access's reg_req fell");
+      end while (reg_ack !== 1'b0);
+      reg_tick();
+      reg_read_raw(A_ID, data, t_unused, t_unused);
+      if (data != ID_VALUE)
+        fail($sformatf("ID read after an access held across rst_n gave 0x%08h (reg_req fell on reg_clk edge %0d after the release, round %0d)",
+                       data, 1 + offset % 2, offset));
       reg_read_raw(A_RANGE_LIMIT, data, t_unused, t_unused);
       if (data != 32'd0)
         fail($sformatf("RANGE_LIMIT 0x%08h after rst_n: lines presented with reg_req at 0 were performed (round %0d)",
                        data, offset));
       reg_read_raw(A_RANGE_BASE, data, t_unused, t_unused);
-      if (data != 32'd0 && data != new_value)
-        fail($sformatf("RANGE_BASE 0x%08h after a write held across rst_n, expected 0 or 0x%08h", data, new_value));
+      if (data != 32'd0 && !(held_write && data == new_value))
+        fail($sformatf("RANGE_BASE 0x%08h after an access held across rst_n (write %0d, value 0x%08h)",
+                       data, held_write, new_value));
       model.range_base = data;
       check_after_core_reset();
     end
