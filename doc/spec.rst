@@ -25,10 +25,10 @@ specification". This document describes how it is built. Figures marked as
 estimates rest on the kit's typical-only SRAM views. Measured figures are kept
 in the run records under ``runs/`` and in the README.
 
-The RTL of the base revision is frozen at commit 48e7dd6. That commit
-lets the register decode act on an access only while its synchronised
-request is still seen, which the testbench's test ``resets`` needs for a
-write held across ``rst_n`` whose ``reg_req`` falls after the release
+The RTL of the base revision is frozen at commit b359531. That commit
+raises ``reg_ack`` only after ``reg_req`` has been sampled at 1 on three
+``reg_clk`` edges in a row, which the testbench's test ``resets`` needs for an
+access held across ``rst_n`` whose ``reg_req`` falls soon after the release
 (interface specification, section 7). A later change to the RTL cites the sign-off report, review finding or
 failing test that needs it.
 

@@ -72,7 +72,7 @@ as a scripted stage with no cell changed, its frozen base layers, its layer
 comparison and whole-chip XOR; the equivalence of the patched slice; and
 the hand-off views with an SDC for each grade and mode.
 
-The RTL is frozen at commit 48e7dd6. The atomic quiesce revision is the
+The RTL is frozen at commit b359531. The atomic quiesce revision is the
 patch `eco/rtl.patch` on it.
 
 ## Targets and results
