@@ -36,6 +36,16 @@ from   = ["reg_req"]
 to     = ["u_reg_port.u_request_sync.meta_q"]
 reason = "the request enters the core through a two-flop synchroniser"
 
+# reg_req is driven on reg_clk within its 2.5 ns budget, so the port's
+# history and acknowledge take it as a reg_clk signal. Naming it above makes
+# it asynchronous to every domain; its path here is timed as a reg_clk path,
+# under the one-period bound of the request, with its hold checked.
+[[crossing]]
+scheme = "other"
+from   = ["reg_req"]
+to     = ["u_reg_port.reg_req_history", "u_reg_port.reg_ack", "u_reg_port.reg_rdata"]
+reason = "reg_req is a reg_clk input, synchronous to the register port's own flops; only its path into clk is a crossing"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_decode.ack_core"]
