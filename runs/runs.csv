@@ -118,3 +118,11 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cells,no
 029,faa6433,mrr_top_fast,signoff,31.2,0.0,2.3,0,0,72167.9,13532,release run: SIGNOFF PASS with --release
 029,faa6433,mrr_slice_fast_eco,signoff,47.1,0.0,9.1,0,0,8831.3,16057,release run: SIGNOFF PASS with --release
 029,faa6433,mrr_top_fast_eco,signoff,22.3,0.0,2.2,0,0,72167.9,13532,release run: SIGNOFF PASS with --release; own checks pass; 9074 s
+030,7ce3b75,mrr_slice,signoff,159.8,0.0,9.1,0,0,8831.3,16057,record run: SIGNOFF PASS
+030,7ce3b75,mrr_top,signoff,114.7,0.0,4.3,0,0,72167.9,13475,record run: SIGNOFF FAIL on crossings (reg_req into reg_clk flops unlisted)
+030,7ce3b75,mrr_slice_eco,signoff,149.1,0.0,9.1,0,0,8831.3,16057,record run: SIGNOFF PASS
+030,7ce3b75,mrr_top_eco,signoff,105.8,0.0,4.3,0,0,72167.9,13475,record run: SIGNOFF FAIL on crossings
+030,7ce3b75,mrr_slice_fast,signoff,81.8,0.0,9.1,0,0,8831.3,16057,record run: SIGNOFF PASS
+030,7ce3b75,mrr_top_fast,signoff,36.7,0.0,4.3,0,0,72167.9,13475,record run: SIGNOFF FAIL on crossings
+030,7ce3b75,mrr_slice_fast_eco,signoff,47.1,0.0,9.1,0,0,8831.3,16057,record run: SIGNOFF PASS
+030,7ce3b75,mrr_top_fast_eco,signoff,27.8,0.0,4.3,0,0,72167.9,13475,record run: SIGNOFF FAIL on crossings; own checks pass; 8118 s

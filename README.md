@@ -14,37 +14,38 @@ corner.
 
 ## Status
 
-**Release 1.6**: the register decode acts on an access only while its
-synchronised request is still seen, so no access is performed with lines
-that the master presented with `reg_req` at 0, and `rst_n` lasts at least
-4 `reg_clk` cycles ("FULDA-MRR interface specification", section 7). The
-change is in the top's `clk` domain alone: both revisions of the top were
-laid out again from RTL, and the slices' layouts are byte for byte those
-of release 1.5. `runs/028-request-seen.rst` records the fault and the runs.
-In run 028, one `make signoff` with `--record` on a clean
-clone of commit a24d452 beside the locked limits, all eight configurations
-(both revisions, both levels, both grades) give `SIGNOFF PASS`, with the
-lock check passing, and every own check passes. Run 029,
-the release run, is one `make signoff` with `--release` on a clean clone
-of commit faa6433 beside the locked limits. It gives `SIGNOFF PASS` at all
-eight configurations, with the lock and record checks passing, and every
-own check passes in it, so release 1.6 is released at faa6433. The figures
-below come from run 028, whose layouts are byte for byte those of run 029.
+**Not signed off at the last commit.** The register port now raises
+`reg_ack` only after it has sampled `reg_req` at 1 on three `reg_clk` edges
+in a row, so the acknowledge of an access that the core performs again
+after `rst_n` is never taken for the master's next access ("FULDA-MRR
+interface specification", sections 2.3 and 7). The RTL is frozen at
+b359531, and the top of both revisions was laid out again from RTL; the
+slices are those of release 1.6. In run 030, one `make signoff` with
+`--record` on a clean clone of commit 7ce3b75, the four slice
+configurations give `SIGNOFF PASS` and every own check passes, but the four
+top configurations fail `crossings`: `reg_req` into the port's own
+`reg_clk` flops had no crossing entry. The next commit lists that path, and
+`signoff run --only crossings` of both top grades on run 030's layouts then
+passes. A whole `make signoff` with it has not been run, and
+`runs/signoff.csv` still holds run 028's figures. `runs/030-held-acknowledge.rst`
+records the run. Figures below are from run 028 (release 1.6, released at
+faa6433) unless marked run 030. Run 030's top reads +114.7/+36.7 ps setup
+(ECO +105.8/+27.8 ps) and +4.3 ps hold at FF, with 13,475 cells.
 
 The atomic quiesce revision takes 39 spares in each slice (27 gates, the
 flop and 11 buffers), adds, removes, moves or resizes no cell, and differs
 from the base on M2 to M6 and V1 to V5 alone. No SLVT cell is used at
 either level.
 
-Open: the testbench's summed time was over the sign-off's 40 s in all
-eight sign-offs of run 028 (45 to 61 s) and in four of run 029 (42 to
-67 s). The testbench applies `rst_n` for
-16 `clk` cycles, shorter than the 4 `reg_clk` cycles that the interface now
-states, so no test applies `rst_n` at exactly its minimum. The top's hold
-at FF is +2.3 ps (+2.2 ps patched), on input ports into the slices. The
-patched top keeps +22.3 ps of setup at 800 ps. No test lowers `reg_req`
-during a table or log read started after `rst_n`. No delay-cell spare and
-no spare flop on `reg_clk` are kept.
+Open: no single `make signoff` has passed all eight configurations at the
+last commit (see above). The testbench's summed time was over the
+sign-off's 40 s in the sign-offs of runs 028 to 030 (43 to 61 s in run
+030). The top's hold at FF is +2.3 ps in run 028 and +4.3 ps in run 030, on
+input ports into the slices. The patched top keeps +22.3 ps of setup at
+800 ps in run 028 (+27.8 ps in run 030). The locked testbench drives the
+register port 1.25 ns after each edge, so the three-sample rule was run at
+the 2.5 ns budget's end only in a scratch copy. No delay-cell spare and no
+spare flop on `reg_clk` are kept.
 
 Release 1.5 (runs 026 and 027, commit 38dbc4e) gated each slice's
 `req<i>_ready` with its synchronised reset and kept the register read data
