@@ -107,7 +107,10 @@ Power, top with slices                    223.069 / 261.640 mW            223.25
 - The history rule rests on the core dropping a stale acknowledge within
   three ``clk`` cycles of ``reg_req`` falling, less than one ``reg_clk``
   cycle at both grades. The locked testbench drives the port 1.25 ns after
-  each edge; the 2.4 ns case was run only in the scratch copy above.
+  each edge; the 2.4 ns case was run only in the scratch copy above. A
+  mutant that keeps two samples instead of three would likely pass the
+  locked testbench for that reason. The mutant check passed in run 030;
+  which mutants it drew was not read.
 
 CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of commit
 7ce3b75 in 1,637 s, beside run 030.
